@@ -1,0 +1,51 @@
+{
+  "top": "liq",
+  "files": [
+    "rtl/liq_pkg.sv",
+    "rtl/liq_clock_gate.sv",
+    "rtl/liq_ram_1r1w.sv",
+    "rtl/liq_predictor.sv",
+    "rtl/liq_payload.sv",
+    "rtl/liq_regs.sv",
+    "rtl/liq_dispatch.sv",
+    "rtl/liq_entry_bank.sv",
+    "rtl/liq_picker.sv",
+    "rtl/liq_issue.sv",
+    "rtl/liq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "axi_clk", "period_ns": 2.352, "target_ns": 2.352}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "liq_tb",
+    "files": ["model/liq_ref.sv", "tb/liq_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=replay",
+      "+test=window",
+      "+test=flush",
+      "+test=bank_rewrite",
+      "+test=store_wait",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=regs",
+      "+test=training",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/liq_ref.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/liq.sdc"]},
+  "goal": {"figure": "bench_gloads_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Practice is the best classroom: lessons of Loongson processor design, story 8"]}
+}
