@@ -1,0 +1,145 @@
+===========================
+Bighorn-LIQ design review
+===========================
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it. Each row gives a case that the plan got wrong, how
+serious it was, the fix that the specification now carries (or why there is
+none), and the test or run that covers it. Rows R1 to R12 come from the review of
+the first plan, and rows S1 and S2 from a second review of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The cancel was defined for the tag sent one cycle earlier. The outcome
+       arrives at 640 ps in P+6 and needs 530 ps to leave again, which is more
+       than the 1,141 ps left after uncertainty, so the cancel can only go out in
+       P+7. A scheduler built to the old rule cancels the consumers of the next
+       load, often a hit, and lets the failing load's consumers run.
+     - serious
+     - ``spec_cancel`` cancels the tag sent on its lane two cycles earlier. The
+       two-cycle window and final ALU tags are conditions on the integer
+       scheduler in the interface.
+     - ``test=replay`` with the cancel-timing assertion, ``test=random``;
+       ``murphi/liq_messages.m``
+   * - R2
+     - The credit loop was 11 cycles because the pick came in D3. With 12
+       entries per bank and random banks a cycle model gave 3.875 loads per
+       cycle (3.29 G loads/s), so the rate was not the same from 12 to 24
+       entries.
+     - serious
+     - The predictor is read from the port's PC hash in D0, so the entry is
+       complete after D1, the pick comes in D2 and the loop is 10 cycles. The
+       specification derives the slack.
+     - ``test=workload`` (``FIGURE gloads_per_s`` against the goal); the
+       throughput sweep at 12 and 24 entries
+   * - R3
+     - A load woken by ``spec_tag`` while in D0 or D1 reached its entry still
+       ready after its producer missed, issued with an unwritten base and hit at
+       a wrong address. A load dispatched beside its producer's broadcast could
+       also count a cancelled tag or miss the only broadcast.
+     - serious
+     - The woken-by mark travels through D0 and D1 and the cancel applies there.
+       The window rule fixes which broadcasts the word already counts, and the
+       block applies the rest from a short history.
+     - ``test=window``; ``murphi/liq_pipeline.m``
+   * - R4
+     - A flush arriving in the pick cycle came too late for the pick, and the
+       picked load's record opened after the kill. The load issued with a freed
+       load-queue ID and a reused destination tag, and its outcome could free a
+       new load in the refilled entry.
+     - serious
+     - The registered flush is applied again to the records opened in the next
+       cycle, and outcomes act only through records, so a killed load's outcome
+       is dropped.
+     - ``test=flush`` (flush in the pick cycle, refilled entry before the stale
+       outcome) with the credit-conservation assertion
+   * - R5
+     - A store that resolved in the cycle before its waiting load's D0 stranded
+       the load, which then waited for the store ID to come round again after 64
+       more stores, long enough for the ROB to fill.
+     - serious
+     - Store wait follows the window rule: the word counts resolutions up to two
+       cycles before it and the block applies the later ones.
+     - ``test=store_wait``; ``murphi/liq_messages.m``
+   * - R6
+     - Credits came back only on hits. After 16 flushed loads of bank 0 the core
+       held no credit of bank 0 while the bank was empty, and slot 0 deadlocked.
+     - moderate
+     - Every freed entry and every load killed in D0 or D1 returns one credit
+       through the bank's backlog. The core never restores credits itself.
+     - ``test=flush`` (mid-traffic), ``test=random``, credit-conservation
+       assertion
+   * - R7
+     - A bank-conflict replay kept its old same-bank bits. The load, now in
+       bank 5, and another bank-5 load could both win in one cycle.
+     - moderate
+     - The bank and the same-bank bits are rewritten from the registered outcome
+       at the end of P+7, and the load is pickable from P+8.
+     - ``test=replay``, ``test=bank_rewrite``, never-two-in-one-bank assertion
+   * - R8
+     - The east leg held 76% of the cells and all sixteen payload macros, while
+       the picker alone needs about 80% of the corner quadrant at 47%, so the
+       wire-bound logic sat in the densest region.
+     - moderate
+     - The matrix rows live with their entries. The corner quadrant takes the
+       rest of the pick logic, the outcome and cancel logic that feeds it, and
+       the payload columns of pipes 0 and 1 on the east edge, so the payload
+       macros are split by pipe between the two east-leg quadrants. Utilization
+       is held per quadrant.
+     - floorplan check (per-quadrant utilization at placement); the placement
+       run record in ``runs/``
+   * - R9
+     - Adding the 40 macro clock pins (25 fF each) after the clock tree put about
+       60 ps more insertion on their leaf, which also drives issue registers, so
+       skew at port registers and hold at FF broke.
+     - moderate
+     - The macro clock pins are sinks of the register tree with their real load
+       from the start, and the method is settled at clock-tree synthesis from the
+       measured skew.
+     - sign-off ``clocks`` and ``slack`` after the first clock tree
+   * - R10
+     - The macro area was given as 0.02 mm2 instead of 0.0028 mm2, which hid that
+       the payload macros run at about 15 W/mm2, several times the block average.
+     - minor
+     - The straps over the payload columns are sized for that density. The 2%
+       IR budget stays whole, since the block is one level.
+     - sign-off ``ir`` per rail on the first routed layout
+   * - R11
+     - Setting ``ENTRIES_PER_BANK`` to the size nearest 50,000 cells could grow
+       the queue only to reach a cell count.
+     - moderate
+     - None. The requirements make entries per bank the sizing parameter, with
+       12 to 24 accepted, and with the 10-cycle loop the rate is the same over
+       that range, so no function is added for size.
+     - the sizing record in ``runs/`` from the first synthesis; the throughput
+       sweep
+   * - R12
+     - The flush compare by ROB ID with a wrap bit is correct only with at most
+       128 instructions in flight.
+     - minor
+     - Stated in the interface as a condition on the core.
+     - ``test=flush`` (flushes across the wrap)
+   * - S1
+     - A bank rewrite and an allocation into the same cache bank in one cycle,
+       or two rewrites into one bank in one cycle, left same-bank bits computed
+       from the old banks, so two loads could issue to one bank.
+     - serious
+     - Same-bank bits are computed from the banks that both entries hold after
+       the edge, covering every allocation and rewrite of the cycle.
+     - ``test=bank_rewrite`` with the never-two-in-one-bank assertion
+   * - S2
+     - Paths between ``clk`` and ``axi_clk`` were signed off with no allowance
+       for an offset between the two clock pins at integration.
+     - moderate
+     - The interface allows at most 50 ps of offset, and the constraints add
+       50 ps of setup and hold uncertainty between the clocks, so the crossings
+       are signed off with ``axi_clk`` early and late by that amount.
+     - sign-off ``slack`` in mode ``func``

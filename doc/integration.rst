@@ -1,0 +1,122 @@
+===============================
+Bighorn-LIQ integration notes
+===============================
+
+Bighorn-LIQ is placed once in every core, as an L-shaped hard block whose notch
+at the south-west takes the integer scheduler. It is one flat level. This note
+covers what the core top needs in order to drop it in. The ports and the rules
+at them are specified in the interface document, and the floorplan and budgets
+in the specification.
+
+Outline and ports
+=================
+
+The outline is a square bounding box less its south-west quadrant. The abstract
+covers the L only, so the notch is free for the integer scheduler and its
+routing. The block routes signals on M1 to M7 and carries the core grid on M8
+and M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - edge
+     - ports and neighbour
+   * - north
+     - ``dsp_data``, ``dsp_credit``, ``st_resolved``, ``flush``, to dispatch
+       and the store unit
+   * - east
+     - ``iss_data`` and ``oc_data``, to the address pipes, grouped by pipe with
+       pipes 0 and 1 in the northern half
+   * - notch edges
+     - ``alu_tag`` on the horizontal edge and ``spec_tag``, ``spec_cancel`` on
+       the vertical edge, all near the inner corner, to the integer scheduler
+   * - south
+     - AXI4-Lite slave, scan ports, clocks and resets
+   * - west
+     - none
+
+Clocks
+======
+
+``clk`` is the core clock (1.176 ns). ``axi_clk`` is ``clk`` divided by two in
+the core's clock unit, with its rising edges on every other rising edge of
+``clk``. The two are related and the paths between them are timed, with no
+synchronizers. The top must deliver the two clock pins at most 50 ps apart. The
+block's constraints add 50 ps of setup and hold uncertainty between the clocks to
+cover that offset, so a larger offset is not signed off. The port budgets count
+from the mean clock arrival at the block's registers, and the timing model
+carries the block's insertion delay. In scan shift both pins run at 100 MHz.
+
+Resets
+======
+
+``rst_n`` (core) and ``axi_rst_n`` (register block) are active low and
+synchronous to their own clocks, and come from registers elsewhere in the core.
+Either can be asserted alone. ``rst_n`` must stay low for at least one whole
+``axi_clk`` cycle. The block takes no transfer on a port while the logic behind
+it is in reset.
+
+Credits at start-up
+===================
+
+The core holds no dispatch credits after ``rst_n``. The block first sweeps its
+predictor and then returns ``ENTRIES_PER_BANK`` credits per dispatch bank, one
+per cycle, so the core needs no copy of the sizing parameter. Software can read
+the size in the ``CONFIG`` register. The core must treat its credits as lost
+whenever it asserts ``rst_n``.
+
+What the neighbours guarantee
+=============================
+
+The interface document states each of these exactly, and the block is verified
+only under them:
+
+* The integer scheduler treats ALU tags as final and keeps a two-cycle cancel
+  window after each speculative tag.
+* The core keeps at most 128 instructions in flight, gives each tag to one
+  producer at a time, and dispatches loads in program order, each with a credit of
+  its bank and with base ready and store wait by the window rule.
+* The address pipes return exactly one outcome for each issued load, on its lane,
+  three cycles after the issue word.
+* The clock unit keeps the ``clk`` to ``axi_clk`` offset within 50 ps.
+
+Power
+=====
+
+The supply pins (VDD, VSS) are on M9, on the block's straps of the core grid.
+The static IR drop within the block is at most 2% of the supply on each rail,
+measured from those pins. The block is one level, so that budget is all its own,
+and the drop in the core grid above the pins is the core top's to budget. The
+macros draw 34 mW, most of it in the payload columns along the east edge.
+
+Hand-off views
+==============
+
+The Makefile builds these views from a clean checkout, for the frozen database
+and for the database with the late change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - content
+   * - GDS
+     - the routed block, macros merged
+   * - abstract LEF
+     - L outline, pins with layers, blockages on M1 to M7 over the L
+   * - Liberty timing model
+     - the port timing of the signed-off block at the SS corner (setup and hold)
+       and the FF corner (hold)
+   * - netlist
+     - the final Verilog netlist with scan chains
+   * - SPEF
+     - parasitics of the final layout
+   * - SDC
+     - the constraints by mode (``func``, ``shift``) that the block was signed
+       off with
+
+The scan chains (8, with chain 7 on ``axi_clk`` only) end at ``scan_in`` and
+``scan_out`` on the south edge, and ``scan_en`` also enables the block's clock
+gates in test.

@@ -1,0 +1,683 @@
+==========================
+Bighorn-LIQ specification
+==========================
+
+Design
+======
+
+Bighorn-LIQ is the load issue queue of a wide out-of-order server core. Every
+core carries one. The queue accepts up to four loads a cycle from dispatch,
+holds up to 64 of them until their base register is ready, and sends up to
+four a cycle to the four load pipes of the address unit. The data cache has
+8 banks of 4 ways, and the queue never sends two loads to one cache bank in one
+cycle. It knows the bank, and usually the way, of each load ahead of time from
+a bank and way predictor indexed by a hash of the load's PC.
+
+Two ideas come from "Practice is the best classroom: lessons of Loongson
+processor design" (story 8, load-to-use latency). In the core described there,
+cache read and tag compare are separate stages. Dependents of a load are told
+that they may issue when the load reads the cache, and are cancelled if tag
+compare then finds a miss. Loads also run ahead of older stores whose addresses
+are still unknown, and the rare load that turns out to depend on such a store
+is killed with everything after it. We do the same. A load broadcasts its
+destination tag on ``spec_tag`` in its cache-read cycle, and entries of this
+queue and of the integer scheduler wake on it at once. The outcome port reports
+the tag compare one cycle later, and only the dependents of a load that failed
+are cancelled. A load issues past unresolved stores unless dispatch marks it to
+wait for one store, and the core reports an ordering violation as a flush.
+
+In normal operation a load arrives on its dispatch slot, is written into the
+dispatch bank of that slot at the end of the next cycle, and can be picked in the
+cycle after that if its base is ready. The picker takes, for each of the 8 cache
+banks, the oldest ready load predicted for that bank, and then issues the
+oldest four of those winners, the oldest on load pipe 0. The load's payload
+(immediate, ROB and load-queue IDs, destination tag, size) is read from a
+small macro, and the issue word leaves on the east edge three cycles after
+the pick. The load keeps its entry until the outcome reports a hit, which frees
+the entry and returns a credit to dispatch. A miss, a bank conflict or a way
+mispredict sends the load back to the picker with its state corrected.
+
+The exact behaviour at the ports and registers is given in the interface
+document (Bighorn-LIQ interface). This document gives the structure, the
+pipeline, the floorplan, the clocking and the budgets behind it.
+
+Pipeline
+========
+
+Cycles are named after the pick, P. A load dispatched in cycle D0 can be
+picked at the earliest in D2. Each row says what happens in that cycle, at the
+ports and in the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - action
+   * - D0
+     - The dispatch word arrives (590 ps into the cycle) and is registered. Its
+       PC hash goes straight from the port to the read address of the slot's
+       predictor copy.
+   * - D1
+     - The predictor row is out of the macro and the slot's 8-bit lane is
+       selected. The load is allocated in its dispatch bank and written with its
+       prediction, age and same-bank bits. Its payload is written into the four
+       payload macros of that bank.
+   * - D2
+     - Earliest pick.
+   * - P
+     - Pick, in one cycle: request bits, same-bank oldest per cache bank, oldest
+       four, pipe assignment. The winners' issued bits are set at the end of P.
+   * - P+1
+     - The in-flight record opens on the load's pipe, and the payload read
+       address goes to macro (dispatch bank, pipe).
+   * - P+2
+     - Payload data out, 4:1 select by dispatch bank, issue register loaded.
+   * - P+3
+     - ``iss_data`` is valid at the east edge. Pick to port is 3 cycles, within
+       the specification's limit of 4.
+   * - P+4
+     - Address generation in the load pipe, outside the block.
+   * - P+5
+     - Cache read. ``spec_tag`` carries the load's destination tag, and entries
+       and dispatch-stage loads of this block wake on it in the same cycle.
+   * - P+6
+     - Tag compare. ``oc_data`` arrives (640 ps). The entry of a hit is freed. The
+       dependents woken in P+5 by a load that failed lose their ready and issued
+       bits at the end of the cycle.
+   * - P+7
+     - ``spec_cancel`` is raised for a load that failed in P+6, which cancels the
+       tag sent on that lane two cycles earlier. A dependent picked in P+6 is
+       dropped at its own P+1. The credit of an entry freed in P+6 appears on
+       ``dsp_credit``. The registered outcome rewrites a bank-conflict entry,
+       starts the miss delay, and writes the predictor.
+
+Only one pick cycle, P+6, can choose a dependent of a failing load, because the
+block's own wakeup comes at cache read and the outcome one cycle later. Each
+entry and each load in D0 or D1 therefore records, for one cycle only, which
+pipe's tag woke it, and the cancel is one AND per entry. The outcome arrives too
+late in P+6 to leave the block again in the same cycle (640 ps plus the 530 ps
+output budget is more than the period less uncertainty), so the integer
+scheduler sees a cancel window of two cycles, P+6 and P+7.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - module
+     - function
+     - cells (estimate)
+   * - ``liq_dispatch``
+     - dispatch registers, allocation per dispatch bank, credit backlog per
+       bank
+     - 2,000
+   * - ``liq_predictor``
+     - four predictor copies, lane select, zero sweep after reset, training
+       writes
+     - 1,500
+   * - ``liq_entry_bank`` (4)
+     - entry state, wakeup compares, store wait, replay state, flush compare,
+       one clock gate
+     - 15,000
+   * - ``liq_picker``
+     - same-bank and age matrices, oldest per cache bank, oldest four, pipe
+       assignment
+     - 17,000
+   * - ``liq_payload``
+     - sixteen payload macros, write fan-out, read select per pipe
+     - 1,500
+   * - ``liq_issue``
+     - issue registers, in-flight records per pipe, speculative tags,
+       outcome, cancel, training request
+     - 6,000
+   * - ``liq_regs``
+     - AXI4-Lite slave, control registers, eight event counters
+     - 2,500
+   * - ``liq_ram_1r1w``, ``liq_clock_gate``
+     - wrappers for the macros and the clock-gate cell
+     -
+
+The units add up to about 46,000 cells before buffering, and about 50,000 after.
+The picker matrices are about a third of the total.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 38 30
+
+   * - macro
+     - count
+     - use
+     - organisation
+   * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 4
+     - predictor, one copy per dispatch slot, read by that slot in D0
+     - row = PC hash[9:3], 8 lanes of 8 bits, lane = PC hash[2:0], bit write mask
+   * - ``fakeregfile_32x46`` (6.08 x 16.8 um)
+     - 16
+     - payload, macro (b, p) written by dispatch bank b and read by pipe p
+     - address = entry slot, one payload word
+
+Both macros have their signal pins on M4 along the west side and block M1 to M4.
+The kit ships no usable model of either, so the wrappers come with our own
+models and one typical Liberty view (218 ps clock to read data, 50 ps setup).
+Every figure in this document that depends on those arcs is an estimate, and the
+timing through them carries a 10% derate for the typical-only view. A read and a
+write of the same address at one edge return the old word.
+
+The payload word holds bits 45:1 of the dispatch word in place, from the PC hash
+in 45:36 down to the destination tag in 9:1, and bit 0 is written 0 and never
+read. The PC hash rides in the payload so that training at tag compare knows
+which predictor lane to write. The predictor lane layout is in the interface
+document.
+
+Replay, store wait and flush
+============================
+
+A hit frees the entry. The other results replay the load, each with the state
+that its failure showed to be wrong:
+
+* A way mispredict clears the load's way prediction (the pipe then reads all
+  ways) and makes the load pickable again from P+7.
+* A bank conflict moves the load to the actual bank from the outcome. Its bank
+  and same-bank bits are rewritten from the registered outcome at the end of
+  P+7, so it is pickable from P+8.
+* A miss waits for the delay in the register ``MISS_DELAY`` and is pickable from
+  P+8 plus that delay.
+
+Only the failing load's own dependents are cancelled. The predictor trains from
+the registered outcomes, with one write a cycle to all four copies, and when
+several pipes want a write in one cycle the lowest pipe wins.
+
+A load that dispatch marks with store wait holds until its store ID appears on
+``st_resolved``. Every other load issues past unresolved stores. If one of them
+read stale data, the core sees the violation and flushes from that load on.
+
+A flush carries a ROB ID and kills that instruction and every younger one. It
+kills matching entries, loads in D0 and D1, and in-flight records in the cycle it
+arrives, and is applied once more in the next cycle, from its register, to the
+records opened then. A load picked in the flush cycle therefore never issues.
+Outcomes act only through the in-flight records, so the outcome of a killed load
+is dropped even when its entry has been refilled. The ROB ID carries a wrap bit,
+which is why at most 128 instructions may be in flight.
+
+The window rule ties the dispatch word to the broadcasts around it. The core
+computes base ready and store wait from everything it saw up to two cycles
+before the word, and the block applies the rest from a short history: ALU tags,
+speculative tags and store resolutions of the cycle before the word and of the
+word's own two cycles, and the cancels of speculative tags sent three and two
+cycles before it. A load dispatched next to its producer's broadcast is thus
+neither stranded nor woken by a tag that is then cancelled. The exact cycles are
+in the interface document.
+
+Credits
+=======
+
+Dispatch slot s writes only dispatch bank s, and the core sends a word on slot s
+only while it holds a credit of bank s. Every freed entry (a hit or a flush) and
+every load killed in D0 or D1 adds one to the bank's backlog, and the block sends
+one credit pulse per bank per cycle while the backlog is not empty. After reset
+and the predictor sweep, the block sends ``ENTRIES_PER_BANK`` credits per bank,
+so the core needs no copy of the sizing parameter.
+
+A credit spent on a word in cycle t comes back into use in t+10. The word is in
+D0 in t, in D1 in t+1 and picked in t+2. Its hit arrives in t+8 (P+6), the
+credit pulse goes out in t+9, and the core sends the next word with it in t+10.
+At four loads a cycle every dispatch bank takes one load a cycle, so each bank
+has ten credits in the loop at any time.
+
+By Little's law a bank with E entries sustains one load a cycle while the mean
+time a credit is out stays at or below E cycles. With 12 entries a load may thus
+spend on average two cycles more than the minimum between dispatch and its hit,
+waiting for its base, for a store, or behind an older load in the same cache bank,
+before dispatch of that bank stalls. At 16 entries the slack is six cycles, and at
+24 it is fourteen.
+
+As an example, look at dispatch bank 0 in cycle 20 of a steady stream in which
+every load hits at its first pick. The ten credits in use belong to the loads
+dispatched in cycles 11 to 20:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - dispatched in cycle
+     - where the load is in cycle 20
+   * - 20
+     - D0
+   * - 19
+     - D1
+   * - 18
+     - P, being picked
+   * - 17, 16
+     - P+1, P+2 (record open, payload read)
+   * - 15
+     - P+3, on ``iss_data``
+   * - 14, 13
+     - P+4, P+5 (``spec_tag`` out)
+   * - 12
+     - P+6, hit, entry freed at the end of the cycle
+   * - 11
+     - its credit pulse is on ``dsp_credit`` and pays for the word of cycle 21
+
+With 12 entries the core still holds two credits. Suppose the load dispatched in
+cycle 19 predicts the same cache bank as an older waiting load and loses the pick
+in cycle 21. It then holds its credit one cycle longer, the bank has eleven
+credits out, and the core still has one to send a word in cycle 22. Dispatch of
+bank 0 stalls only when such waits add up to more than two cycles per load on
+average.
+
+The pick issues four loads in a cycle when the ready loads of that cycle cover at
+least four cache banks. The sustained rate is therefore exactly four loads a cycle,
+3.4 G loads/s at 850 MHz, for a stream that dispatches four loads a cycle, hits,
+and spreads its loads over the cache banks, and the spare entries keep that rate
+while individual loads wait. The spread that counts is that of the predicted
+banks. The predictor is zero after reset and predicts bank 0 for every load until
+hits have trained it, so the measurement window starts once the predictions have
+settled. The workload run measures the rate at the chosen size, and the
+throughput sweep repeats it at 12 and 24 entries per bank.
+
+Sizing
+======
+
+The sizing parameter is ``ENTRIES_PER_BANK``, the number of entries in each of
+the four dispatch banks. It is planned at 16 and may lie anywhere from 12 to 24,
+because the credit loop above keeps the issue rate the same over that range.
+After the first synthesis it is set, within that range, to the value whose cell
+count lies nearest 50,000. Until then this document and the first outline use 16.
+The entry ID stays 7 bits ({dispatch bank 2, slot 5}) for every legal size.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - name
+     - definition
+   * - ``clk``
+     - core clock, 1.176 ns (850 MHz), signed off at SS 0.63 V 100 C for setup and
+       hold and at FF for hold
+   * - ``axi_clk``
+     - 2.352 ns, made by dividing ``clk`` by two outside the block, with its rising
+       edges on every other rising edge of ``clk``. Both are timed as related
+       clocks, and no synchronizers are used between them.
+   * - ``rst_n``
+     - core reset, active low, synchronous to ``clk``
+   * - ``axi_rst_n``
+     - register-block reset, active low, synchronous to ``axi_clk``
+   * - mode ``func``
+     - functional, ``scan_en`` = 0
+   * - mode ``shift``
+     - scan shift, ``scan_en`` = 1, both clock pins driven at 10 ns (100 MHz)
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps, and on-chip variation is a
+5% derate. The two clock pins may arrive up to 50 ps apart at the block, so
+paths between ``clk`` and ``axi_clk`` carry another 50 ps of setup and of hold
+uncertainty (85 ps and 58 ps in all). Both crossings are timed: control
+registers in the ``axi_clk`` domain are read by the core, and event counters in
+the ``clk`` domain are read by the AXI side. No flop has an asynchronous reset,
+and registers that hold only data (payload fields, tags) have no reset. What each
+reset does on its own is stated in the interface document.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L: a square bounding box less its south-west quadrant, which
+the integer scheduler fills. The first size comes from an estimate of the
+standard-cell area at 47% utilization plus the macros with a 2 um halo on every
+side. The cell figures are estimates until the first synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - area
+   * - about 9,400 scan flops (entries 2,900, matrices 4,000, records and issue
+       1,600, dispatch 500, registers 350) at 0.365 um2 (``SDFHx1``)
+     - 3,430 um2
+   * - about 40,600 other cells at an average of 0.07 um2
+     - 2,840 um2
+   * - standard cells at 47%
+     - 13,340 um2
+   * - 16 payload macros with halo, 10.08 x 20.8 um each
+     - 3,355 um2
+   * - 4 predictor macros with halo, 12.36 x 37.6 um each
+     - 1,859 um2
+   * - L (three quadrants)
+     - 18,554 um2
+   * - bounding box, 18,554 / 0.75, side
+     - 157 um
+
+The first outline is therefore a 157 x 157 um box less a 78.5 x 78.5 um notch
+at the south-west, with corners snapped to the placement grid. The outline is
+frozen at RTL freeze, sized so that the netlist synthesized then fills 47% of the
+L. Utilization is standard-cell area over the core area less macros and halos,
+measured by our own floorplan check over the L and over each quadrant. At every
+placement after the freeze that check requires at most 55% over the L and in
+each quadrant.
+
+Quadrants
+---------
+
+The north leg is the north-west and north-east quadrants, the east leg the
+north-east and south-east quadrants. The north-east quadrant is the corner where
+the legs meet, and the pick logic is centred there so that the halves of the
+64-bit request vector from the two entry quadrants travel about the same
+distance. The matrix rows of the picker sit with their entries, which spreads
+the matrices over the entry quadrants and leaves two 64-bit broadcasts across
+the L per cycle (requests out, grants back). Without that the picker alone would
+fill about 80% of the corner quadrant at 47%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 10 10
+
+   * - quadrant
+     - contents
+     - cells (um2)
+     - rows (um2)
+     - use
+   * - north-west
+     - dispatch banks 0 and 1 with their matrix rows, dispatch registers of
+       slots 0 and 1, predictor macros and logic
+     - 2,030
+     - 4,303
+     - 47%
+   * - north-east
+     - per-bank oldest, oldest four and pipe assignment, dispatch registers of
+       slots 2 and 3, in-flight records, outcome and cancel logic and the
+       speculative tag registers toward the inner corner, payload macros of
+       pipes 0 and 1 on the east edge
+     - 1,990
+     - 4,484
+     - 44%
+   * - south-east
+     - dispatch banks 2 and 3 with their matrix rows, payload macros of pipes 2
+       and 3 on the east edge, register block at the south end
+     - 2,140
+     - 4,484
+     - 48%
+   * - south-west
+     - notch, outside the block
+     -
+     -
+     -
+
+Both entry quadrants border the notch, where the ALU tags enter. The payload
+macros are split by pipe between the two east-leg quadrants because the
+south-east quadrant cannot hold all sixteen of them together with banks 2 and 3
+and the register block (it would be about 80% full).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - edge
+     - ports
+     - layer
+   * - north
+     - ``dsp_data`` slots 0 and 1 over the north-west quadrant east of the
+       predictor macros, slots 2 and 3 over the north-east quadrant west of the
+       payload macros,
+       ``dsp_credit`` with their slots, ``st_resolved`` and ``flush`` at the
+       middle of the edge
+     - M5
+   * - east
+     - ``iss_data`` and ``oc_data`` by pipe, pipes 0 and 1 beside their payload
+       macros in the north-east quadrant, pipes 2 and 3 in the south-east
+     - M6
+   * - notch, horizontal edge
+     - ``alu_tag``, within 20 um of the inner corner
+     - M5
+   * - notch, vertical edge
+     - ``spec_tag``, ``spec_cancel``, within 20 um of the inner corner
+     - M4
+   * - south
+     - ``s_axi_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``clk``,
+       ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - M5
+   * - west
+     - none
+     -
+
+The east pins are on M6 because the payload macros lie behind almost the whole
+east edge and block M4 under it.
+
+Macros
+------
+
+Every macro has its pins facing a channel of standard-cell rows that holds the
+logic it talks to. A channel is 20 um wide between the macro edges, a 2 um halo on
+each side and 16 um of rows. Rows narrower than 14 um beside a macro receive no
+tap cells, so no narrower channel is used.
+
+* Predictor: the four copies form a 2 x 2 cluster in the north-west corner,
+  against the north and west edges. Copies 0 and 2 form the west column,
+  oriented MY so that their pins face east, and copies 1 and 3 the east column,
+  oriented R0 so that their pins face west. Copies 0 and 1 are the northern row.
+  The channel between the columns holds the lane select and the training write
+  data.
+* Payload: in each of the north-east and south-east quadrants, two columns of
+  four macros against the east edge, centred vertically. The west column is
+  pipe 0 (north-east) or pipe 2 (south-east), oriented MY. The east column is
+  pipe 1 or pipe 3, oriented R0, with a 2 um gap to the edge. Within a column the
+  macros are dispatch banks 0 to 3 from north to south. The channel between the
+  columns holds the two pipes' read select and issue registers, so pick to port
+  stays at three cycles with a short data path.
+
+The 40 macro clock pins (about 25 fF each) are sinks of the register clock tree
+with their real load from the start, so that the issue registers beside them stay
+within the skew window at port registers.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails on the cell rows, M5 and
+M6 straps over the core and over the macros, M7 straps, and the core grid's M8
+and M9 straps, with the supply pins on M9. The macros draw 34 mW in 0.0028 mm2
+(1.5 mW per payload macro, 2.5 mW per predictor macro), so the payload columns
+run at about 15 W/mm2, several times the block average. The M5 to M7 straps over
+the payload columns are therefore spaced for that density, at half the pitch used
+elsewhere in the block.
+
+IR drop is at most 2% of the supply on each rail, measured from the M9 supply
+pins at TT (0.70 V), which is 14 mV on VDD and 14 mV on VSS. The block is one
+level with no hierarchy below it, so the whole 2% is its own.
+
+Vt mix
+------
+
+SLVT cells are at most 32% of the standard-cell instances (taps, fillers and
+decaps not counted), set by the core's leakage budget, and LVT is unrestricted.
+The pick loop reaches its budget only with SLVT on much of the picker, so our own
+script reports the mix from the first placement on.
+
+Timing budgets
+==============
+
+Each row below gives the time left for logic and wire on a path. It starts from
+the period (1,176 ps, or 2,352 ps for ``axi_clk``), removes the port delay, the
+35 ps setup uncertainty and the launching flop's clock to output or the capturing
+flop's setup, and divides the rest by 1.05 for the 5% derate. Flop figures are
+for the LVT scan flop at SS (70 ps clock to output, 30 ps setup). Macro arcs
+carry a 10% derate for their typical-only view (240 ps read, 55 ps setup), and
+rows that use them are estimates. Port budgets count from the mean clock arrival
+at the registers. After the clock tree is built, the derate on the part of the
+clock path that is not shared comes out of the same room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 44 18
+
+   * - path
+     - derivation (ps)
+     - room
+   * - pick loop, register to register, across about 250 um of L
+     - (1176 - 35 - 70 - 30) / 1.05
+     - 991 ps
+   * - ``oc_data`` to ready and issued bits of all 64 entries
+     - (1176 - 640 - 35 - 30) / 1.05
+     - 449 ps
+   * - ``alu_tag`` to ready bits
+     - (1176 - 530 - 35 - 30) / 1.05
+     - 553 ps
+   * - ``dsp_data`` to dispatch register
+     - (1176 - 590 - 35 - 30) / 1.05
+     - 496 ps
+   * - issue register to ``iss_data``
+     - (1176 - 470 - 35 - 70) / 1.05
+     - 572 ps
+   * - ``st_resolved``, ``flush`` to registers
+     - (1176 - 420 - 35 - 30) / 1.05
+     - 658 ps
+   * - register to ``spec_tag``, ``spec_cancel``
+     - (1176 - 530 - 35 - 70) / 1.05
+     - 515 ps
+   * - register to ``dsp_credit``
+     - (1176 - 590 - 35 - 70) / 1.05
+     - 458 ps
+   * - ``dsp_data`` PC hash to predictor read address (estimate)
+     - (1176 - 590 - 35 - 55) / 1.05
+     - 472 ps
+   * - predictor or payload read data to register (estimate)
+     - (1176 - 240 - 35 - 30) / 1.05
+     - 830 ps
+   * - register to macro address or write data (estimate)
+     - (1176 - 70 - 35 - 55) / 1.05
+     - 968 ps
+   * - ``clk`` to ``axi_clk`` and back, one ``clk`` period
+     - (1176 - 85 - 70 - 30) / 1.05
+     - 944 ps
+   * - ``s_axi_*`` inputs, 45% of 2,352 ps
+     - (2352 - 1058 - 35 - 30) / 1.05
+     - 1,170 ps
+   * - ``s_axi_*`` outputs
+     - (2352 - 1058 - 35 - 70) / 1.05
+     - 1,132 ps
+   * - ``rst_n`` at 50% of its clock
+     - (1176 - 588 - 35 - 30) / 1.05
+     - 498 ps
+
+The budgets for ``dsp_credit``, the resets and the scan ports are our own,
+since the requirements give none. Credit return belongs to the north dispatch
+interface and takes its 590 ps. Resets and scan signals come from registers
+elsewhere in the core and take half of their clock's period. In mode ``shift``
+the scan ports take half of the 10 ns period, and ``scan_en`` is held by case
+analysis. The outcome row is the tightest. The outcome must reach every entry
+from the east edge, so the outcome and cancel logic sits at the inner corner of
+the north-east quadrant, central to all three quadrants.
+
+Test and scan
+=============
+
+The design is full scan with 8 chains. Chain 7 holds the ``axi_clk`` registers
+(control registers and the AXI slave) and nothing else. Chains 0 to 6 hold all
+the ``clk`` registers, so no chain mixes the two clocks, and their lengths differ
+by at most one flop. The chains are stitched by location after the first global
+placement, and ``scan_out`` is tied low in the RTL until then. In mode ``shift``
+both clock pins run at 100 MHz.
+
+Each dispatch bank's static entry fields sit behind one clock gate
+(``ICGx1_ASAP7_75t_R``) in the ``liq_clock_gate`` wrapper, four in all. The gate
+opens for an allocation in the bank and for an outcome rewrite of one of its
+entries, and its test enable is ``scan_en``, so every gated flop shifts. The bits
+that change every cycle (valid, ready, store wait, issued, woken-by, replay
+counter) run on the free clock. The macros are not in the chains.
+
+Verification plan
+=================
+
+The specification and a SystemVerilog reference model come before the RTL. The
+model works at the ports, cycle by cycle, from the interface document, and the
+self-checking testbench drives the RTL and the model with the same stimulus and
+compares every output in every cycle (issue word fields only when valid is set).
+The testbench is written from the documents by someone other than the RTL's
+author. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and the bench also
+asserts throughout that no two loads issue to one cache bank in one cycle, that
+credits are conserved, and that every ``spec_cancel`` follows its failing load's
+``spec_tag`` by exactly two cycles and never follows a hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - covers
+   * - ``+test=workload``
+     - sustained four loads a cycle, printing ``FIGURE gloads_per_s`` over the
+       steady-state window, and the activity for the power check
+   * - ``+test=replay``
+     - misses, bank conflicts and way mispredicts, cancel of dependents only,
+       dependents picked in P+6
+   * - ``+test=window``
+     - a dependent dispatched at every offset around its producer's ``spec_tag``
+       and cancel, and around ALU tags
+   * - ``+test=flush``
+     - flush in the pick cycle, stale outcome after the entry is refilled,
+       flushes across the ROB wrap, flush mid-traffic with credit conservation
+   * - ``+test=bank_rewrite``
+     - bank rewrite with an allocation into the same cache bank, two rewrites to
+       one bank in one cycle
+   * - ``+test=store_wait``
+     - store resolved one cycle before, in the same cycle as, and after its
+       waiting load's dispatch
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic, sweep, credits and the first access after
+   * - ``+test=reset_axi``
+     - ``axi_rst_n`` alone in mid-traffic and the first access after
+   * - ``+test=regs``
+     - every register, byte strobes, unmapped addresses, read and write in one
+       cycle
+   * - ``+test=training``
+     - predictor training, lowest pipe wins, read and write of one row in one
+       cycle
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - random mixes of all the above
+
+The replay, cancel and flush rules are model-checked in Murphi before the RTL of
+those units, with ``make model``. ``murphi/liq_messages.m`` models the messages
+between the block and its neighbours (dispatch words and credits, speculative
+tags, cancels, outcomes, store resolutions, flushes), and a message that a state
+does not expect is an error. ``murphi/liq_pipeline.m`` models the pipeline cycle
+by cycle from D0 to P+7 with the entries, records and broadcast history, and only
+the stalls and bypasses described here. Both check that no killed or cancelled
+load issues or frees an entry, that no two loads issue to one bank, that credits
+are conserved, and that every load eventually issues and frees its entry. They
+run at the smallest size at which requests collide (two dispatch banks of two
+entries, two pipes, two cache banks, a miss delay of zero or one), and leave out
+payload data, predictor contents (a prediction is a free choice), counters and
+the register block. Each counterexample becomes a case in ``tests/cases/``.
+
+Our own scripts cover what the sign-off command does not measure: the throughput
+sweep (the workload run at 12 and at 24 entries per bank), the floorplan check
+(outline, utilization over the L and per quadrant, halos, pin sides, macro
+orientation, routing layers), the Vt mix, the scan shift simulation through every
+chain, the four-state simulation in which no control output is unknown after
+reset, and the pick-to-port latency of three cycles. Sign-off itself is
+``signoff run`` with the locked limits, whose checks cover the bench, coverage,
+mutants, equivalence, crossings, timing (slack, clocks, sdc, exceptions),
+electrical rules, the layout (placement, macros, grid, routing, ir) and the decks.
+
+Late change
+===========
+
+After sign-off, way-mispredict replay changes. The replayed load then takes the
+actual way from ``oc_data`` and the predictor trains with it. The change is
+applied to the frozen routed database with outline, pins and macro placement
+kept, touches at most 1,000 instances, and is signed off with the same limits.
+The frozen design already registers each pipe's outcome, hit way included, so
+the change is a multiplexer per entry and the training data path.
