@@ -1,0 +1,27 @@
+# Tool commands and their common options, for every make fragment of the project
+
+# Synthesis
+SYNTH ?= gatesyn
+SYNTH_THREADS ?= 4
+SYNTH_VT ?= LVT RVT
+# The lines of the log that give the timing aim and the register proof
+SYNTH_SUMMARY = grep -E 'FLOW-040|PROOF-001'
+SYNTH_RUN = TMPDIR=/tmp SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" $(SYNTH) tools/synth.tcl
+
+# Place and route
+PNR ?= laypnr
+PNR_THREADS ?= 4
+
+# Simulation
+SIM ?= poppy
+SIM_THREADS ?= 4
+
+# Equivalence
+EQUIV ?= eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+EQUIV_RUN = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	bash tools/equiv/run.sh
+
+-include tools/sim.mk
+-include tools/pnr.mk
