@@ -1,0 +1,112 @@
+# Bighorn-LIQ block constraints, times in ps and loads in fF
+
+# LIQ_MODE selects the mode: func (the default), shift or layout. The layout flow uses layout, which is func with
+# scan_en left free, so that repair also sees the shift paths and pads their hold.
+if {[info exists ::LIQ_MODE]} {
+    set mode $::LIQ_MODE
+} elseif {[info exists ::env(LIQ_MODE)]} {
+    set mode $::env(LIQ_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift layout}} {
+    error "liq.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "shift"} {
+    set clk_period 10000
+    set axi_period 10000
+} else {
+    set clk_period 1176
+    set axi_period [expr {2 * $clk_period}]
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The integration allows the clk and axi_clk pins to arrive up to 50 ps apart, so paths between the two clocks
+# carry 50 ps of uncertainty on top of the usual figures.
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -from $launch -to $capture -setup [expr {35 + 50}]
+    set_clock_uncertainty -from $launch -to $capture -hold [expr {8 + 50}]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register-file macros have a typical view only, so their arcs carry twice the usual derate.
+foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Scan enable
+if {$mode eq "func"} {
+    # Functional operation holds scan enable low, which also leaves each bank clock gate to its functional enable.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Scan shift holds scan enable high, which opens the bank clock gates and routes every flop from its scan input.
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Scan enable settles for several cycles before a shift or a capture, so the layout gives its tree about the
+    # shift period (eight clk cycles, four axi_clk cycles) and keeps each hold check at the launch edge.
+    set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold -end 7 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks axi_clk]
+    set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks axi_clk]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers. That arrival exists only once the tree is built,
+# so a flow reads this file again after clock tree synthesis with ::clock_tree_built set to 1.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+proc port_budget {direction reference late ports} {
+    set_${direction}_delay {*}$reference -max $late $ports
+    set_${direction}_delay {*}$reference -min 0 $ports
+}
+
+# North edge: dispatch, resolved stores, flush
+port_budget input $core 590 [get_ports dsp_data*]
+port_budget output $core 590 [get_ports dsp_credit*]
+port_budget input $core 420 [get_ports {st_resolved* flush*}]
+
+# East edge: issue and outcome
+port_budget output $core 470 [get_ports iss_data*]
+port_budget input $core 640 [get_ports oc_data*]
+
+# Notch edges: integer scheduler
+port_budget input $core 530 [get_ports alu_tag*]
+port_budget output $core 530 [get_ports {spec_tag* spec_cancel*}]
+
+# South edge: AXI4-Lite register block
+set axi_budget [expr {0.45 * $axi_period}]
+port_budget input $axi $axi_budget [get_ports -filter "direction == input" s_axi_*]
+port_budget output $axi $axi_budget [get_ports -filter "direction == output" s_axi_*]
+
+# South edge: resets
+port_budget input $core [expr {0.5 * $clk_period}] [get_ports rst_n]
+port_budget input $axi [expr {0.5 * $axi_period}] [get_ports axi_rst_n]
+
+# South edge: scan. The stitching puts the register block's axi_clk flops on the last chain and clk flops on the
+# others, so each port follows its chain's clock.
+set axi_chain 7
+set clk_chains [lsearch -all -inline -not -exact {0 1 2 3 4 5 6 7} $axi_chain]
+port_budget input $core [expr {0.5 * $clk_period}] [get_ports scan_en]
+foreach chain $clk_chains {
+    port_budget input $core [expr {0.5 * $clk_period}] [get_ports "scan_in\[$chain\]"]
+    port_budget output $core [expr {0.5 * $clk_period}] [get_ports "scan_out\[$chain\]"]
+}
+port_budget input $axi [expr {0.5 * $axi_period}] [get_ports "scan_in\[$axi_chain\]"]
+port_budget output $axi [expr {0.5 * $axi_period}] [get_ports "scan_out\[$axi_chain\]"]
