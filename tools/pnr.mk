@@ -1,0 +1,9 @@
+# Place and route tool and its own options
+
+PNR := laypnr
+PNR_THREADS := 8
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# The tree builder spends skew on timing unless bounded; the bound keeps the macro clock pins and the
+# port registers near the mean arrival.
+PNR_CTS_OPTIONS := -max_skew 40
