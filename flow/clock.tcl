@@ -1,0 +1,44 @@
+# Clock tree and timing repair
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Clock wires are priced on M5, whose resistance is well below the platform's clock estimate.
+set_wire_rc -clock -layer $cts_wire_layer
+
+# Macro clock pins
+# The 40 macro clock pins load 25 fF each and sit beside the issue registers, so they stay sinks of the
+# register tree with their real load. Skew at those registers is read back below.
+set macro_pins [get_pins -of_objects [get_cells -filter "is_macro"] -filter "is_clock"]
+puts "macro clock pins: [llength $macro_pins]"
+
+# Options of the tool's own tree builder, such as a skew bound, come from the make include of the tools.
+set tool_options {}
+if {[info exists ::env(FLOW_CTS_OPTIONS)]} {
+  set tool_options $::env(FLOW_CTS_OPTIONS)
+}
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets {*}$tool_options
+set_propagated_clock [all_clocks]
+
+# Port budgets now count from the mean arrival at the registers, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage 9_clock
+
+estimate_parasitics -placement
+report_stage 9_clock
+set file [open $report_dir/9_clock_skew.rpt w]
+close $file
+report_clock_skew -setup -digits 3 >> $report_dir/9_clock_skew.rpt
+report_clock_skew -hold -digits 3 >> $report_dir/9_clock_skew.rpt
+report_clock_latency -digits 3 >> $report_dir/9_clock_skew.rpt
+foreach pin [lrange $macro_pins 0 3] {
+  report_checks -path_delay min -through $pin -digits 3 >> $report_dir/9_clock_skew.rpt
+}

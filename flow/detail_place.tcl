@@ -1,0 +1,23 @@
+# Placement repair and legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# One tie cell per load, next to it
+foreach cell [lsort -unique [lmap inst [get_cells -filter "ref_name =~ TIE*"] { get_property $inst ref_name }]] {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  set port [lindex [get_lib_pins -of_objects $lib_cell] 0]
+  repair_tie_fanout -separation 2 [get_name [get_property $lib_cell library]]/$cell/[get_name $port]
+}
+
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 8_detail_place
+
+estimate_parasitics -placement
+report_stage 8_detail_place

@@ -1,0 +1,110 @@
+# Pins by edge, from the data flow
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set side $die_side
+set half [expr {$side / 2.0}]
+
+proc port_names {pattern} {
+  lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]
+}
+
+proc macro_span {cell axis} {
+  set low 1e9
+  set high -1e9
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    set box [$inst getBBox]
+    if {$axis eq "x"} {
+      set low [expr {min($low, [$box xMin])}]
+      set high [expr {max($high, [$box xMax])}]
+    } else {
+      set low [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+  }
+  list [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]
+}
+
+proc lane_ports {pattern width lanes} {
+  set names {}
+  foreach lane $lanes {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend names [string map [list * [expr {$lane * $width + $bit}]] $pattern]
+    }
+  }
+  return $names
+}
+
+# North edge
+# Slots 0 and 1 write the north-west banks and slots 2 and 3 the south-east ones, so their dispatch pins
+# sit west and east of the inner corner. Store resolution and flush reach every entry and sit at the corner.
+# The predictor columns block M1 to M4 along the west end of the edge.
+set predictor_east [lindex [macro_span $predictor_cell x] 1]
+set west_start [expr {ceil($predictor_east + 1)}]
+set corner_west [expr {$half - 8}]
+set corner_east [expr {$half + 8}]
+set north_end [expr {$side - $pin_corner_avoid}]
+set_io_pin_constraint -region top:$west_start-$corner_west \
+  -pin_names [concat [lane_ports {dsp_data[*]} 64 {0 1}] {dsp_credit[0] dsp_credit[1]}]
+set_io_pin_constraint -region top:$corner_west-$corner_east \
+  -pin_names [concat [port_names st_resolved*] [port_names flush*]]
+set_io_pin_constraint -region top:$corner_east-$north_end \
+  -pin_names [concat [lane_ports {dsp_data[*]} 64 {2 3}] {dsp_credit[2] dsp_credit[3]}]
+
+# East edge
+# Issue and outcome pins stay clear of the payload column that is flush with the edge.
+set payload_top [lindex [macro_span $payload_cell y] 1]
+set east_start [expr {ceil($payload_top + 1)}]
+set east_end [expr {$side - $pin_corner_avoid}]
+set_io_pin_constraint -region right:$east_start-$east_end \
+  -pin_names [concat [port_names iss_data*] [port_names oc_data*]]
+
+# South edge of the east leg
+set south_start [expr {$half + $pin_corner_avoid}]
+set south_end [expr {$side - $pin_corner_avoid}]
+set_io_pin_constraint -region bottom:$south_start-$south_end \
+  -pin_names [concat [port_names s_axi_*] [port_names scan_*] {clk axi_clk rst_n axi_rst_n}]
+
+# Notch edges
+# Wakeup tags from the integer scheduler enter the north leg's south edge, and speculative tags and
+# cancels leave from the east leg's west edge, each starting next to the inner corner.
+set tech [ord::get_db_tech]
+proc notch_pins {names layer_name edge} {
+  set layer [$::tech findLayer $layer_name]
+  set width [ord::dbu_to_microns [$layer getWidth]]
+  set length [expr {4 * $width}]
+  set grid [$::block findTrackGrid $layer]
+  if {$edge eq "south"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set step [expr {round($::notch_pin_pitch / [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]])}]
+  set limit [expr {$::half - $::notch_corner_gap}]
+  set slots {}
+  foreach track $tracks {
+    set at [ord::dbu_to_microns $track]
+    if {$at < $limit} {
+      lappend slots $at
+    }
+  }
+  set slots [lsort -real -decreasing $slots]
+  set index 0
+  foreach name $names {
+    set at [lindex $slots [expr {$index * $step}]]
+    if {$edge eq "south"} {
+      place_pin -pin_name $name -layer $layer_name -location [list $at [expr {$::half + $length / 2}]] -pin_size [list $width $length]
+    } else {
+      place_pin -pin_name $name -layer $layer_name -location [list [expr {$::half + $length / 2}] $at] -pin_size [list $length $width]
+    }
+    incr index
+  }
+}
+notch_pins [port_names alu_tag*] $pin_layer_ver south
+notch_pins [concat [port_names spec_tag*] [port_names spec_cancel*]] $pin_layer_hor west
+
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance $pin_corner_avoid
+
+save_stage 3_pins

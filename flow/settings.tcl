@@ -1,0 +1,106 @@
+# Bighorn-LIQ layout settings, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs [lmap tag $vt_tags { file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set macro_cells {fakeregfile_128x64 fakeregfile_32x46}
+set macro_lefs [lmap cell $macro_cells { file join $platform_dir lef $cell.lef }]
+set macro_libs [lmap cell $macro_cells { file join $platform_dir lib NLDM $cell.lib }]
+set site asap7sc7p5t
+
+# Corners
+proc corner_libs {corner} {
+  set dir $::platform_dir/lib/NLDM
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libs $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    lappend libs $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+set corners {slow SS fast FF}
+
+# Cells kept out of repair and the clock tree
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC*}
+
+# Outline
+# The L is a square less its south-west quadrant. The side is chosen so that the core L, less the macros
+# and their halos, holds the standard cells after scan at 47%.
+set die_side 170.64
+set core_margin 1.08
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_hor M4
+set pin_layer_ver M5
+
+# Macros
+set predictor_cell fakeregfile_128x64
+set payload_cell fakeregfile_32x46
+set predictor_channel 16.74
+set payload_channel 16.74
+set macro_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0
+
+# Pins
+set pin_corner_avoid 2.0
+set notch_pin_pitch 0.384
+set notch_corner_gap 4.0
+
+# Power grid
+set rail_width 0.018
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 10.8
+set macro_m5_width 0.12
+set macro_m6_width 0.288
+set macro_m7_width 0.544
+set predictor_strap_pitch 6.48
+set payload_strap_pitch 4.32
+
+# Scan
+set scan_chains 8
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_port_buffer BUFx2_ASAP7_75t_R
+
+# Global placement
+set bank_regions {
+  north {{bank\[0\].*} {bank\[1\].*}}
+  east {{bank\[2\].*} {bank\[3\].*}}
+}
+set bank_density 0.55
+set predictor_logic {u_predictor.*}
+set predictor_logic_density 0.5
+set place_density 0.60
+
+# Placement repair
+set slew_margin 10
+set cap_margin 10
+
+# Clock tree
+set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_wire_layer M5
+set hold_margin 10
+set setup_margin 0
+
+# Routing
+# Detailed routing stops after this many rounds, so that a crowded layout still ends with a record.
+set route_iterations 12
+set route_adjust {M2 0.35 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+# Each row takes fill of its own threshold implant
+set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# M8 and M9 carry no resistance in the kit's RC file, which stops grid analysis
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3

@@ -1,0 +1,81 @@
+# Layout stages, each saved as a database and a DEF
+
+ifndef PNR_RUN
+include tools/pnr.mk
+endif
+
+FLOW_OUT ?= build/flow
+FLOW_DIR ?= flow
+FLOW_NETLIST ?= build/synth/liq.v
+FLOW_SDC ?= constraints/liq.sdc
+OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(FLOW_SDC)
+
+# Content stamps
+# A stamp is rewritten only when its file's content changes, so a stage reruns on new content, not on a new date.
+FLOW_SUMS := $(FLOW_OUT)/sums
+$(FLOW_SUMS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+flow_sums = $(addprefix $(FLOW_SUMS)/,$(addsuffix .sum,$(1)))
+
+FORCE:
+
+# A stage that fails leaves no database behind, so make never takes it for done
+.DELETE_ON_ERROR:
+
+# Stage NAME from SCRIPT, after stage BEFORE (none for the first), with further inputs
+define flow_stage
+$(FLOW_OUT)/$(1).odb: $(call flow_sums,$(FLOW_COMMON) $(FLOW_DIR)/$(2).tcl $(if $(3),$(FLOW_OUT)/$(3).odb,$(FLOW_NETLIST)) $(4))
+	@mkdir -p $(FLOW_OUT)/logs
+	FLOW_RUN_DIR=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
+	  FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" \
+	  $(if $(3),FLOW_DB_IN=$(FLOW_OUT)/$(3).odb) \
+	  $(PNR_RUN) $(FLOW_DIR)/$(2).tcl > $(FLOW_OUT)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_OUT)/logs/$(1).log; exit 1)
+
+flow-$(2): $(FLOW_OUT)/$(1).odb
+.PHONY: flow-$(2)
+endef
+
+$(eval $(call flow_stage,1_floorplan,floorplan,))
+$(eval $(call flow_stage,2_macros,macros,1_floorplan))
+$(eval $(call flow_stage,3_pins,pins,2_macros))
+$(eval $(call flow_stage,4_power,power,3_pins))
+$(eval $(call flow_stage,5_scan_swap,scan_swap,4_power))
+$(eval $(call flow_stage,6_place,place,5_scan_swap))
+$(eval $(call flow_stage,7_scan_stitch,scan_stitch,6_place))
+$(eval $(call flow_stage,8_detail_place,detail_place,7_scan_stitch))
+$(eval $(call flow_stage,9_clock,clock,8_detail_place,tools/pnr.mk))
+$(eval $(call flow_stage,10_route,route,9_clock))
+$(eval $(call flow_stage,11_finish,finish,10_route))
+
+# Placed design checks and picture
+$(FLOW_OUT)/reports/floorplan_check.txt: $(call flow_sums,scripts/floorplan_check.tcl $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/8_detail_place.odb)
+	@mkdir -p $(@D)
+	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_DEF=$(FLOW_OUT)/8_detail_place.def \
+	  $(OPENROAD) -no_splash -exit scripts/floorplan_check.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
+	mv $@.log $@
+
+$(FLOW_OUT)/reports/vt_mix.txt: $(call flow_sums,scripts/vt_mix.py $(FLOW_OUT)/8_detail_place.odb)
+	@mkdir -p $(@D)
+	python3 scripts/vt_mix.py $(FLOW_OUT)/8_detail_place.def > $@.log || (cat $@.log; exit 1)
+	mv $@.log $@
+
+$(FLOW_OUT)/layout.png: $(call flow_sums,scripts/layout_picture.tcl $(FLOW_OUT)/8_detail_place.odb)
+	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_DEF=$(FLOW_OUT)/8_detail_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(FLOW_OUT)/logs/layout_picture.log 2>&1
+
+flow-check: $(FLOW_OUT)/reports/floorplan_check.txt $(FLOW_OUT)/reports/vt_mix.txt
+flow-picture: $(FLOW_OUT)/layout.png
+
+# Final layout
+$(FLOW_OUT)/final.gds: $(call flow_sums,scripts/gds_merge.py $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/11_finish.odb)
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/final.def $@ > $(FLOW_OUT)/logs/gds_merge.log 2>&1
+
+flow: $(FLOW_OUT)/final.gds
+
+.PHONY: flow flow-check flow-picture FORCE

@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+"""Share of each threshold voltage among the standard cells of a DEF; fails when SLVT holds over 32%."""
+
+import re
+import sys
+from collections import Counter
+
+SLVT_LIMIT_PCT = 32.0
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+
+
+def count_flavors(path):
+    counts = Counter()
+    in_components = False
+    component = re.compile(r"^\s*-\s+\S+\s+(\S+)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not in_components:
+                continue
+            match = component.match(line)
+            if not match:
+                continue
+            master = match.group(1)
+            if master.startswith(PHYSICAL):
+                continue
+            flavor = re.search(r"_ASAP7_75t_([A-Z]+)$", master)
+            if flavor:
+                counts[FLAVORS.get(flavor.group(1), flavor.group(1))] += 1
+    return counts
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: vt_mix.py DESIGN.def")
+    counts = count_flavors(sys.argv[1])
+    total = sum(counts.values())
+    if total == 0:
+        print("FAIL no standard cells found")
+        return 1
+    for flavor in ("RVT", "LVT", "SLVT", "SRAM"):
+        if counts[flavor]:
+            print(f"{flavor:5s} {counts[flavor]:7d} {100.0 * counts[flavor] / total:6.2f}%")
+    print(f"cells {total:7d}")
+    slvt = 100.0 * counts["SLVT"] / total
+    if slvt > SLVT_LIMIT_PCT:
+        print(f"FAIL SLVT holds {slvt:.2f}% of the cells, above {SLVT_LIMIT_PCT:.0f}%")
+        return 1
+    print(f"vt mix: pass, SLVT {slvt:.2f}% of at most {SLVT_LIMIT_PCT:.0f}%")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
