@@ -11,7 +11,7 @@ include tools/tools.mk
 
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help lint check bench mutants ci signoff model lock
+.PHONY: help lint check mutants ci signoff model lock
 
 help:
 	@echo "make lint | bench | mutants | synth | place | route | signoff | ci | model"
@@ -32,3 +32,7 @@ mutants:
 
 signoff:
 	signoff run $(CONFIG) -j $(JOBS)
+
+# Protocol models, outside CI (Debian package rumur)
+model:
+	murphi/run.sh
