@@ -56,9 +56,9 @@ the first plan, and rows S1 and S2 from a second review of the fixed plan.
        load-queue ID and a reused destination tag, and its outcome could free a
        new load in the refilled entry.
      - serious
-     - The registered flush is applied again to the records opened in the next
-       cycle, and outcomes act only through records, so a killed load's outcome
-       is dropped.
+     - A load that the flush kills in its pick cycle is left out of the
+       registered pick and opens no record. Outcomes act only through records,
+       so a killed load's outcome is dropped.
      - ``test=flush`` (flush in the pick cycle, refilled entry before the stale
        outcome) with the credit-conservation assertion
    * - R5
@@ -81,19 +81,21 @@ the first plan, and rows S1 and S2 from a second review of the fixed plan.
      - A bank-conflict replay kept its old same-bank bits. The load, now in
        bank 5, and another bank-5 load could both win in one cycle.
      - moderate
-     - The bank and the same-bank bits are rewritten from the registered outcome
-       at the end of P+7, and the load is pickable from P+8.
-     - ``test=replay``, ``test=bank_rewrite``, never-two-in-one-bank assertion
+     - The bank register is rewritten from the registered outcome at the end of
+       P+7, and the load is pickable from P+8. The picker stores no same-bank
+       bits. It decodes every entry's cache bank from the entry's bank register
+       in every cycle, so no stale relation can exist.
+     - ``test=replay``, ``test=bank_rewrite``, never-two-in-one-bank assertions
+       in the bench and the picker; ``murphi/liq_pipeline.m``
    * - R8
      - The east leg held 76% of the cells and all sixteen payload macros, while
        the picker alone needs about 80% of the corner quadrant at 47%, so the
        wire-bound logic sat in the densest region.
      - moderate
-     - The matrix rows live with their entries. The corner quadrant takes the
-       rest of the pick logic, the outcome and cancel logic that feeds it, and
-       the payload columns of pipes 0 and 1 on the east edge, so the payload
-       macros are split by pipe between the two east-leg quadrants. Utilization
-       is held per quadrant.
+     - The corner quadrant is kept for the pick logic and the outcome and cancel
+       logic that feeds it. The payload macros stand in four columns, one per
+       pipe, against the east edge at the north end of the south-east quadrant.
+       Utilization is held per quadrant.
      - floorplan check (per-quadrant utilization at placement); the placement
        run record in ``runs/``
    * - R9
@@ -119,8 +121,8 @@ the first plan, and rows S1 and S2 from a second review of the fixed plan.
      - None. The requirements make entries per bank the sizing parameter, with
        12 to 24 accepted, and with the 10-cycle loop the rate is the same over
        that range, so no function is added for size.
-     - the sizing record in ``runs/`` from the first synthesis; the throughput
-       sweep
+     - the run record "Sizing of the entry array" (14 entries per bank, 48,611
+       cells); the throughput sweep
    * - R12
      - The flush compare by ROB ID with a wrap bit is correct only with at most
        128 instructions in flight.
@@ -132,9 +134,11 @@ the first plan, and rows S1 and S2 from a second review of the fixed plan.
        or two rewrites into one bank in one cycle, left same-bank bits computed
        from the old banks, so two loads could issue to one bank.
      - serious
-     - Same-bank bits are computed from the banks that both entries hold after
-       the edge, covering every allocation and rewrite of the cycle.
-     - ``test=bank_rewrite`` with the never-two-in-one-bank assertion
+     - Fixed by construction. The picker holds no same-bank bits and decodes
+       every entry's bank from its bank register in every cycle, and those
+       registers already hold every allocation and rewrite of the cycle before.
+     - ``test=bank_rewrite`` with the never-two-in-one-bank assertion, kept as
+       coverage
    * - S2
      - Paths between ``clk`` and ``axi_clk`` were signed off with no allowance
        for an offset between the two clock pins at integration.

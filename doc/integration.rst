@@ -26,8 +26,8 @@ and M9.
      - ``dsp_data``, ``dsp_credit``, ``st_resolved``, ``flush``, to dispatch
        and the store unit
    * - east
-     - ``iss_data`` and ``oc_data``, to the address pipes, grouped by pipe with
-       pipes 0 and 1 in the northern half
+     - ``iss_data`` and ``oc_data``, to the address pipes, along the
+       north-east quadrant, north of the payload macros
    * - notch edges
      - ``alu_tag`` on the horizontal edge and ``spec_tag``, ``spec_cancel`` on
        the vertical edge, all near the inner corner, to the integer scheduler
@@ -53,18 +53,28 @@ Resets
 
 ``rst_n`` (core) and ``axi_rst_n`` (register block) are active low and
 synchronous to their own clocks, and come from registers elsewhere in the core.
-Either can be asserted alone. ``rst_n`` must stay low for at least one whole
-``axi_clk`` cycle. The block takes no transfer on a port while the logic behind
-it is in reset.
+Either can be asserted alone. The block takes no transfer on a port while the
+logic behind it is in reset.
+
+The register block samples both resets at ``axi_clk`` edges. In every
+``axi_clk`` cycle after an edge at which either was low it is held in reset, and
+its AXI ready signals are low. A reset acts one edge after it is sampled, so a
+transfer that completes at that edge takes effect first. For the register block
+to see it, ``rst_n`` must stay low for at least one whole ``axi_clk`` cycle.
+``rst_n`` alone clears the event counters and keeps a pending AXI response,
+since the AXI master is not reset with the core. ``axi_rst_n`` returns the
+control registers to their reset values and drops a pending response, so the
+master must not wait for a response that is outstanding when it asserts
+``axi_rst_n``.
 
 Credits at start-up
 ===================
 
 The core holds no dispatch credits after ``rst_n``. The block first sweeps its
-predictor and then returns ``ENTRIES_PER_BANK`` credits per dispatch bank, one
-per cycle, so the core needs no copy of the sizing parameter. Software can read
-the size in the ``CONFIG`` register. The core must treat its credits as lost
-whenever it asserts ``rst_n``.
+predictor for 128 cycles and then returns ``ENTRIES_PER_BANK`` credits per
+dispatch bank (14 in this build), one per cycle, so the core needs no copy of the
+sizing parameter. Software can read the size in the ``CONFIG`` register. The
+core must treat its credits as lost whenever it asserts ``rst_n``.
 
 What the neighbours guarantee
 =============================
@@ -77,6 +87,8 @@ only under them:
 * The core keeps at most 128 instructions in flight, gives each tag to one
   producer at a time, and dispatches loads in program order, each with a credit of
   its bank and with base ready and store wait by the window rule.
+* A tag freed by a flush in cycle f is not the base tag of a word sent before
+  cycle f+2, and no word's base ready counts a broadcast of a flushed producer.
 * The address pipes return exactly one outcome for each issued load, on its lane,
   three cycles after the issue word.
 * The clock unit keeps the ``clk`` to ``axi_clk`` offset within 50 ps.

@@ -330,7 +330,9 @@ Wakeup and the window rule
 An entry becomes ready at the end of a cycle in which its base tag is not zero and
 equals an ``alu_tag`` lane or a ``spec_tag`` lane of that cycle. A wake by
 ``spec_tag`` lane p marks the entry as woken by pipe p for the following cycle
-only. A load whose base tag is 0 and whose base ready is 0 is never woken.
+only, even when the entry is already ready. A wake and a cancel of the same
+entry in one cycle leave it ready. A load whose base tag is 0 and whose base
+ready is 0 is never woken.
 
 The word of cycle t already counts every broadcast seen at the ports up to and
 including cycle t-2, and none after. The block applies the rest to the load while
@@ -376,9 +378,10 @@ An entry requests in a cycle when it is valid, ready, not waiting for a store, n
 issued and its replay delay has run out. A cancel in the same cycle does not take
 away the request, and wins at the edge as described under cancels.
 
-For each cache bank (the entry's predicted bank), the oldest request wins. Of
-these winners the oldest N issue, where N is set by ``PICK.LIMIT``. The oldest
-issued load goes to pipe 0, the next to pipe 1, and so on. Age is dispatch order:
+For each cache bank (the entry's predicted bank as it stands at the start of the
+cycle), the oldest request wins. Of these winners the oldest N issue, where N is
+set by ``PICK.LIMIT``. The oldest issued load goes to pipe 0, the next to pipe 1,
+and so on. Age is dispatch order:
 a load from an earlier cycle is older, and within a cycle a lower slot is older.
 Since loads are dispatched in program order, this is also ROB ID order. Two loads
 never issue to one cache bank in one cycle. A picked entry is issued from the end
@@ -424,11 +427,12 @@ record and a matching valid outcome:
      - freed at the end of P+6
      -
    * - way mispredict
-     - way valid and issued cleared at the end of P+6, predicted way kept
+     - issued cleared at the end of P+6, predicted way kept, and the next issue
+       of the load carries way valid 0
      - from P+7
    * - bank conflict
-     - predicted bank set to the actual bank, same-bank relations recomputed,
-       issued cleared, at the end of P+7 from the registered outcome
+     - predicted bank set to the actual bank and issued cleared, at the end of
+       P+7 from the registered outcome, and picked in the new bank from P+8
      - from P+8
    * - miss, missing or mismatched outcome
      - replay delay loaded from ``MISS_DELAY`` and issued cleared at the end of P+7
@@ -487,9 +491,9 @@ Flush
 A valid ``flush`` with ROB ID r in cycle t kills every entry, the word on
 ``dsp_data`` in t, every D1 load and every in-flight record whose ROB ID is r or
 younger. Killed entries are freed at the end of t. A flush wins over every other
-change to the same entry or load in that cycle. In t+1 the flush is applied again,
-from its register, to the records opened in t+1, which are the loads picked in t.
-Words that arrive in t+1 or later are not touched by it.
+change to the same entry or load in that cycle. A load picked in t that the flush
+kills never issues, and its lane of ``iss_data`` shows valid 0 in t+3, as for
+a record killed in t+1. Words that arrive in t+1 or later are not touched by it.
 
 A record killed by the end of P+2 shows valid 0 on ``iss_data``. A record killed
 in P+3 or P+4 issued, but sends no ``spec_tag``. A record killed in P+5 or P+6
@@ -543,52 +547,62 @@ Every response is OKAY (0).
    * - 0x00C
      - CONFIG
      - RO
-     - ``ENTRIES_PER_BANK``
+     - ``ENTRIES_PER_BANK`` (14)
      - [7:0] entries per dispatch bank
    * - 0x040 + 4k, k = 0 to 7
      - COUNT_k
      - RW
      - 0x0
-     - [31:0] event counter, cleared by a write with any strobe set
+     - [31:0] event counter, a write clears the bytes whose strobe is set
 
 The counters live in the ``clk`` domain, add the number of events of every
-cycle and wrap at 2^32.
+cycle and wrap at 2^32. An event is added at the end of the cycle given in the
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 8 62 30
 
    * - k
      - counts
+     - added at the end of
    * - 0
-     - valid dispatch words taken (including those killed later)
+     - valid dispatch words taken, including those killed in D0 or later
+     - D1, the cycle after the word
    * - 1
      - ``iss_data`` lanes with valid 1
+     - P+3, the cycle of the issue word
    * - 2
      - hits of live records
+     - P+7
    * - 3
      - misses of live records, including missing and mismatched outcomes
+     - P+7
    * - 4
      - bank conflicts of live records
+     - P+7
    * - 5
      - way mispredicts of live records
+     - P+7
    * - 6
      - ``spec_cancel`` bits set
+     - P+7, the cycle of the cancel
    * - 7
      - loads killed by flush, each once (entries and D0 and D1 loads)
+     - the cycle after the flush
 
 A write is taken in the ``axi_clk`` cycle in which ``s_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wvalid`` and ``s_axi_wready`` are all high. The two
-ready signals rise together, for one cycle per write, only when both valid
-signals are high, no write response is pending and neither reset is asserted,
-and they rise in that cycle or the next. ``s_axi_bvalid`` rises in the cycle
-after the write is taken and stays high until ``s_axi_bready``. A read is taken
-in the cycle in which ``s_axi_arvalid`` and ``s_axi_arready`` are high.
-``s_axi_arready`` rises only when ``s_axi_arvalid`` is high, no read response is
-pending and neither reset is asserted, in that cycle or the next.
-``s_axi_rvalid`` rises in the cycle after the read is taken, and ``s_axi_rdata``
-holds its value until ``s_axi_rready``. A read taken after a write's response
-returns the written value.
+ready signals come from one register. They rise together, for one cycle per
+write, in the cycle after an ``axi_clk`` edge at which both valid signals were
+high, no write response was pending and both resets were high. ``s_axi_bvalid``
+rises in the cycle after the write is taken and stays high until
+``s_axi_bready``. A read is taken in the cycle in which ``s_axi_arvalid`` and
+``s_axi_arready`` are high. ``s_axi_arready`` rises for one cycle in the cycle
+after an edge at which ``s_axi_arvalid`` was high, no read response was pending
+and both resets were high. ``s_axi_rvalid`` rises in the cycle after the read is
+taken, and ``s_axi_rdata`` holds its value until ``s_axi_rready``. A read taken
+after a write's response returns the written value.
 
 A new control value is used by the core from a ``clk`` cycle no later than two
 ``axi_clk`` cycles after the write is taken. A counter read returns a value that
@@ -618,7 +632,8 @@ Where requests meet
        or D1, loses ready (and issued) at the end of P+6.
    * - wake and cancel of one entry by different tags in one cycle
      - This cannot occur while each tag names one producer, since a failed
-       load's tag is broadcast again at P+12 at the earliest. The order is free.
+       load's tag is broadcast again at P+12 at the earliest. If it did, the
+       wake would win and the entry would stay ready.
    * - cancel and pick of one entry in one cycle
      - the cancel wins: the entry ends the cycle not ready and not issued, the
        pick's pipe shows valid 0 three cycles later, and no other load takes
@@ -629,14 +644,17 @@ Where requests meet
    * - training write and predictor read of one row in one cycle
      - the read returns the row as it was before the write
    * - bank rewrite and an allocation into the same cache bank in one cycle
-     - same-bank relations are computed from the banks both entries hold after
-       the edge, so the two never issue together
+     - every pick takes each entry's bank as it stands at the start of the
+       cycle, so from P+8 both loads are in the same cache bank and never issue
+       together
    * - two bank rewrites into one cache bank in one cycle
-     - as above, covering every allocation and rewrite of the cycle
+     - as above, so from the next cycle both loads are in that bank and at
+       most one of them issues per cycle
    * - several training candidates in one cycle
      - the lowest pipe is written, the others are dropped
    * - flush and a bank rewrite or miss delay of one entry in P+7
-     - the flush wins and the entry is freed
+     - the flush wins and the entry is freed. The ``spec_cancel`` and the
+       training write of that cycle still go out.
    * - AXI read and write in one cycle
      - Both are taken. For the same register the read returns the old or the
        new value (order free).
@@ -654,8 +672,12 @@ Resets
 Both resets are synchronous and active low. No port takes a transfer while the
 logic behind it is in reset: while ``rst_n`` is low, and during the sweep after
 it, ``dsp_data``, ``oc_data``, ``alu_tag``, ``st_resolved`` and ``flush`` are
-ignored and no credit is sent, and while either reset is low the AXI ready
-signals stay low.
+ignored and no credit is sent. Both resets are sampled at ``axi_clk`` edges, and
+in every ``axi_clk`` cycle that follows an edge at which either was low the
+register block is held in reset and its ready signals are low. A reset acts one
+edge after it is sampled, so a transfer that completes at the sampling edge
+takes effect first. In the cycle in which a reset is first asserted, before it
+is sampled, ready can still be high.
 
 .. list-table::
    :header-rows: 1
@@ -666,9 +688,11 @@ signals stay low.
    * - ``rst_n`` alone
      - Every load, record, history entry, backlog and counter is dropped. While
        it is low, ``iss_data`` valid, ``spec_tag``, ``spec_cancel`` and
-       ``dsp_credit`` are 0, the AXI ready signals are low and a pending AXI
-       response is dropped. The control registers keep their values. After it
-       ends the predictor is swept to zero, and then every bank sends
+       ``dsp_credit`` are 0 and the AXI ready signals are low. A pending AXI
+       response is kept, since the master is not reset, and the counters clear
+       from the ``axi_clk`` sample of ``rst_n``. The control registers keep
+       their values. After it ends the predictor is swept to zero, and then
+       every bank sends
        ``ENTRIES_PER_BANK`` credits, one per cycle. Counting the first ``clk``
        cycle with ``rst_n`` high as cycle 1, the first credit of all four banks
        comes in the same cycle, between cycles 129 and 136. The AXI slave takes
@@ -683,8 +707,8 @@ signals stay low.
        is taken normally.
 
 The core must treat its credits as lost when it asserts ``rst_n``, and an AXI
-master must not wait for a response to a transfer outstanding when either reset
-is asserted.
+master must not wait for a response to a transfer outstanding when
+``axi_rst_n`` is asserted.
 
 Conditions on the neighbours
 ============================
@@ -708,9 +732,12 @@ The block is correct only if its neighbours keep these conditions.
      - At most 128 instructions are in flight, so that ROB ID compares with the
        wrap bit hold.
    * - core
-     - A tag names one producer at a time. A tag freed by a flush is not the
-       base tag of a word sent in the cycle after that flush, because the block
-       applies the speculative tags of the cycle before a word to it.
+     - A tag names one producer at a time. A tag freed by a flush in cycle f
+       is not the base tag of a word sent before cycle f+2, and the base ready
+       of a word counts no broadcast of a flushed producer. A ``spec_tag`` sent
+       in cycle f cannot be stopped by that flush, and the block applies the
+       speculative tags of the cycle before a word to it, so an earlier reuse
+       would wake the word on the killed load's tag with no cancel to follow.
    * - address pipes
      - For every issue word with valid 1 on lane p in cycle c, exactly one outcome
        arrives on ``oc_data`` lane p in c+3 with the same entry ID, and no outcome

@@ -7,11 +7,12 @@ Design
 
 Bighorn-LIQ is the load issue queue of a wide out-of-order server core. Every
 core carries one. The queue accepts up to four loads a cycle from dispatch,
-holds up to 64 of them until their base register is ready, and sends up to
-four a cycle to the four load pipes of the address unit. The data cache has
-8 banks of 4 ways, and the queue never sends two loads to one cache bank in one
-cycle. It knows the bank, and usually the way, of each load ahead of time from
-a bank and way predictor indexed by a hash of the load's PC.
+holds up to 56 of them (four dispatch banks of 14) until their base register
+is ready, and sends up to four a cycle to the four load pipes of the address
+unit. The data cache has 8 banks of 4 ways, and the queue never sends two loads
+to one cache bank in one cycle. It knows the bank, and usually the way, of each
+load ahead of time from a bank and way predictor indexed by a hash of the load's
+PC.
 
 Two ideas come from "Practice is the best classroom: lessons of Loongson
 processor design" (story 8, load-to-use latency). In the core described there,
@@ -61,16 +62,18 @@ ports and in the block's registers.
    * - D1
      - The predictor row is out of the macro and the slot's 8-bit lane is
        selected. The load is allocated in its dispatch bank and written with its
-       prediction, age and same-bank bits. Its payload is written into the four
-       payload macros of that bank.
+       prediction, and its age bits are set against every other entry. Its
+       payload is written into the four payload macros of that bank.
    * - D2
      - Earliest pick.
    * - P
-     - Pick, in one cycle: request bits, same-bank oldest per cache bank, oldest
-       four, pipe assignment. The winners' issued bits are set at the end of P.
+     - Pick, in one cycle: request bits, older requests per cache bank, winner
+       and rank, pipe assignment. The winners' issued bits are set at the end of
+       P.
    * - P+1
      - The in-flight record opens on the load's pipe, and the payload read
-       address goes to macro (dispatch bank, pipe).
+       address goes to macro (dispatch bank, pipe). A load picked in the cycle
+       of its cancel or of a flush that kills it opens no record.
    * - P+2
      - Payload data out, 4:1 select by dispatch bank, issue register loaded.
    * - P+3
@@ -82,66 +85,131 @@ ports and in the block's registers.
      - Cache read. ``spec_tag`` carries the load's destination tag, and entries
        and dispatch-stage loads of this block wake on it in the same cycle.
    * - P+6
-     - Tag compare. ``oc_data`` arrives (640 ps). The entry of a hit is freed. The
-       dependents woken in P+5 by a load that failed lose their ready and issued
-       bits at the end of the cycle.
+     - Tag compare. ``oc_data`` arrives (640 ps). The entry of a hit is freed,
+       and a way mispredict clears the entry's issued bit. The dependents woken in
+       P+5 by a load that failed lose their ready and issued bits at the end of
+       the cycle.
    * - P+7
      - ``spec_cancel`` is raised for a load that failed in P+6, which cancels the
-       tag sent on that lane two cycles earlier. A dependent picked in P+6 is
-       dropped at its own P+1. The credit of an entry freed in P+6 appears on
-       ``dsp_credit``. The registered outcome rewrites a bank-conflict entry,
-       starts the miss delay, and writes the predictor.
+       tag sent on that lane two cycles earlier. A dependent picked in P+6 has
+       opened no record. The credit of an entry freed in P+6 appears on
+       ``dsp_credit``. The registered outcome rewrites the bank of a
+       bank-conflict entry, starts the miss delay, clears the way valid bit of a
+       way mispredict, and writes the predictor.
 
 Only one pick cycle, P+6, can choose a dependent of a failing load, because the
 block's own wakeup comes at cache read and the outcome one cycle later. Each
-entry and each load in D0 or D1 therefore records, for one cycle only, which
-pipe's tag woke it, and the cancel is one AND per entry. The outcome arrives too
+entry therefore records, for one cycle only, which pipe's tag woke it, and the
+cancel is one AND per entry. A load in D1 checks the tags of its D0 cycle
+against the outcomes of its own cycle in the same way. The outcome arrives too
 late in P+6 to leave the block again in the same cycle (640 ps plus the 530 ps
 output budget is more than the period less uncertainty), so the integer
 scheduler sees a cancel window of two cycles, P+6 and P+7.
+
+The speculative tag leaves from a register at the notch edge. A second copy of
+that register drives the block's own wakeup, so that the fan-out to every entry
+and dispatch stage stays off the output path.
 
 Units
 =====
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 60 18
+   :widths: 22 50 14 14
 
    * - module
      - function
-     - cells (estimate)
+     - cells, plan (64 entries)
+     - cells, synthesized (56 entries)
    * - ``liq_dispatch``
-     - dispatch registers, allocation per dispatch bank, credit backlog per
-       bank
+     - dispatch registers, window history, allocation per dispatch bank, credit
+       backlog per bank
      - 2,000
+     - 989
    * - ``liq_predictor``
      - four predictor copies, lane select, zero sweep after reset, training
        writes
      - 1,500
+     - 103
    * - ``liq_entry_bank`` (4)
      - entry state, wakeup compares, store wait, replay state, flush compare,
        one clock gate
      - 15,000
+     - 4,049 to 4,112 each
    * - ``liq_picker``
-     - same-bank and age matrices, oldest per cache bank, oldest four, pipe
-       assignment
+     - age matrix, older requests per entry and cache bank, winner and rank,
+       issued bits
      - 17,000
+     - 20,593
    * - ``liq_payload``
      - sixteen payload macros, write fan-out, read select per pipe
      - 1,500
+     - 231
    * - ``liq_issue``
      - issue registers, in-flight records per pipe, speculative tags,
        outcome, cancel, training request
      - 6,000
+     - 4,673
    * - ``liq_regs``
      - AXI4-Lite slave, control registers, eight event counters
      - 2,500
+     - 1,570
+   * - top level
+     - cells at the top level of the netlist
+     -
+     - 4,100
    * - ``liq_ram_1r1w``, ``liq_clock_gate``
      - wrappers for the macros and the clock-gate cell
      -
+     -
 
-The units add up to about 46,000 cells before buffering, and about 50,000 after.
-The picker matrices are about a third of the total.
+The first synthesis at 14 entries per bank gives 48,611 cells and 20 macros. The
+picker is 42% of the cells, more than the third that was planned, because it
+grows with the square of the entry count while the rest grows linearly (see
+Sizing).
+
+Picker
+======
+
+The picker has no stored same-bank matrix. It keeps an age matrix and decodes
+every entry's cache bank from the entry's own bank register in every cycle, and
+from these two it finds both the winner of each cache bank and the order of the
+winners in one pass.
+
+The age matrix holds one flop per pair of entries (the upper triangle, 1,540
+flops at 56 entries), set when the lower-numbered entry is older. An allocation
+writes its entry's row and column, since the new load is younger than every
+other entry. Loads allocated in one cycle are ordered by dispatch bank, which is
+the entry index order, so a write of the higher entry wins.
+
+An entry requests when it is valid, ready, not waiting for a store, not in its
+miss delay and not issued. For every entry and every cache bank, one AND-OR over
+the requests of that bank masked by the entry's row of the age matrix says
+whether the bank holds a request older than the entry. An entry whose own bank
+holds no older request wins that bank. The number of other banks that hold an
+older request is then its rank among the winners. The rank is exact, because a
+bank holds a winner older than the entry exactly when it holds any older
+request, that bank's winner being at least as old as every request in it.
+Winners ranked below the pick limit issue, each on the pipe equal to its rank.
+The count is formed as a thermometer code up to four from two groups of four
+banks, since an adder there would lengthen the loop.
+
+As an example, take four requests in age order: A (bank 3), B (bank 3), C
+(bank 5) and D (bank 1). A sees no older request and goes to pipe 0. B sees A in
+its own bank and loses. C sees only bank 3 ahead of it and goes to pipe 1. D
+sees banks 3 and 5 ahead and goes to pipe 2. B requests again in the next cycle
+and is then the oldest in bank 3.
+
+Because bank membership is decoded from the bank registers each cycle, a
+bank-conflict rewrite is seen by the pick of the next cycle whatever else was
+allocated or rewritten in the same cycle, and no same-bank state can go stale.
+The issued bits sit in the picker. A pick sets them at the end of P. An
+allocation, a cancel, a way mispredict (at the end of P+6), and a bank rewrite
+or a miss (at the end of P+7) clear them, and a clear wins over a pick in the
+same cycle. The registered pick that opens the records in P+1 leaves out
+picks whose entry was cancelled or killed by a flush in the pick cycle. The
+cancel comes from the outcome at 640 ps, too late for the loop, so it gates only
+the register input, and the ports see such a load as one killed in P+1.
 
 Memories
 ========
@@ -183,16 +251,22 @@ A hit frees the entry. The other results replay the load, each with the state
 that its failure showed to be wrong:
 
 * A way mispredict clears the load's way prediction (the pipe then reads all
-  ways) and makes the load pickable again from P+7.
+  ways) and makes the load pickable again from P+7. The issued bit is cleared at
+  the end of P+6, but the way valid bit only at the end of P+7, from the
+  registered outcome, together with the bank rewrite below. A load picked in
+  P+7 reads its fields in P+8, so it still issues with way valid 0.
 * A bank conflict moves the load to the actual bank from the outcome. Its bank
-  and same-bank bits are rewritten from the registered outcome at the end of
-  P+7, so it is pickable from P+8.
+  register is rewritten from the registered outcome at the end of P+7, so it is
+  pickable from P+8 and the picker sees it in the new bank from then on.
 * A miss waits for the delay in the register ``MISS_DELAY`` and is pickable from
   P+8 plus that delay.
 
-Only the failing load's own dependents are cancelled. The predictor trains from
-the registered outcomes, with one write a cycle to all four copies, and when
-several pipes want a write in one cycle the lowest pipe wins.
+Only the failing load's own dependents are cancelled. A cancel and a wake of
+the same entry in one cycle leave it ready, because the wake wins. A wake by a
+speculative tag records its pipe even when the entry is already ready, so that a
+failure of that producer still reaches the entry. The predictor trains from the
+registered outcomes, with one write a cycle to all four copies, and when several
+pipes want a write in one cycle the lowest pipe wins.
 
 A load that dispatch marks with store wait holds until its store ID appears on
 ``st_resolved``. Every other load issues past unresolved stores. If one of them
@@ -200,11 +274,18 @@ read stale data, the core sees the violation and flushes from that load on.
 
 A flush carries a ROB ID and kills that instruction and every younger one. It
 kills matching entries, loads in D0 and D1, and in-flight records in the cycle it
-arrives, and is applied once more in the next cycle, from its register, to the
-records opened then. A load picked in the flush cycle therefore never issues.
-Outcomes act only through the in-flight records, so the outcome of a killed load
-is dropped even when its entry has been refilled. The ROB ID carries a wrap bit,
-which is why at most 128 instructions may be in flight.
+arrives. A load that it kills in the cycle the load is picked opens no record,
+because the registered pick leaves it out, so it never issues. Outcomes act only
+through the in-flight records, so the outcome of a killed load is dropped even
+when its entry has been refilled. The ROB ID carries a wrap bit, which is why at
+most 128 instructions may be in flight.
+
+A flush in P+7 does not stop that cycle's ``spec_cancel`` or training write,
+which follow from the state at the end of P+6 (the load did fail). The bank
+rewrite or miss delay of a load that it kills in that cycle is dropped with the
+entry. A word killed in D1 still writes the static fields and age bits of the
+free slot it would have taken, which keeps the flush compare off the write
+enables, and the slot stays free.
 
 The window rule ties the dispatch word to the broadcasts around it. The core
 computes base ready and store wait from everything it saw up to two cycles
@@ -221,9 +302,17 @@ Credits
 Dispatch slot s writes only dispatch bank s, and the core sends a word on slot s
 only while it holds a credit of bank s. Every freed entry (a hit or a flush) and
 every load killed in D0 or D1 adds one to the bank's backlog, and the block sends
-one credit pulse per bank per cycle while the backlog is not empty. After reset
-and the predictor sweep, the block sends ``ENTRIES_PER_BANK`` credits per bank,
-so the core needs no copy of the sizing parameter.
+one credit pulse per bank per cycle while the backlog is not empty. A credit
+pulse follows its event by one cycle, for a killed word as for a freed entry.
+The pulse is decided from the events themselves, and the backlog counts them
+from registers one cycle later.
+
+After reset the predictor sweep writes zero to one row a cycle. Counting the
+first cycle with ``rst_n`` high as cycle 1, it writes rows 0 to 127 in cycles 1
+to 128 and is done from cycle 129. The first credit comes one cycle after the
+first cycle with the sweep done, in cycle 130, for all four banks together, and
+each bank then sends ``ENTRIES_PER_BANK`` credits, one a cycle, so the core needs
+no copy of the sizing parameter.
 
 A credit spent on a word in cycle t comes back into use in t+10. The word is in
 D0 in t, in D1 in t+1 and picked in t+2. Its hit arrives in t+8 (P+6), the
@@ -232,11 +321,11 @@ At four loads a cycle every dispatch bank takes one load a cycle, so each bank
 has ten credits in the loop at any time.
 
 By Little's law a bank with E entries sustains one load a cycle while the mean
-time a credit is out stays at or below E cycles. With 12 entries a load may thus
-spend on average two cycles more than the minimum between dispatch and its hit,
-waiting for its base, for a store, or behind an older load in the same cache bank,
-before dispatch of that bank stalls. At 16 entries the slack is six cycles, and at
-24 it is fourteen.
+time a credit is out stays at or below E cycles. With the 14 entries built, a
+load may thus spend on average four cycles more than the minimum between
+dispatch and its hit, waiting for its base, for a store, or behind an older load
+in the same cache bank, before dispatch of that bank stalls. At 12 entries, the
+smallest accepted size, the slack is two cycles, and at 24 it is fourteen.
 
 As an example, look at dispatch bank 0 in cycle 20 of a steady stream in which
 every load hits at its first pick. The ten credits in use belong to the loads
@@ -265,12 +354,12 @@ dispatched in cycles 11 to 20:
    * - 11
      - its credit pulse is on ``dsp_credit`` and pays for the word of cycle 21
 
-With 12 entries the core still holds two credits. Suppose the load dispatched in
-cycle 19 predicts the same cache bank as an older waiting load and loses the pick
-in cycle 21. It then holds its credit one cycle longer, the bank has eleven
-credits out, and the core still has one to send a word in cycle 22. Dispatch of
-bank 0 stalls only when such waits add up to more than two cycles per load on
-average.
+With 14 entries the core still holds four credits. Suppose the load dispatched
+in cycle 19 predicts the same cache bank as an older waiting load and loses the
+pick in cycle 21. It then holds its credit one cycle longer, the bank has eleven
+credits out, and the core still has three to send words in the next cycles.
+Dispatch of bank 0 stalls only when such waits add up to more than four cycles
+per load on average.
 
 The pick issues four loads in a cycle when the ready loads of that cycle cover at
 least four cache banks. The sustained rate is therefore exactly four loads a cycle,
@@ -286,11 +375,52 @@ Sizing
 ======
 
 The sizing parameter is ``ENTRIES_PER_BANK``, the number of entries in each of
-the four dispatch banks. It is planned at 16 and may lie anywhere from 12 to 24,
-because the credit loop above keeps the issue rate the same over that range.
-After the first synthesis it is set, within that range, to the value whose cell
-count lies nearest 50,000. Until then this document and the first outline use 16.
-The entry ID stays 7 bits ({dispatch bank 2, slot 5}) for every legal size.
+the four dispatch banks. It was planned at 16 and may lie anywhere from 12 to
+24, because the credit loop above keeps the issue rate the same over that range.
+After the first synthesis it was set, within that range, to the value whose cell
+count lies nearest 50,000. The full RTL was synthesized at six sizes (run record
+"Sizing of the entry array"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - entries per bank
+     - cells
+     - picker cells
+     - difference from 50,000
+   * - 12
+     - 38,824
+     - 13,969
+     - -11,176
+   * - 14
+     - 48,611
+     - 20,593
+     - -1,389
+   * - 15
+     - 52,113
+     - 22,977
+     - +2,113
+   * - 16
+     - 55,320
+     - 24,698
+     - +5,320
+   * - 20
+     - 75,799
+     - 39,410
+     - +25,799
+   * - 24
+     - 99,562
+     - 57,362
+     - +49,562
+
+``ENTRIES_PER_BANK`` is therefore 14, which gives 56 entries and four entries of
+slack per bank over the 10 credits in flight. The picker grows with the square of
+the entry count, since every entry compares its age with every other entry once
+per cache bank, and the rest by about 1,500 cells per entry per bank. The entry
+ID stays 7 bits, {dispatch bank 2, slot 5}, for every legal size, and at 14
+entries slots 0 to 13 are used. The outline and floorplan figures below were
+drawn up for the planned 16 entries.
 
 Clocks, resets and modes
 ========================
@@ -322,9 +452,40 @@ Setup uncertainty is 35 ps and hold uncertainty 8 ps, and on-chip variation is a
 paths between ``clk`` and ``axi_clk`` carry another 50 ps of setup and of hold
 uncertainty (85 ps and 58 ps in all). Both crossings are timed: control
 registers in the ``axi_clk`` domain are read by the core, and event counters in
-the ``clk`` domain are read by the AXI side. No flop has an asynchronous reset,
-and registers that hold only data (payload fields, tags) have no reset. What each
-reset does on its own is stated in the interface document.
+the ``clk`` domain are read by the AXI side. No flop has an asynchronous reset.
+Registers that hold only data (payload fields, tags) have no reset, and neither
+have the entry state bits that an allocation writes before they are used
+(ready, issued and age bits, replay delay). What each reset does on its own is
+stated in the interface document.
+
+Register block
+==============
+
+The AXI4-Lite slave and the control registers (``CTRL``, ``PICK``,
+``MISS_DELAY``) run on ``axi_clk``, and the eight event counters on ``clk``. The
+core uses the control registers directly, and a read takes a counter straight
+across, since the two clocks are related. The ready signals and the responses
+come from registers, so no port path runs through the block. ``s_axi_awready``
+and ``s_axi_wready`` are one register. It is high for one ``axi_clk`` cycle, the
+cycle after an edge at which both valid signals were high and no write response
+was pending. ``s_axi_arready`` likewise follows an edge at which
+``s_axi_arvalid`` was high and no read response was pending.
+
+Both resets are sampled at ``axi_clk`` edges. In every ``axi_clk`` cycle after an
+edge at which either was low, the register block is held in reset with its ready
+signals low. A reset acts one edge after it is sampled, so a transfer that
+completes at the sampling edge takes effect first. ``axi_rst_n`` returns the
+control registers to their reset values and drops a pending response. ``rst_n``
+alone keeps a pending response, because the AXI master is not reset, and clears
+the counters from its ``axi_clk`` sample, because ``rst_n`` can change between two
+``axi_clk`` edges.
+
+Each counter adds the events of every ``clk`` cycle, taken where the block
+already registers them. Dispatched loads and flush kills count one cycle after
+the event, issues in the cycle in which ``iss_data`` is valid, and hits, misses,
+bank conflicts, way mispredicts and cancels in P+7. A write to a counter clears
+the bytes whose strobe is set, in the first ``clk`` cycle after the write is
+taken. The interface document gives the cycles as seen at the registers.
 
 Floorplan
 =========
@@ -335,7 +496,10 @@ Outline
 The outline is an L: a square bounding box less its south-west quadrant, which
 the integer scheduler fills. The first size comes from an estimate of the
 standard-cell area at 47% utilization plus the macros with a 2 um halo on every
-side. The cell figures are estimates until the first synthesis replaces them.
+side. The outline figures in this section are those of the first layout. They
+were estimated for 64 entries before the first synthesis, and they stay as they
+are until the layout, which is being reworked, is sized from the synthesized
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -372,52 +536,36 @@ Quadrants
 
 The north leg is the north-west and north-east quadrants, the east leg the
 north-east and south-east quadrants. The north-east quadrant is the corner where
-the legs meet, and the pick logic is centred there so that the halves of the
-64-bit request vector from the two entry quadrants travel about the same
-distance. The matrix rows of the picker sit with their entries, which spreads
-the matrices over the entry quadrants and leaves two 64-bit broadcasts across
-the L per cycle (requests out, grants back). Without that the picker alone would
-fill about 80% of the corner quadrant at 47%.
+the legs meet, and the pick logic, age matrix included, is centred there so that
+the halves of the 56-bit request vector from the two entry quadrants travel about
+the same distance. Each pair of dispatch banks lies along its leg's notch edge,
+where the ALU tags enter.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 10 10 10
+   :widths: 16 84
 
    * - quadrant
      - contents
-     - cells (um2)
-     - rows (um2)
-     - use
    * - north-west
-     - dispatch banks 0 and 1 with their matrix rows, dispatch registers of
-       slots 0 and 1, predictor macros and logic
-     - 2,030
-     - 4,303
-     - 47%
+     - predictor macros and lane select in the corner, dispatch banks 0 and 1
+       along the notch edge, dispatch registers of slots 0 and 1
    * - north-east
-     - per-bank oldest, oldest four and pipe assignment, dispatch registers of
-       slots 2 and 3, in-flight records, outcome and cancel logic and the
-       speculative tag registers toward the inner corner, payload macros of
-       pipes 0 and 1 on the east edge
-     - 1,990
-     - 4,484
-     - 44%
+     - pick logic, dispatch registers of slots 2 and 3, in-flight records,
+       outcome and cancel logic and the speculative tag registers toward the
+       inner corner
    * - south-east
-     - dispatch banks 2 and 3 with their matrix rows, payload macros of pipes 2
-       and 3 on the east edge, register block at the south end
-     - 2,140
-     - 4,484
-     - 48%
+     - payload macros in four columns against the east edge at the north end of
+       the quadrant, with the read select and issue registers between them,
+       dispatch banks 2 and 3 along the notch edge, register block at the south
+       end
    * - south-west
      - notch, outside the block
-     -
-     -
-     -
 
-Both entry quadrants border the notch, where the ALU tags enter. The payload
-macros are split by pipe between the two east-leg quadrants because the
-south-east quadrant cannot hold all sixteen of them together with banks 2 and 3
-and the register block (it would be about 80% full).
+The per-quadrant areas of the first layout were estimated with the payload
+macros split between the two east-leg quadrants, so they are not repeated here.
+They are derived again for this arrangement with the reworked layout, and the
+floorplan check measures each quadrant at every placement.
 
 Pins
 ----
@@ -431,15 +579,14 @@ Pins
      - layer
    * - north
      - ``dsp_data`` slots 0 and 1 over the north-west quadrant east of the
-       predictor macros, slots 2 and 3 over the north-east quadrant west of the
-       payload macros,
+       predictor macros, slots 2 and 3 over the north-east quadrant,
        ``dsp_credit`` with their slots, ``st_resolved`` and ``flush`` at the
        middle of the edge
      - M5
    * - east
-     - ``iss_data`` and ``oc_data`` by pipe, pipes 0 and 1 beside their payload
-       macros in the north-east quadrant, pipes 2 and 3 in the south-east
-     - M6
+     - ``iss_data`` and ``oc_data``, along the north-east quadrant, north of the
+       payload macros
+     - M4
    * - notch, horizontal edge
      - ``alu_tag``, within 20 um of the inner corner
      - M5
@@ -454,8 +601,8 @@ Pins
      - none
      -
 
-The east pins are on M6 because the payload macros lie behind almost the whole
-east edge and block M4 under it.
+The east pins stay north of the payload macros, which block M1 to M4 along the
+east edge of the south-east quadrant.
 
 Macros
 ------
@@ -466,17 +613,18 @@ each side and 16 um of rows. Rows narrower than 14 um beside a macro receive no
 tap cells, so no narrower channel is used.
 
 * Predictor: the four copies form a 2 x 2 cluster in the north-west corner,
-  against the north and west edges. Copies 0 and 2 form the west column,
-  oriented MY so that their pins face east, and copies 1 and 3 the east column,
-  oriented R0 so that their pins face west. Copies 0 and 1 are the northern row.
+  against the north and west edges. Copies 2 and 3 form the west column,
+  oriented MY so that their pins face east, and copies 0 and 1 the east column,
+  oriented R0 so that their pins face west. Copies 0 and 2 are the northern row.
   The channel between the columns holds the lane select and the training write
-  data.
-* Payload: in each of the north-east and south-east quadrants, two columns of
-  four macros against the east edge, centred vertically. The west column is
-  pipe 0 (north-east) or pipe 2 (south-east), oriented MY. The east column is
-  pipe 1 or pipe 3, oriented R0, with a 2 um gap to the edge. Within a column the
-  macros are dispatch banks 0 to 3 from north to south. The channel between the
-  columns holds the two pipes' read select and issue registers, so pick to port
+  data, so only the selected predictions leave the corner.
+* Payload: four columns of four macros, one column per pipe, against the east
+  edge at the north end of the south-east quadrant, pipes 0 to 3 from west to
+  east. Within a column the macros are dispatch banks 0 to 3 from north to
+  south. Pipes pair up around a channel. Pipes 0 and 2 are oriented MY so that
+  their pins face east, and pipes 1 and 3 R0 so that their pins face west. Pipe
+  3 lies against the east edge, and pipes 1 and 2 stand back to back. Each
+  channel holds its two pipes' read select and issue registers, so pick to port
   stays at three cycles with a short data path.
 
 The 40 macro clock pins (about 25 fF each) are sinks of the register clock tree
@@ -529,7 +677,7 @@ clock path that is not shared comes out of the same room.
    * - pick loop, register to register, across about 250 um of L
      - (1176 - 35 - 70 - 30) / 1.05
      - 991 ps
-   * - ``oc_data`` to ready and issued bits of all 64 entries
+   * - ``oc_data`` to ready and issued bits of all 56 entries
      - (1176 - 640 - 35 - 30) / 1.05
      - 449 ps
    * - ``alu_tag`` to ready bits
@@ -593,10 +741,11 @@ both clock pins run at 100 MHz.
 
 Each dispatch bank's static entry fields sit behind one clock gate
 (``ICGx1_ASAP7_75t_R``) in the ``liq_clock_gate`` wrapper, four in all. The gate
-opens for an allocation in the bank and for an outcome rewrite of one of its
-entries, and its test enable is ``scan_en``, so every gated flop shifts. The bits
-that change every cycle (valid, ready, store wait, issued, woken-by, replay
-counter) run on the free clock. The macros are not in the chains.
+opens whenever a word of the bank is in D1, killed or not, and for a P+7 rewrite
+(bank or way valid) of one of its entries. Its test enable is ``scan_en``, so
+every gated flop shifts. The bits that change every cycle (valid, ready, store
+wait, issued, woken-by, replay counter) run on the free clock. The macros are not
+in the chains.
 
 Verification plan
 =================
@@ -655,12 +804,24 @@ tags, cancels, outcomes, store resolutions, flushes), and a message that a state
 does not expect is an error. ``murphi/liq_pipeline.m`` models the pipeline cycle
 by cycle from D0 to P+7 with the entries, records and broadcast history, and only
 the stalls and bypasses described here. Both check that no killed or cancelled
-load issues or frees an entry, that no two loads issue to one bank, that credits
-are conserved, and that every load eventually issues and frees its entry. They
-run at the smallest size at which requests collide (two dispatch banks of two
-entries, two pipes, two cache banks, a miss delay of zero or one), and leave out
-payload data, predictor contents (a prediction is a free choice), counters and
-the register block. Each counterexample becomes a case in ``tests/cases/``.
+load issues or frees an entry, that credits are conserved, and that the ready,
+store wait and issued bits are exact, and the pipeline model also checks that no
+two loads are picked in one cache bank. That every load eventually issues and
+frees its entry is checked as freedom from deadlock together with those
+invariants, not as a liveness property, because the liveness search would take
+most of an hour on the messages model.
+
+The models run at the smallest sizes at which requests collide. The messages
+model has dispatch banks of two and one entries, the smallest at which a stale
+outcome can meet its refilled entry, and the pipeline model two dispatch banks
+of two entries. Both have two pipes, two cache banks and a miss delay of one,
+and both also pass with a miss delay of zero. They leave out payload data,
+predictor contents (a prediction is a free choice), counters and the register
+block. The models found no fault in the rules as stated, and writing them out
+fixed the points given in "Bighorn-LIQ model checking of replay, cancel and
+flush" (section Rules the models decided), among them the condition on the core
+for tags freed by a flush, which the interface states. Each counterexample
+becomes a case in ``tests/cases/``.
 
 Our own scripts cover what the sign-off command does not measure: the throughput
 sweep (the workload run at 12 and at 24 entries per bank), the floorplan check
