@@ -75,11 +75,13 @@ the real picker:
    * - credits
      - backlog per dispatch bank, one pulse per bank per cycle
 
-The picker takes the oldest request per cache bank through the stored same-bank
-matrix and sends the winners to the pipes in age order, so its choices are the
-RTL's. It has no stalls or bypasses beyond those of the specification: a cancel
-wins over a pick of the same entry, a flush kills the D0 word and the D1 load, and
-the registered flush and cancel kill the record opened in the next cycle.
+The picker takes the oldest request per cache bank and sends the winners to the
+pipes in age order. The model keeps same-bank bits for this, where the RTL reads
+each entry's bank register every cycle, and both pick the same loads. It has no
+stalls or bypasses beyond those of the specification: a cancel wins over a pick of
+the same entry, a flush kills the D0 word and the D1 load, and the registered
+flush and cancel kill the record opened in the next cycle. The RTL opens no record
+for such a pick at all, which the ports cannot tell apart.
 
 The program has four loads: L0 waits for an ALU result, L1 and L2 use L0, L3 uses
 L1, and L2 also waits for the store. The predicted bank of each word is a free
