@@ -11,7 +11,7 @@ include tools/tools.mk
 
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help lint check mutants ci signoff model lock
+.PHONY: help lint check mutants ci signoff model lock throughput
 
 help:
 	@echo "make lint | bench | mutants | synth | place | route | signoff | ci | model"
@@ -36,3 +36,7 @@ signoff:
 # Protocol models, outside CI (Debian package rumur)
 model:
 	murphi/run.sh
+
+# Workload at 12 and 24 entries per bank
+throughput:
+	scripts/throughput.sh

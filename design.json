@@ -15,16 +15,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "axi_clk", "period_ns": 2.352, "target_ns": 2.352}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "liq_tb",
-    "files": ["model/liq_ref.sv", "tb/liq_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": [
+      "model/liq_ref.sv",
+      "tb/liq_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -39,13 +64,30 @@
       "+test=training",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/liq_ref.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/liq.sdc"]},
-  "goal": {"figure": "bench_gloads_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Practice is the best classroom: lessons of Loongson processor design, story 8"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/liq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gloads_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Practice is the best classroom: lessons of Loongson processor design, story 8"
+    ]
+  }
 }
