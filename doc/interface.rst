@@ -117,7 +117,9 @@ Ports
      - 8
      - both
      - south
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs; in mode ``func`` they carry the last flop of each chain
+       and have no specified value (the RTL ties them low until the chains are
+       stitched)
    * - ``scan_en``
      - in
      - 1

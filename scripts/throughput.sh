@@ -1,16 +1,16 @@
 #!/bin/bash
-# Workload run at 12 and 24 entries per dispatch bank, against the issue-rate goal
+# Workload run over the accepted entry counts, with spread and with random cache banks
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 goal=3.4
-out=build/throughput
+out=${OUT:-build/throughput}
 threads=${THREADS:-4}
 macros="macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v macros/ICGx1_ASAP7_75t_R.v"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 status=0
 
-for entries in ${ENTRIES:-12 24}; do
+for entries in ${ENTRIES:-12 14 16 24}; do
   dir=$out/entries_$entries
   mkdir -p "$dir"
 
@@ -28,14 +28,22 @@ for entries in ${ENTRIES:-12 24}; do
     --top-module liq_tb --Mdir "$dir/obj" -o liq_tb \
     $files $macros model/liq_ref.sv tb/liq_tb.sv > "$dir/build.log" 2>&1 \
     || { tail -n 20 "$dir/build.log"; exit 1; }
-  "$dir/obj/liq_tb" +test=workload +period_ns=1.176 > "$dir/workload.log" 2>&1 || true
 
-  last=$(grep -v '^[[:space:]]*$' "$dir/workload.log" | grep -v '^- ' | tail -n 1)
-  figure=$(awk '$1 == "FIGURE" && $2 == "gloads_per_s" {print $3}' "$dir/workload.log")
-  window=$(grep '^workload window' "$dir/workload.log" || true)
-  echo "entries $entries: gloads_per_s ${figure:-none}, $last (${window#workload window: })"
-  if [ "$last" != "BENCH PASS" ] || [ -z "$figure" ] || ! awk -v f="$figure" -v g="$goal" 'BEGIN {exit !(f >= g)}'; then
-    status=1
-  fi
+  # Spread banks give four loads of four different cache banks in every cycle and are held to the goal.
+  # Random banks let loads of one cycle meet in a cache bank, and their rate is only reported.
+  for banks in spread random; do
+    log=$dir/workload_$banks.log
+    "$dir/obj/liq_tb" +test=workload +banks=$banks +period_ns=1.176 > "$log" 2>&1 || true
+
+    last=$(grep -v '^[[:space:]]*$' "$log" | grep -v '^- ' | tail -n 1)
+    figure=$(awk '$1 == "FIGURE" && $2 == "gloads_per_s" {print $3}' "$log")
+    window=$(grep '^workload window' "$log" || true)
+    echo "entries $entries, $banks banks: gloads_per_s ${figure:-none}, $last (${window#workload window: })"
+    if [ "$last" != "BENCH PASS" ] || [ -z "$figure" ]; then
+      status=1
+    elif [ "$banks" = spread ] && ! awk -v f="$figure" -v g="$goal" 'BEGIN {exit !(f >= g)}'; then
+      status=1
+    fi
+  done
 done
 exit $status
