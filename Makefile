@@ -11,7 +11,7 @@ include tools/tools.mk
 
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help lint check mutants ci signoff model lock throughput
+.PHONY: help lint check mutants ci signoff model lock throughput placed-check
 
 help:
 	@echo "make lint | bench | mutants | synth | place | route | signoff | ci | model"
@@ -40,3 +40,24 @@ model:
 # Workload at 12 and 24 entries per bank
 throughput:
 	scripts/throughput.sh
+
+# Constraints, macros and supplies of the placed design
+PLACED_DEF ?= $(BUILD)/flow/8_detail_place.def
+placed-check: $(PLACED_DEF)
+	mkdir -p $(BUILD)/flow/reports
+	FLOW_SETTINGS=flow/settings.tcl FLOW_DEF=$(PLACED_DEF) FLOW_SDC=constraints/liq.sdc \
+	  openroad -no_splash -exit scripts/placed_check.tcl > $(BUILD)/flow/reports/placed_check.txt 2>&1 \
+	  || { grep -v STA-1212 $(BUILD)/flow/reports/placed_check.txt | tail -20; exit 1; }
+	@if grep -E "not found|Warning: There|^FAIL" $(BUILD)/flow/reports/placed_check.txt; then exit 1; fi
+	@tail -n 1 $(BUILD)/flow/reports/placed_check.txt
+
+# Continuous integration: sources, synthesis, the flow through placement and its checks
+ci:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(JOBS)
+	$(MAKE) synth
+	$(MAKE) flow-detail_place
+	$(MAKE) placed-check
+	$(MAKE) flow-check
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/8_detail_place.v
+	signoff run $(CONFIG) --early $(BUILD)/flow/8_detail_place.def --out $(BUILD)/signoff/early -j $(JOBS)
+	$(MAKE) reset-check

@@ -12,14 +12,21 @@ foreach tag $vt_tags {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+check_antennas -report_file $report_dir/11_antennas.rpt
 
 save_stage 11_finish
 write_def $run_dir/final.def
 write_verilog $run_dir/final.v
 
-# Extraction drops the router's patches, so the database and DEF are written first.
+# Extraction refuses a route that still has shorts. Sign-off extracts its own parasitics, so a dirty route ends
+# here without a SPEF, and the final report falls back on placement estimates.
+file delete -force $run_dir/final.spef
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/final.spef
-read_spef $run_dir/final.spef
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "no parasitics extracted: $message"
+  estimate_parasitics -placement
+} else {
+  write_spef $run_dir/final.spef
+  read_spef $run_dir/final.spef
+}
 report_stage 11_finish

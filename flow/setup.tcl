@@ -51,7 +51,11 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
 set_thread_count $::env(FLOW_THREADS)
 
 # Stage output
+# Cells added by a stage (scan twins, buffers, tree) join the supplies before the stage is saved.
 proc save_stage {name} {
+  if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+    global_connect
+  }
   write_db $::run_dir/$name.odb
   write_def $::run_dir/$name.def
   write_verilog $::run_dir/$name.v

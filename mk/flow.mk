@@ -73,9 +73,45 @@ flow-check: $(FLOW_OUT)/reports/floorplan_check.txt $(FLOW_OUT)/reports/vt_mix.t
 flow-picture: $(FLOW_OUT)/layout.png
 
 # Final layout
-$(FLOW_OUT)/final.gds: $(call flow_sums,scripts/gds_merge.py $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/11_finish.odb)
-	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/final.def $@ > $(FLOW_OUT)/logs/gds_merge.log 2>&1
+# The last stage writes the final DEF and netlist beside its database.
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/11_finish.odb
+	test -f $@
 
-flow: $(FLOW_OUT)/final.gds
+$(FLOW_OUT)/final.gds: $(call flow_sums,scripts/gds_merge.py $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/final.def)
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/final.def $@ > $(FLOW_OUT)/logs/gds_merge.log 2>&1 \
+	  || (cat $(FLOW_OUT)/logs/gds_merge.log; exit 1)
+	tail -n 1 $(FLOW_OUT)/logs/gds_merge.log
+
+flow: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
 
 .PHONY: flow flow-check flow-picture FORCE
+
+# Scan shift through every chain of the final netlist, with the kit's cell models
+SCAN_NETLIST ?= $(FLOW_OUT)/final.v
+SCAN_CHAINS ?= $(FLOW_OUT)/reports/scan_chains.rpt
+SCAN_OUT ?= build/scan_shift
+SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MACRO_MODELS := macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v
+
+scan-shift: $(SCAN_NETLIST)
+	SCAN_SIM="$(SIM_RUN)" python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_OUT) \
+	  --cells $(SCAN_CELL_MODELS) --models $(SCAN_MACRO_MODELS)
+
+# Clock insertion delay and skew at the port registers of the routed database, at both corners
+# CLOCK_SPEF_DIR may name a folder of SPEF files by corner (SS.spef, FF.spef), such as the sign-off extraction.
+CLOCK_DB ?= $(FLOW_OUT)/11_finish.odb
+CLOCK_OUT ?= build/clock_report
+CLOCK_SPEF_DIR ?=
+
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_OUT)
+	for corner in slow fast; do \
+	  FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner \
+	    CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	    CLOCK_REPORT=$(CLOCK_OUT)/clock_$$corner.rpt $(PNR_RUN) scripts/clock_report.tcl \
+	    > $(CLOCK_OUT)/clock_$$corner.log 2>&1 || { tail -n 5 $(CLOCK_OUT)/clock_$$corner.log; exit 1; }; \
+	done
+	cat $(CLOCK_OUT)/clock_slow.rpt $(CLOCK_OUT)/clock_fast.rpt > $(CLOCK_OUT)/clock.rpt
+	cat $(CLOCK_OUT)/clock.rpt
+
+.PHONY: scan-shift clock-report

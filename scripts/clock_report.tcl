@@ -1,0 +1,127 @@
+# Clock insertion delay and skew at the port registers, one corner a session
+
+source $::env(FLOW_SETTINGS)
+set corner $::env(CLOCK_CORNER)
+set report_path $::env(CLOCK_REPORT)
+if {![dict exists $corners $corner]} {
+  error "unknown corner $corner, not one of [dict keys $corners]"
+}
+
+# Kit, layout and functional constraints
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat [corner_libs [dict get $corners $corner]] $macro_libs] {
+  read_liberty $lib
+}
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+set ::LIQ_MODE func
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# Parasitics
+# A folder of SPEF files named by corner (SS.spef, FF.spef), such as the sign-off extraction, may be given in
+# CLOCK_SPEF_DIR. Otherwise the routed wires are extracted, and where extraction refuses a route that still has
+# shorts the placement estimate stands in.
+set spef [file rootname $report_path].spef
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+  set given [file join $::env(CLOCK_SPEF_DIR) [dict get $corners $corner].spef]
+  read_spef $given
+  set parasitics "read from $given"
+} elseif {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "no parasitics extracted: $message"
+  estimate_parasitics -placement
+  set parasitics "placement estimate (the route does not extract)"
+} else {
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted from the routed wires"
+}
+
+# Port registers
+# A register is a port register when a timing path joins it to a data port. Clock ports and scan enable, which
+# is held by case analysis in every mode, are left out.
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name in {clk axi_clk scan_en}} continue
+  lappend data_inputs $port
+}
+set port_cells [dict create]
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+  set name [get_full_name $cell]
+  if {$name ne ""} {
+    dict set port_cells $name 1
+  }
+}
+
+proc summary {values} {
+  set count [llength $values]
+  if {$count == 0} {
+    return [list 0 0 0 0]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  list $count $low [expr {[tcl::mathop::+ {*}$values] / double($count)}] $high
+}
+
+# Arrivals by clock
+# The late arrival of the rising edge at each clock pin is its insertion delay; the early one is given beside it
+# for hold. Macro clock pins are reported apart, since they are no port registers, and clock gates are no sinks.
+set file [open $report_path w]
+puts $file "corner $corner, mode func, parasitics: $parasitics, times in ps"
+puts $file ""
+puts $file [format "%-8s %-15s %6s %8s %8s %8s %8s %8s %10s" clock sinks count "min" mean "max" skew \
+  early_min "from mean"]
+foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
+  set late {}
+  set early {}
+  set port_late {}
+  set port_early {}
+  set macro_late {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set rise_late [get_property $pin arrival_max_rise]
+    set rise_early [get_property $pin arrival_min_rise]
+    if {$master in $macro_cells} {
+      lappend macro_late $rise_late
+      continue
+    }
+    if {[string match ICG* $master]} continue
+    lappend late $rise_late
+    lappend early $rise_early
+    if {[dict exists $port_cells [get_full_name $cell]]} {
+      lappend port_late $rise_late
+      lappend port_early $rise_early
+    }
+  }
+  lassign [summary $late] count low mean high
+  if {$count == 0} {
+    error "clock $clock reaches no register"
+  }
+  set reference $mean
+  foreach {label values early_values} [list registers $late $early "port registers" $port_late $port_early] {
+    lassign [summary $values] count low mean high
+    lassign [summary $early_values] - early_low
+    set offset 0.0
+    foreach value $values {
+      set offset [expr {max($offset, abs($value - $reference))}]
+    }
+    puts $file [format "%-8s %-15s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f" $clock $label $count $low $mean $high \
+      [expr {$high - $low}] $early_low $offset]
+  }
+  if {[llength $macro_late] > 0} {
+    lassign [summary $macro_late] count low mean high
+    puts $file [format "%-8s %-15s %6d %8.1f %8.1f %8.1f %8.1f" $clock "macro pins" $count $low $mean $high \
+      [expr {$high - $low}]]
+  }
+}
+close $file
