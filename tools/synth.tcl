@@ -61,7 +61,10 @@ set_dont_use $dont_use
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_keep_hierarchy -all -across
+# Every module keeps the ports of its text, and each place of it is built where it stands with the times of
+# the whole design. The picker rows need this, so that all cells of a row, its request by cache bank included,
+# carry the row's instance name and the layout can place the rows as an array.
+set_keep_hierarchy -all -in_place
 
 # Sources, in the order of design.json
 set handle [open design.json]
