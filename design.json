@@ -9,6 +9,8 @@
     "rtl/liq_regs.sv",
     "rtl/liq_dispatch.sv",
     "rtl/liq_entry_bank.sv",
+    "rtl/liq_pick_span.sv",
+    "rtl/liq_pick_row.sv",
     "rtl/liq_picker.sv",
     "rtl/liq_issue.sv",
     "rtl/liq.sv"

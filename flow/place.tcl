@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # the wakeup tags enter. The placer keeps other cells out of a region, so each region is sized for its banks
 # at the bank density: the north one grows up from the notch edge east of the predictor group, and the east
 # one is the strip between the notch edge and the payload group, turning east under that group when the
-# strip is short. The pick logic stays free and settles in the north-east quadrant between the two.
+# strip is short. The picker's array sits in the north-east quadrant between the two.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set corner [ord::microns_to_dbu [expr {$die_side / 2.0 + $core_margin}]]
@@ -47,6 +47,18 @@ proc cell_area {insts} {
   return $area
 }
 
+proc fence {name boxes members} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
 foreach {leg patterns} $bank_regions {
   set members [members_of $patterns]
   if {[llength $members] == 0} {
@@ -76,15 +88,7 @@ foreach {leg patterns} $bank_regions {
     error [format "the %s bank region holds %.0f um2, under the %.0f um2 that its banks need" \
       $leg [expr {$area / 1e6}] [expr {$needed / 1e6}]]
   }
-  set region [odb::dbRegion_create $block banks_$leg]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
-  }
-  set group [odb::dbGroup_create $region banks_$leg]
-  foreach inst $members {
-    $group addInst $inst
-  }
+  fence banks_$leg $boxes $members
   puts [format "region banks_%s: %d instances, %.0f um2 of cells in %.0f um2" $leg [llength $members] \
     [expr {[cell_area $members] / 1e6}] [expr {$area / 1e6}]]
 }
@@ -101,20 +105,93 @@ if {[llength $members] > 0} {
   set height [expr {int(ceil([cell_area $members] / $predictor_logic_density / ($east - $west)))}]
   set middle [expr {($low + $high) / 2}]
   set box [list $west [expr {$middle - $height / 2}] $east [expr {$middle + $height - $height / 2}]]
-  set region [odb::dbRegion_create $block predictor_select]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region predictor_select]
-  foreach inst $members {
-    $group addInst $inst
-  }
+  fence predictor_select [list $box] $members
   puts [format "region predictor_select: %d instances in %.1f x %.1f um" [llength $members] \
     [ord::dbu_to_microns [expr {$east - $west}]] [ord::dbu_to_microns $height]]
 }
 
-# The pick loop is bound by wire across the L, so timing weights its nets. The age and same-bank matrices
-# are dense in wires, so routability swells cells where the global router sees overflow.
-global_placement -timing_driven -routability_driven -density $place_density
+# Picker array
+# Each entry's row of the pick gets a stripe of its own, entry 0 on top, stacked up from the inner corner.
+# Within a stripe the row's spans, one per dispatch bank of the columns, and the row's own logic stand side by
+# side in the same order in every stripe, with the own logic in the middle. Every request by cache bank then
+# runs straight down the column of its span, and each age bit sits in the span of its column, since the spans
+# hold them. All boxes of a kind have the width that the largest one needs at the picker density.
+set boxes [dict create]
+set spans {}
+foreach inst [members_of [list $picker_rows]] {
+  set name [string map {\\ {}} [$inst getName]]
+  regexp {row\[([0-9]+)\]} $name -> entry
+  if {[regexp {\.span\[([0-9]+)\]\.} $name -> span]} {
+    lappend spans $span
+    dict lappend boxes [list $entry span $span] $inst
+  } else {
+    dict lappend boxes [list $entry own] $inst
+  }
+}
+set spans [lsort -integer -unique $spans]
+set entries [llength [lsort -unique [lmap key [dict keys $boxes] { lindex $key 0 }]]]
+if {$entries == 0 || [llength $spans] == 0} {
+  error "no picker row or span matches $picker_rows"
+}
+
+set row_site [[lindex [$block getRows] 0] getSite]
+set stripe_height [expr {$picker_stripe_rows * [$row_site getHeight]}]
+set site_width [$row_site getWidth]
+proc box_width {area} {
+  expr {int(ceil($area / $::picker_density / $::stripe_height / $::site_width)) * $::site_width}
+}
+set largest [dict create span 0.0 own 0.0]
+dict for {key members} $boxes {
+  set kind [lindex $key 1]
+  dict set largest $kind [expr {max([dict get $largest $kind], [cell_area $members])}]
+}
+set span_width [box_width [dict get $largest span]]
+set own_width [box_width [dict get $largest own]]
+
+# west to east: the lower spans, the row's own logic, the upper spans
+set order {}
+foreach span $spans {
+  if {$span == [llength $spans] / 2} {
+    lappend order own
+  }
+  lappend order [list span $span]
+}
+set array_east $corner
+foreach part $order {
+  dict set part_west $part $array_east
+  set array_east [expr {$array_east + ($part eq "own" ? $own_width : $span_width)}]
+}
+set array_north [expr {$corner + $entries * $stripe_height}]
+if {$array_east > [$core xMax] || $array_north > [$core yMax]} {
+  error [format "the picker array of %.1f x %.1f um leaves the north-east quadrant" \
+    [ord::dbu_to_microns [expr {$array_east - $corner}]] [ord::dbu_to_microns [expr {$entries * $stripe_height}]]]
+}
+dict for {key members} $boxes {
+  lassign $key entry kind span
+  set part [expr {$kind eq "own" ? "own" : [list span $span]}]
+  set x0 [dict get $part_west $part]
+  set x1 [expr {$x0 + ($kind eq "own" ? $own_width : $span_width)}]
+  set top [expr {$array_north - $entry * $stripe_height}]
+  fence picker_row_${entry}_[join $part _] [list [list $x0 [expr {$top - $stripe_height}] $x1 $top]] $members
+}
+puts [format "picker array: %d stripes of %.2f um, spans of %.2f um, own logic %.2f um, %.2f um wide" $entries \
+  [ord::dbu_to_microns $stripe_height] [ord::dbu_to_microns $span_width] [ord::dbu_to_microns $own_width] \
+  [ord::dbu_to_microns [expr {$array_east - $corner}]]]
+
+# The pick loop is bound by wire across the L, so timing weights its nets. Routability swells cells where
+# the global router sees overflow. Buffering waits for the repair after placement, since the placer would put
+# the buffers of the request columns outside the array, which its stripes keep other cells out of.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+
+# The stripes have done their work once the rows are placed. They go, so that the buffers which repair adds
+# to the request columns and age bits can sit inside the array.
+foreach group [$block getGroups] {
+  if {[string match picker_row_* [$group getName]]} {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
 
 save_stage 6_place
 

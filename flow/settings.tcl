@@ -29,8 +29,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx
 
 # Outline
 # The L is a square less its south-west quadrant. The side is chosen so that the core L, less the macros
-# and their halos, holds the standard cells after scan at 47%.
-set die_side 170.64
+# and their halos, holds the standard cells after scan at 47% (7,250 um2 in 15,430 um2).
+set die_side 161.46
 set core_margin 1.08
 
 # Routing layers
@@ -78,9 +78,19 @@ set bank_regions {
   north {{bank\[0\].*} {bank\[1\].*}}
   east {{bank\[2\].*} {bank\[3\].*}}
 }
-set bank_density 0.55
+# On the outline for 14 entries per bank the east strip and the room under the payload group hold banks 2
+# and 3 at 58% at most.
+set bank_density 0.58
 set predictor_logic {u_predictor.*}
 set predictor_logic_density 0.5
+# Picker array
+# Stripes of five cell rows make the array as tall as the north-east quadrant; four would make it wider than
+# the quadrant. The wires that cross a stripe sideways are fixed by the rows' logic, not by their density, so
+# the stripes are packed as tightly as repair allows: the sizing and buffers after placement add about a
+# tenth to the rows' area.
+set picker_rows {u_picker.row\[*\].u_row.*}
+set picker_stripe_rows 5
+set picker_density 0.65
 set place_density 0.60
 
 # Placement repair

@@ -3,7 +3,7 @@
 module liq
   import liq_pkg::*;
 #(
-  parameter int ENTRIES_PER_BANK = 16
+  parameter int ENTRIES_PER_BANK = 14
 ) (
   input  logic                                   clk,
   input  logic                                   axi_clk,

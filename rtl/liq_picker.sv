@@ -1,10 +1,9 @@
 // Single-cycle pick of up to four loads, at most one per cache bank
 //
-// An age matrix in dispatch order is updated on allocation. For every entry the pick forms, in one AND-OR
-// per cache bank, whether that bank holds an older request: a request with none in its own bank is its
-// bank's winner, and the number of other banks with an older request is its rank among the winners, since
-// a bank holds a winner older than the entry exactly when it holds any older request. Winners ranked below
-// the pick limit are issued, and the rank is the pipe.
+// The pick is an array of rows, one per entry (liq_pick_row). An age matrix in dispatch order is updated on
+// allocation, and each row keeps the bits of half its pairs, so that the rows are alike in size. Every row
+// sends its request by cache bank to all rows, finds from them its bank's winner and its rank among the
+// winners, and issues when it wins and its rank is below the pick limit; the rank is the pipe.
 
 module liq_picker
   import liq_pkg::*;
@@ -33,36 +32,32 @@ module liq_picker
     return i * N - (i * (i + 1)) / 2 + (j - i - 1);
   endfunction
 
-  // Upper triangle of the age matrix: set when entry i is older than entry j. Words allocated in one cycle
-  // are older by dispatch bank, which is the index order, so a write of j wins over a write of i.
-  logic [PAIRS-1:0] older_q;
-
-  for (genvar i = 0; i < N; i++) begin : age_row
-    for (genvar j = i + 1; j < N; j++) begin : age_col
-      always_ff @(posedge clk) begin
-        if (alloc[j]) begin
-          older_q[pair(i, j)] <= 1'b1;
-        end else if (alloc[i]) begin
-          older_q[pair(i, j)] <= 1'b0;
-        end
-      end
+  // Each pair of entries has one age bit, kept by one of its two rows: by the lower-numbered entry when the
+  // sum of the two is odd, else by the higher. Every row then keeps half its pairs, spread evenly over the
+  // dispatch banks.
+  function automatic logic [N-1:0] kept_columns(input int i);
+    logic [N-1:0] mask;
+    for (int j = 0; j < N; j++) begin
+      mask[j] = (j != i) && ((i < j) == ((i + j) % 2 == 1));
     end
-  end
+    return mask;
+  endfunction
 
-  // requests by cache bank
-  logic [N-1:0]                         issued_q;
-  logic [N-1:0]                         request;
-  logic [CACHE_BANKS-1:0][N-1:0]        bank_request;
-  logic [N-1:0][CACHE_BANKS-1:0]        bank_select;
-
-  assign request = eligible & ~issued_q;
-
-  for (genvar j = 0; j < N; j++) begin : decode
-    for (genvar c = 0; c < CACHE_BANKS; c++) begin : bank
-      assign bank_select[j][c] = cache_bank[j*CACHE_BANK_W +: CACHE_BANK_W] == CACHE_BANK_W'(c);
-      assign bank_request[c][j] = request[j] & bank_select[j][c];
+  // place of column j among the columns that row i keeps, and among those kept by other rows
+  function automatic int kept_before(input int i, input int j);
+    logic [N-1:0] mask;
+    int count;
+    mask = kept_columns(i);
+    count = 0;
+    for (int m = 0; m < j; m++) begin
+      count += int'(mask[m]);
     end
-  end
+    return count;
+  endfunction
+
+  function automatic int others_before(input int i, input int j);
+    return j - kept_before(i, j) - ((j > i) ? 1 : 0);
+  endfunction
 
   // pick limit, one-hot
   logic [4:1] limit;
@@ -72,55 +67,59 @@ module liq_picker
   assign limit[3] = pick_limit == 2'd3;
   assign limit[4] = pick_limit == 2'd0;
 
-  // at least k of four bits, k = 1..4
-  function automatic logic [4:1] at_least_of_four(input logic [3:0] bits);
-    logic [4:1] count;
-    count[1] = |bits;
-    count[2] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
-    count[3] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3]) | (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
-    count[4] = &bits;
-    return count;
-  endfunction
-
-  // per entry: older requests by bank, winner, rank
-  logic [N-1:0]       pick;
-  logic [N-1:0][1:0]  rank;
+  // rows
+  logic [PAIRS-1:0]                     lower_younger;
+  logic [CACHE_BANKS-1:0][N-1:0]        bank_request;
+  logic [N-1:0]                         pick;
+  logic [N-1:0][1:0]                    rank;
 
   for (genvar i = 0; i < N; i++) begin : row
-    logic [N-1:0]             older_than_me;
-    logic [CACHE_BANKS-1:0]   older_in_bank;
-    logic                     beaten;
-    logic [4:1]               low;
-    logic [4:1]               high;
-    logic [4:1]               ahead;
+    localparam logic [N-1:0] KEEPS = kept_columns(i);
+    localparam int KEPT = $countones(KEEPS);
 
-    for (genvar j = 0; j < N; j++) begin : col
-      if (j < i) begin : lower
-        assign older_than_me[j] = older_q[pair(j, i)];
-      end else if (j > i) begin : upper
-        assign older_than_me[j] = ~older_q[pair(i, j)];
-      end else begin : self
-        assign older_than_me[j] = 1'b0;
+    logic [KEPT-1:0]        partner_alloc;
+    logic [KEPT-1:0]        age;
+    logic [N-KEPT-2:0]      other_age;
+    logic [CACHE_BANKS-1:0] own_request;
+
+    for (genvar j = 0; j < N; j++) begin : column
+      localparam int PAIR = (i < j) ? pair(i, j) : pair(j, i);
+
+      if (KEEPS[j]) begin : kept
+        assign partner_alloc[kept_before(i, j)] = alloc[j];
+        assign lower_younger[PAIR] = age[kept_before(i, j)];
+      end else if (j != i) begin : shared
+        assign other_age[others_before(i, j)] = lower_younger[PAIR];
       end
     end
 
     for (genvar c = 0; c < CACHE_BANKS; c++) begin : bank
-      assign older_in_bank[c] = |(bank_request[c] & older_than_me);
+      assign bank_request[c][i] = own_request[c];
     end
 
-    assign beaten = |(older_in_bank & bank_select[i]);
-
-    // Banks ahead of this entry, as a thermometer up to four; adders here would lengthen the loop.
-    assign low = at_least_of_four(older_in_bank[3:0]);
-    assign high = at_least_of_four(older_in_bank[7:4]);
-    assign ahead[1] = low[1] | high[1];
-    assign ahead[2] = low[2] | high[2] | (low[1] & high[1]);
-    assign ahead[3] = low[3] | high[3] | (low[2] & high[1]) | (low[1] & high[2]);
-    assign ahead[4] = low[4] | high[4] | (low[3] & high[1]) | (low[2] & high[2]) | (low[1] & high[3]);
-
-    assign pick[i] = request[i] & ~beaten & ~(|(ahead & limit));
-    assign rank[i][1] = ahead[2];
-    assign rank[i][0] = (ahead[1] & ~ahead[2]) | ahead[3];
+    liq_pick_row #(
+      .ENTRIES (N),
+      .INDEX   (i),
+      .KEEPS   (KEEPS)
+    ) u_row (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .alloc         (alloc[i]),
+      .partner_alloc (partner_alloc),
+      .age           (age),
+      .other_age     (other_age),
+      .eligible      (eligible[i]),
+      .cache_bank    (cache_bank[i*CACHE_BANK_W +: CACHE_BANK_W]),
+      .issue_clear   (issue_clear[i]),
+      .drop          (drop[i]),
+      .limit         (limit),
+      .own_request   (own_request),
+      .bank_request  (bank_request),
+      .pick          (pick[i]),
+      .rank          (rank[i]),
+      .pick_q        (pick_q[i]),
+      .pick_pipe_q   (pick_pipe_q[2*i +: 2])
+    );
   end
 
   // at most one pick per cache bank and per pipe
@@ -140,24 +139,6 @@ module liq_picker
     end
 
     assert property (@(posedge clk) disable iff (!rst_n) (picked & (picked - 1'b1)) == '0);
-  end
-
-  // Issued bits and the registered pick. A clear (cancel, replay or allocation) wins over a pick in the same
-  // cycle, and a cancelled or flushed pick is dropped before it opens a record.
-  always_ff @(posedge clk) begin
-    issued_q <= (issued_q | pick) & ~issue_clear;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pick_q <= '0;
-    end else begin
-      pick_q <= pick & ~drop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pick_pipe_q <= rank;
   end
 
 endmodule
