@@ -13,6 +13,8 @@ Run                       Commit   Stage reached                         WNS ps 
                                    extraction (no GDS)
 14 entries, layout A      f12739f  GDS, full sign-off (FAIL)             -6.4     -25      +3.0   23,315   13,849; router 40,635  11,297
 14 entries, layout B      7498cba  GDS, full sign-off (FAIL)             -3.9     -3.9     -2.6   5,460    13,164; router 27,638  11,182
+14 entries, picker array  2248881  GDS, no sign-off (router stops)        -477     -8,513   +6.3   16,314   router 66,637          10,946
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
-The first pass is described in ``first_pass.rst``, and the sizing of the entry array in ``sizing.rst``.
+The first pass is described in ``first_pass.rst``, the picker array in ``picker_array.rst``, and the sizing of the
+entry array in ``sizing.rst``.
