@@ -30,17 +30,17 @@ check:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(JOBS)
 
-# The whole sign-off: synthesis, the flow to GDS, the command, and our own checks
+# The whole sign-off: synthesis, the flow to GDS, our own checks, and the command last
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow
 	$(MAKE) placed-check
 	$(MAKE) flow-check
-	signoff run $(CONFIG) -j $(JOBS)
 	$(MAKE) scan-shift
 	$(MAKE) clock-report
 	$(MAKE) reset-check
 	$(MAKE) throughput
+	signoff run $(CONFIG) -j $(JOBS)
 
 # Protocol models, outside CI (Debian package rumur)
 model:
