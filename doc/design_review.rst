@@ -8,6 +8,9 @@ serious it was, the fix that the specification now carries (or why there is
 none), and the test or run that covers it. Rows R1 to R12 come from the review of
 the first plan, and rows S1 and S2 from a second review of the fixed plan.
 
+Review of the plan
+==================
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 9 29 20
@@ -38,8 +41,8 @@ the first plan, and rows S1 and S2 from a second review of the fixed plan.
      - The predictor is read from the port's PC hash in D0, so the entry is
        complete after D1, the pick comes in D2 and the loop is 10 cycles. The
        specification derives the slack.
-     - ``test=workload`` (``FIGURE gloads_per_s`` against the goal); the
-       throughput sweep at 12 and 24 entries
+     - ``test=workload`` (``FIGURE gloads_per_s`` against the goal);
+       ``make throughput`` at 12, 14, 16 and 24 entries
    * - R3
      - A load woken by ``spec_tag`` while in D0 or D1 reached its entry still
        ready after its producer missed, issued with an unwritten base and hit at
@@ -119,10 +122,11 @@ the first plan, and rows S1 and S2 from a second review of the fixed plan.
        the queue only to reach a cell count.
      - moderate
      - None. The requirements make entries per bank the sizing parameter, with
-       12 to 24 accepted, and with the 10-cycle loop the rate is the same over
-       that range, so no function is added for size.
+       12 to 24 accepted, and with the 10-cycle loop the rate of a
+       conflict-free stream is the same over that range, so no function is
+       added for size.
      - the run record "Sizing of the entry array" (14 entries per bank, 48,611
-       cells); the throughput sweep
+       cells); ``make throughput``
    * - R12
      - The flush compare by ROB ID with a wrap bit is correct only with at most
        128 instructions in flight.
@@ -147,3 +151,71 @@ the first plan, and rows S1 and S2 from a second review of the fixed plan.
        50 ps of setup and hold uncertainty between the clocks, so the crossings
        are signed off with ``axi_clk`` early and late by that amount.
      - sign-off ``slack`` in mode ``func``
+
+Review of the changed picker and floorplan
+==========================================
+
+The picker built as an array of rows, the outline derived from the 14-entry
+netlist and the placement of the picker as an array were reviewed in the same
+way. Row C6 was found by the first layout rather than by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The south-east quadrant as first drawn could not hold sixteen payload
+       macros, banks 2 and 3 and the register block. A column of four payload
+       macros with their 2 um halos is 83.2 um tall in a 78.5 um quadrant, and
+       the four columns with their channels leave a strip of 6.2 um for the
+       banks along the notch edge.
+     - serious
+     - The outline is derived again from the 14-entry netlist (161.46 um). The
+       flow finds and places the macros by query with 1.08 um halos, sizes each
+       bank region from its cells' area at 58%, and the utilization of every
+       quadrant is checked at every placement.
+     - floorplan check
+   * - C2
+     - With random cache banks the rate is not the same from 12 to 24 entries
+       per bank. A cycle model gave 3.29 G loads/s at 12 entries.
+     - moderate
+     - None to the design. The claim of the same rate is restricted to streams
+       without same-cycle bank conflicts, and the rate with random banks is
+       measured and stated.
+     - ``make throughput`` (3.4014 G loads/s at every size with spread banks,
+       3.378 to 3.4009 with random banks)
+   * - C3
+     - The pick loop might need more SLVT cells than the 32% that the
+       specification allows.
+     - moderate
+     - None needed so far. In the first layout the loop met its budget at
+       placement with 5% to 7% SLVT cells, and the routed design held 13.5%.
+     - Vt-mix script at every placement and on the routed design
+   * - C4
+     - The specification gave the square law alone as the reason for the
+       picker's share of the cells, and described the requests as a 56-bit
+       vector. The share comes from the structure (8 x 56 x 55 AND terms), and
+       the 224 request and bank wires become 448 request nets by cache bank.
+     - minor
+     - Corrected in the specification.
+     - none needed
+   * - C5
+     - No test reached the pick limit with more bank winners ready than the
+       limit.
+     - minor
+     - The register test sets pick limits 1 to 4 with eight winners ready and
+       checks which loads issue in every cycle.
+     - ``test=regs``
+   * - C6
+     - The picker's 448 request nets, placed freely, overflowed global routing,
+       with 42% of the die over capacity at 14 entries.
+     - serious
+     - Each row is a module, and the rows are placed as an array from the inner
+       corner. That halved the congested share to 21%, with the pick loop at
+       +84 ps at global route. Still open, because routing does not close.
+     - the run record of the array placement
