@@ -1,0 +1,29 @@
+Mutation analysis
+=================
+
+The sign-off's mutation check draws 30 mutants over all modules and 20 more in control logic. On commit
+``7498cba`` the benches catch 28 of the 30 (one more was proved to change no output) and 19 of the 20, against
+bars of 26 and 14. Line and branch coverage are both 100%.
+
+The first draw left four survivors. One was a real gap: bit 0 of the flush ROB ID stuck at 0 in the kill compare
+of one entry of dispatch bank 1, which the flush cases never reached because they used only the first slots. The
+flush run now fills banks in a ladder of ROB IDs and flushes from the youngest pair down, so every slot of every
+bank holds the load just older than the flush ID, odd and even, across the wrap. That mutant now fails with
+``dsp_credit: expected 0100, got 0110``. The reset runs also drive valid traffic on every input while a reset is
+asserted and through the predictor sweep, and check that nothing is taken.
+
+Three survivors remain, and we found no legal input that shows them at the ports:
+
+* Bit 5 of ``backlog - 1`` in the credit backlog of bank 2. The difference is only used when the backlog is
+  between 1 and 32, and the backlog never exceeds 14: credits held, loads in the block and the backlog add up to
+  ``ENTRIES_PER_BANK``, which the bench checks every cycle. An instrumented copy saw at most 14 over all runs.
+* The bank 0 clock gate's clock inverted. The gated fields then load at the falling edge of the enabled cycle,
+  from register outputs, so they take the same values half a cycle early, and nothing reads them in that half
+  cycle (an allocation writes a free slot, and a bank rewrite touches an entry that is still issued). Port traces
+  of all twelve runs are identical with all four gates inverted.
+* The reset of the D0 valid register removed. The register can then be 1 only in the cycle after the first low
+  cycle of ``rst_n``, which is still in reset because ``rst_n`` must stay low for a whole ``axi_clk`` cycle, and
+  the resets of the entries, the credit pulse and the D1 kill win there. A one-cycle reset, which the interface
+  does not allow, shows it.
+
+These stay survivors, since the check cannot prove them.
