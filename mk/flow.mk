@@ -98,16 +98,13 @@ scan-shift: $(SCAN_NETLIST)
 	  --cells $(SCAN_CELL_MODELS) --models $(SCAN_MACRO_MODELS)
 
 # Clock insertion delay and skew at the port registers of the routed database, at both corners
-# CLOCK_SPEF_DIR may name a folder of SPEF files by corner (SS.spef, FF.spef), such as the sign-off extraction.
 CLOCK_DB ?= $(FLOW_OUT)/11_finish.odb
 CLOCK_OUT ?= build/clock_report
-CLOCK_SPEF_DIR ?=
 
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(CLOCK_OUT)
 	for corner in slow fast; do \
 	  FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner \
-	    CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	    CLOCK_REPORT=$(CLOCK_OUT)/clock_$$corner.rpt $(PNR_RUN) scripts/clock_report.tcl \
 	    > $(CLOCK_OUT)/clock_$$corner.log 2>&1 || { tail -n 5 $(CLOCK_OUT)/clock_$$corner.log; exit 1; }; \
 	done

@@ -19,8 +19,8 @@ empty black boxes.
 The layout was built twice from the same RTL. The synthesized netlist was rewritten by a second synthesis after
 the testbench files in ``design.json`` changed, and the flow's content stamps reran every stage. The netlists are
 equal (sign-off's ``equiv`` passed on both layouts), and placement came out the same, but the tree, the repairs
-and the routing differed. Layout B is the one in the build tree now and the one that the figures below describe
-unless A is named.
+and the routing differed. The figures below describe layout B unless A is named. Both have since been replaced
+in the build tree by the picker array layout.
 
 ================================ ============== ============== ==============
 Figure                           16 entries     Layout A       Layout B
@@ -42,8 +42,8 @@ Sign-off
 structure, crossings, placement, macros, grid, corners, parasitics, constraint and exception checks pass. The
 structure check needed four ``[[allow]]`` entries for the reserved dispatch bit, the ignored address bits 1:0,
 the write data above bit 5 and the constant OKAY responses. An early bench held ``scan_out`` low, which stopped
-every final-netlist run of layout A at cycle 13; the bench of layout B's run no longer checks it, and gatesim and
-power pass there. The failing items of layout B are::
+every final-netlist run of layout A at cycle 13; the bench of layout B's run no longer checks it, and every gatesim
+run and the power run pass there. The failing items of layout B are::
 
     FAIL  slack   setup/func/SS: -0.003863 ns, u_regs.clear_request$_SDFF_PP0_/QN to u_regs.count[191]$_SDFF_PP0_/D
                   hold/func/FF: -0.002572 ns, bank[0].u_entries.entry[6].ready_q$_DFF_P_/QN to
@@ -58,7 +58,7 @@ power pass there. The failing items of layout B are::
 
 Every open item stands in ``signoff/pending`` with its figure. The ``rtl`` failure is a numbering mismatch:
 ``u_dispatch.word_q`` is declared ``[62:1]``, the netlist names its bits 1 to 62 and the check's reading of the
-RTL names them 0 to 61, so each bit is paired with its neighbour. The equivalence checker proves the final
+RTL names them 0 to 61, so each bit is paired with its neighbour. The equivalence checker proved layout A's final
 netlist equal to the RTL (``make equiv EQUIV_NETLIST=build/flow/final.v``, exit 0).
 
 Our own checks
@@ -67,14 +67,18 @@ Our own checks
 ``make scan-shift`` flushes a pseudo-random pattern through all eight chains of the final netlist with scan enable
 high and both clocks at 10 ns, and every chain returns it after its length (six of 876, one of 873 and the
 ``axi_clk`` chain of 55), inverted where the length is odd. With the scan input of one flop of chain 1 tied low
-in a copy of the netlist, the same target failed on that chain (432 of 893 bits wrong). ``make clock-report``
-gives the insertion delay and skew at the port registers from the routed database. With sign-off's parasitics
-of layout A, ``clk`` reached its 1,080 port registers between 248 and 285 ps at SS (skew 37 ps), and ``axi_clk``
-its 55 registers between 57 and 58 ps.
+in a copy of the netlist, the same target failed on that chain (432 of 893 bits wrong).
+
+``make clock-report`` gives the insertion delay and skew at the port registers from the routed database. On
+layout A, whose route does not extract, it fell back on placement estimates: at SS ``clk`` reached its 1,080 port
+registers between 242 and 272 ps (skew 30 ps, at most 18 ps from the mean of all its registers), and ``axi_clk``
+its 55 registers between 57 and 59 ps. Sign-off, with extracted parasitics on layout B, gives a mean ``clk``
+arrival of 241 ps at SS and 155 ps at FF, 53 and 33 ps for ``axi_clk``, a skew of 37 ps and at most 17 ps between
+a port register and the mean.
 
 The floorplan check fails on utilization, 44.5% over the L at placement (NW 43.3%, NE 44.7%, SE 45.5%) against a
-floor of 45%, because the outline was sized for 16 entries per bank. The final layout has 13.5% SLVT cells,
-within the 32% limit.
+floor of 45%, because the outline was sized for 16 entries per bank (the outline has since been re-derived for 14).
+The final layout has 13.5% SLVT cells, within the 32% limit.
 
 Next
 ----

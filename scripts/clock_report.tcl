@@ -25,16 +25,10 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
 # Parasitics
-# A folder of SPEF files named by corner (SS.spef, FF.spef), such as the sign-off extraction, may be given in
-# CLOCK_SPEF_DIR. Otherwise the routed wires are extracted, and where extraction refuses a route that still has
-# shorts the placement estimate stands in.
+# Extraction refuses a route that still has shorts; the placement estimate then stands in, and the report says so.
 set spef [file rootname $report_path].spef
 define_process_corner -ext_model_index 0 X
-if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
-  set given [file join $::env(CLOCK_SPEF_DIR) [dict get $corners $corner].spef]
-  read_spef $given
-  set parasitics "read from $given"
-} elseif {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
   puts "no parasitics extracted: $message"
   estimate_parasitics -placement
   set parasitics "placement estimate (the route does not extract)"
