@@ -188,7 +188,7 @@ way. Row C6 was found by the first layout rather than by the review.
        without same-cycle bank conflicts, and the rate with random banks is
        measured and stated.
      - ``make throughput`` (3.4014 G loads/s at every size with spread banks,
-       3.378 to 3.4009 with random banks)
+       3.3778 to 3.4009 with random banks)
    * - C3
      - The pick loop might need more SLVT cells than the 32% that the
        specification allows.
@@ -218,4 +218,4 @@ way. Row C6 was found by the first layout rather than by the review.
      - Each row is a module, and the rows are placed as an array from the inner
        corner. That halved the congested share to 21%, with the pick loop at
        +84 ps at global route. Still open, because routing does not close.
-     - the run record of the array placement
+     - the run record "Picker array"

@@ -450,7 +450,7 @@ random, and the rate is counted over 4,000 cycles.
      - random banks (G loads/s)
    * - 12
      - 3.4014
-     - 3.378
+     - 3.3778
    * - 14
      - 3.4014
      - 3.4005
@@ -461,8 +461,9 @@ random, and the rate is counted over 4,000 cycles.
      - 3.4014
      - 3.4005
 
-The random-bank figures are for seed 1, and seeds 2 and 3 lie within 0.0005 G
-loads/s of them. The issue rate is therefore the same from 12 to 24 entries per
+The random-bank figures are for seed 1. Seeds 2 and 3 give 3.3756 and 3.3761 at
+12 entries, and at 14 to 24 entries they lie within 0.0006 G loads/s of the
+seed-1 figures. The issue rate is therefore the same from 12 to 24 entries per
 bank for streams without same-cycle bank conflicts, which is the case the
 3.4 G loads/s target is held to. The random-bank figures give the rate under
 such conflicts, and they are reported, not held to the target.
