@@ -9,6 +9,11 @@ foreach cell [lsort -unique [lmap inst [get_cells -filter "ref_name =~ TIE*"] { 
   repair_tie_fanout -separation 2 [get_name [get_property $lib_cell library]]/$cell/[get_name $port]
 }
 
+# Port buffers
+# A buffer at every data port keeps the outside load and driver off the logic inside and gives each port one
+# known pin to time from. Clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

@@ -12,9 +12,9 @@ foreach tag $vt_tags {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-check_antennas -report_file $report_dir/11_antennas.rpt
+check_antennas -report_file $report_dir/12_antennas.rpt
 
-save_stage 11_finish
+save_stage 12_finish
 write_def $run_dir/final.def
 write_verilog $run_dir/final.v
 
@@ -29,4 +29,4 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
   write_spef $run_dir/final.spef
   read_spef $run_dir/final.spef
 }
-report_stage 11_finish
+report_stage 12_finish

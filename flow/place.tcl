@@ -111,11 +111,13 @@ if {[llength $members] > 0} {
 }
 
 # Picker array
-# Each entry's row of the pick gets a stripe of its own, entry 0 on top, stacked up from the inner corner.
-# Within a stripe the row's spans, one per dispatch bank of the columns, and the row's own logic stand side by
-# side in the same order in every stripe, with the own logic in the middle. Every request by cache bank then
-# runs straight down the column of its span, and each age bit sits in the span of its column, since the spans
-# hold them. All boxes of a kind have the width that the largest one needs at the picker density.
+# Each entry's row of the pick gets a stripe of its own. The stripes stand in two columns side by side, the
+# rows of dispatch banks 0 and 1 in the west one and those of banks 2 and 3 in the east one, each column
+# stacked up from the inner corner with its first entry on top. Within a stripe the row's spans, one per
+# dispatch bank of the columns, and the row's own logic stand side by side in the same order in every
+# stripe, with the own logic in the middle. Every request by cache bank then runs straight down the column
+# of its span in each half, and each age bit sits in the span of its column, since the spans hold them. All
+# boxes of a kind have the width that the largest one needs at the picker density.
 set boxes [dict create]
 set spans {}
 foreach inst [members_of [list $picker_rows]] {
@@ -156,39 +158,43 @@ foreach span $spans {
   }
   lappend order [list span $span]
 }
-set array_east $corner
+set column_width 0
 foreach part $order {
-  dict set part_west $part $array_east
-  set array_east [expr {$array_east + ($part eq "own" ? $own_width : $span_width)}]
+  dict set part_offset $part $column_width
+  incr column_width [expr {$part eq "own" ? $own_width : $span_width}]
 }
-set array_north [expr {$corner + $entries * $stripe_height}]
+set per_column [expr {($entries + $picker_columns - 1) / $picker_columns}]
+set array_east [expr {$corner + $picker_columns * $column_width}]
+set array_north [expr {$corner + $per_column * $stripe_height}]
 if {$array_east > [$core xMax] || $array_north > [$core yMax]} {
   error [format "the picker array of %.1f x %.1f um leaves the north-east quadrant" \
-    [ord::dbu_to_microns [expr {$array_east - $corner}]] [ord::dbu_to_microns [expr {$entries * $stripe_height}]]]
+    [ord::dbu_to_microns [expr {$array_east - $corner}]] [ord::dbu_to_microns [expr {$array_north - $corner}]]]
 }
 dict for {key members} $boxes {
   lassign $key entry kind span
   set part [expr {$kind eq "own" ? "own" : [list span $span]}]
-  set x0 [dict get $part_west $part]
+  set x0 [expr {$corner + ($entry / $per_column) * $column_width + [dict get $part_offset $part]}]
   set x1 [expr {$x0 + ($kind eq "own" ? $own_width : $span_width)}]
-  set top [expr {$array_north - $entry * $stripe_height}]
+  set top [expr {$array_north - ($entry % $per_column) * $stripe_height}]
   fence picker_row_${entry}_[join $part _] [list [list $x0 [expr {$top - $stripe_height}] $x1 $top]] $members
 }
-puts [format "picker array: %d stripes of %.2f um, spans of %.2f um, own logic %.2f um, %.2f um wide" $entries \
-  [ord::dbu_to_microns $stripe_height] [ord::dbu_to_microns $span_width] [ord::dbu_to_microns $own_width] \
-  [ord::dbu_to_microns [expr {$array_east - $corner}]]]
+puts [format "picker array: %d columns of %d stripes of %.2f um, spans of %.2f um, own logic %.2f um, %.2f um wide" \
+  $picker_columns $per_column [ord::dbu_to_microns $stripe_height] [ord::dbu_to_microns $span_width] \
+  [ord::dbu_to_microns $own_width] [ord::dbu_to_microns [expr {$array_east - $corner}]]]
 
 # The pick loop is bound by wire across the L, so timing weights its nets. Routability swells cells where
 # the global router sees overflow. Buffering waits for the repair after placement, since the placer would put
 # the buffers of the request columns outside the array, which its stripes keep other cells out of.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
-# The stripes have done their work once the rows are placed. They go, so that the buffers which repair adds
-# to the request columns and age bits can sit inside the array.
+# Every region has done its work once its members are placed. The placers keep other cells out of a region,
+# so a region left standing would push the buffers that repair adds for a bank's own nets out of the bank, to
+# the far side of the payload group or into the picker. The regions go, so that those buffers, and those on
+# the request columns and age bits, sit beside the cells that they serve.
 foreach group [$block getGroups] {
-  if {[string match picker_row_* [$group getName]]} {
-    set region [$group getRegion]
-    odb::dbGroup_destroy $group
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
     odb::dbRegion_destroy $region
   }
 }

@@ -9,7 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails join the M7 straps through stacked vias, since M5 and M6 carry straps only over the macros.
-# The cut pitch on M8 to M9 keeps the via arrays on the deck's grid.
+# The technology LEF lets V6 cuts stand 34 nm apart, but the DRC deck asks 45 nm, so the stack's cuts get a
+# pitch of 78 nm. The cut pitch on M8 to M9 keeps those via arrays on the deck's grid as well.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -17,7 +18,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [e
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

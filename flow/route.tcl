@@ -1,28 +1,18 @@
-# Global and detailed routing on M2 to M7
+# Detailed routing on M2 to M7
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
+# The guides of global routing are not kept in the database, so global routing runs again on the saved
+# placement, which repair left as it is.
 foreach {layer adjustment} $route_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report_dir/10_congestion.rpt -allow_congestion
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/10_congestion_repaired.rpt
-
-save_stage 10_global_route
-estimate_parasitics -global_routing
-report_stage 10_global_route
-check_antennas -report_file $report_dir/10_antennas.rpt
+global_route -allow_congestion
 
 set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter $route_iterations \
-  -output_drc $report_dir/10_route_drc.rpt
+  -output_drc $report_dir/11_route_drc.rpt
 
-save_stage 10_route
+save_stage 11_route

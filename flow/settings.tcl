@@ -84,12 +84,14 @@ set bank_density 0.58
 set predictor_logic {u_predictor.*}
 set predictor_logic_density 0.5
 # Picker array
-# Stripes of five cell rows make the array as tall as the north-east quadrant; four would make it wider than
-# the quadrant. The wires that cross a stripe sideways are fixed by the rows' logic, not by their density, so
-# the stripes are packed as tightly as repair allows: the sizing and buffers after placement add about a
-# tenth to the rows' area.
+# A row's partial results cross its stripe sideways, about 57 wires at the busiest cut, which a stripe of
+# five cell rows (1.35 um) cannot carry on M2, M4 and M6. Two columns of stripes of ten cell rows give each
+# row twice the height for half the width, and the array keeps the size of the north-east quadrant. The
+# requests then reach both columns, which costs one crossing per request net. The stripes are packed as
+# tightly as repair allows: the sizing and buffers after placement add about a tenth to the rows' area.
 set picker_rows {u_picker.row\[*\].u_row.*}
-set picker_stripe_rows 5
+set picker_columns 2
+set picker_stripe_rows 10
 set picker_density 0.65
 set place_density 0.60
 

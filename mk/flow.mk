@@ -50,8 +50,9 @@ $(eval $(call flow_stage,6_place,place,5_scan_swap))
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,6_place))
 $(eval $(call flow_stage,8_detail_place,detail_place,7_scan_stitch))
 $(eval $(call flow_stage,9_clock,clock,8_detail_place,tools/pnr.mk))
-$(eval $(call flow_stage,10_route,route,9_clock))
-$(eval $(call flow_stage,11_finish,finish,10_route))
+$(eval $(call flow_stage,10_global_route,global_route,9_clock))
+$(eval $(call flow_stage,11_route,route,10_global_route))
+$(eval $(call flow_stage,12_finish,finish,11_route))
 
 # Placed design checks and picture
 $(FLOW_OUT)/reports/floorplan_check.txt: $(call flow_sums,scripts/floorplan_check.tcl $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/8_detail_place.odb)
@@ -74,7 +75,7 @@ flow-picture: $(FLOW_OUT)/layout.png
 
 # Final layout
 # The last stage writes the final DEF and netlist beside its database.
-$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/11_finish.odb
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/12_finish.odb
 	test -f $@
 
 $(FLOW_OUT)/final.gds: $(call flow_sums,scripts/gds_merge.py $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/final.def)
@@ -98,7 +99,7 @@ scan-shift: $(SCAN_NETLIST)
 	  --cells $(SCAN_CELL_MODELS) --models $(SCAN_MACRO_MODELS)
 
 # Clock insertion delay and skew at the port registers of the routed database, at both corners
-CLOCK_DB ?= $(FLOW_OUT)/11_finish.odb
+CLOCK_DB ?= $(FLOW_OUT)/12_finish.odb
 CLOCK_OUT ?= build/clock_report
 
 clock-report: $(CLOCK_DB)
