@@ -30,17 +30,19 @@ check:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(JOBS)
 
-# The whole sign-off: synthesis, the flow to GDS, our own checks, and the command last
+# The whole sign-off: synthesis, the flow to GDS, our own checks, and the command last. A failing own check
+# is reported and the rest still run. A run that is to renew runs/signoff.csv is started with
+# SIGNOFF_ARGS=--record.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow
-	$(MAKE) placed-check
-	$(MAKE) flow-check
-	$(MAKE) scan-shift
-	$(MAKE) clock-report
-	$(MAKE) reset-check
-	$(MAKE) throughput
-	signoff run $(CONFIG) -j $(JOBS)
+	@status=0; \
+	for check in placed-check flow-check scan-shift clock-report reset-check throughput; do \
+	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # Protocol models, outside CI (Debian package rumur)
 model:

@@ -16,11 +16,37 @@ set tool_options {}
 if {[info exists ::env(FLOW_CTS_OPTIONS)]} {
   set tool_options $::env(FLOW_CTS_OPTIONS)
 }
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets {*}$tool_options
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$tool_options
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the mean arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Balance of the two clocks
+# axi_clk has a tenth of clk's registers, so its tree is about 80 ps shallower, and every path between the
+# two clocks, which are timed as one synchronous pair, would lose that much. Buffers at the axi_clk port
+# delay its whole tree until its mean arrival at the slow corner is within half a buffer of clk's.
+estimate_parasitics -placement
+set port [get_ports axi_clk]
+set location [lmap value [lrange [[[ord::get_db_block] findBTerm axi_clk] getFirstPinLocation] 1 2] {
+  ord::dbu_to_microns $value
+}]
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+set step 0
+set count 0
+while {$count < $balance_buffer_limit && $gap > $step / 2} {
+  set before $gap
+  insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $balance_buffer -location $location \
+    -buffer_name clock_balance
+  incr count
+  estimate_parasitics -placement
+  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+  set step [expr {$before - $gap}]
+}
+puts [format "clock balance: %d buffers at axi_clk, mean arrival %.1f ps behind clk" $count $gap]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

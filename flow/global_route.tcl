@@ -8,7 +8,10 @@ foreach {layer adjustment} $route_adjust {
 }
 global_route -congestion_report_file $report_dir/10_congestion.rpt -allow_congestion
 
+# Routed wires are longer than the placement's estimate, and the first layouts broke the slew limit on 372
+# pins of long nets at sign-off, so slew and load are repaired again on the global routes.
 estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -69,7 +69,9 @@ set_io_pin_constraint -region bottom:$south_start-$south_end \
 
 # Notch edges
 # Wakeup tags from the integer scheduler enter the north leg's south edge, and speculative tags and
-# cancels leave from the east leg's west edge, each starting next to the inner corner.
+# cancels leave from the east leg's west edge, each starting next to the inner corner. The notch is an
+# obstruction on every routing layer, and a pin that touches it is a short to the router, so these pins
+# stand a little inside the edge.
 set tech [ord::get_db_tech]
 proc notch_pins {names layer_name edge} {
   set layer [$::tech findLayer $layer_name]
@@ -94,10 +96,11 @@ proc notch_pins {names layer_name edge} {
   set index 0
   foreach name $names {
     set at [lindex $slots [expr {$index * $step}]]
+    set depth [expr {$::half + $::notch_pin_inset + $length / 2}]
     if {$edge eq "south"} {
-      place_pin -pin_name $name -layer $layer_name -location [list $at [expr {$::half + $length / 2}]] -pin_size [list $width $length]
+      place_pin -pin_name $name -layer $layer_name -location [list $at $depth] -pin_size [list $width $length]
     } else {
-      place_pin -pin_name $name -layer $layer_name -location [list [expr {$::half + $length / 2}] $at] -pin_size [list $length $width]
+      place_pin -pin_name $name -layer $layer_name -location [list $depth $at] -pin_size [list $length $width]
     }
     incr index
   }

@@ -164,23 +164,25 @@ foreach part $order {
   incr column_width [expr {$part eq "own" ? $own_width : $span_width}]
 }
 set per_column [expr {($entries + $picker_columns - 1) / $picker_columns}]
-set array_east [expr {$corner + $picker_columns * $column_width}]
-set array_north [expr {$corner + $per_column * $stripe_height}]
+set array_west [expr {$corner + $picker_corner_sites * $site_width}]
+set array_south [expr {$corner + $picker_corner_rows * [$row_site getHeight]}]
+set array_east [expr {$array_west + $picker_columns * $column_width}]
+set array_north [expr {$array_south + $per_column * $stripe_height}]
 if {$array_east > [$core xMax] || $array_north > [$core yMax]} {
   error [format "the picker array of %.1f x %.1f um leaves the north-east quadrant" \
-    [ord::dbu_to_microns [expr {$array_east - $corner}]] [ord::dbu_to_microns [expr {$array_north - $corner}]]]
+    [ord::dbu_to_microns [expr {$array_east - $array_west}]] [ord::dbu_to_microns [expr {$array_north - $array_south}]]]
 }
 dict for {key members} $boxes {
   lassign $key entry kind span
   set part [expr {$kind eq "own" ? "own" : [list span $span]}]
-  set x0 [expr {$corner + ($entry / $per_column) * $column_width + [dict get $part_offset $part]}]
+  set x0 [expr {$array_west + ($entry / $per_column) * $column_width + [dict get $part_offset $part]}]
   set x1 [expr {$x0 + ($kind eq "own" ? $own_width : $span_width)}]
   set top [expr {$array_north - ($entry % $per_column) * $stripe_height}]
   fence picker_row_${entry}_[join $part _] [list [list $x0 [expr {$top - $stripe_height}] $x1 $top]] $members
 }
 puts [format "picker array: %d columns of %d stripes of %.2f um, spans of %.2f um, own logic %.2f um, %.2f um wide" \
   $picker_columns $per_column [ord::dbu_to_microns $stripe_height] [ord::dbu_to_microns $span_width] \
-  [ord::dbu_to_microns $own_width] [ord::dbu_to_microns [expr {$array_east - $corner}]]]
+  [ord::dbu_to_microns $own_width] [ord::dbu_to_microns [expr {$array_east - $array_west}]]]
 
 # The pick loop is bound by wire across the L, so timing weights its nets. Routability swells cells where
 # the global router sees overflow. Buffering waits for the repair after placement, since the placer would put

@@ -14,5 +14,6 @@ set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter $route_iterations \
   -output_drc $report_dir/11_route_drc.rpt
+stage_hook route
 
 save_stage 11_route

@@ -53,6 +53,8 @@ set row_min_width 14.0
 set pin_corner_avoid 2.0
 set notch_pin_pitch 0.384
 set notch_corner_gap 4.0
+# Two M5 pitches, more than the end-of-line spacing of M4 and M5
+set notch_pin_inset 0.096
 
 # Power grid
 set rail_width 0.018
@@ -93,6 +95,12 @@ set picker_rows {u_picker.row\[*\].u_row.*}
 set picker_columns 2
 set picker_stripe_rows 10
 set picker_density 0.65
+# All traffic between the two legs, and the south leg's requests into the array, cross the inner corner, where
+# the densest stripes met it and detailed routing left most of its markers. The array starts 8.1 um east and
+# 2.7 um north of the corner, which the quadrant's spare width and height allow, so that lighter logic and
+# the crossing wires share the corner.
+set picker_corner_sites 150
+set picker_corner_rows 10
 set place_density 0.60
 
 # Placement repair
@@ -103,7 +111,15 @@ set cap_margin 10
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_wire_layer M5
-set hold_margin 10
+# Leaf clusters of at most 24 registers within 25 um keep the clock-pin slew under sign-off's 60 ps
+# at the typical corner; the gated bank branches had 54 registers a leaf and reached 77 ps.
+set cts_cluster_size 24
+set cts_cluster_diameter 25
+set balance_buffer BUFx4_ASAP7_75t_SL
+set balance_buffer_limit 12
+# A 10 ps hold margin on placement estimates left a scan path 2.6 ps short at the fast corner on extracted
+# wires, so hold is repaired to 20 ps.
+set hold_margin 20
 set setup_margin 0
 
 # Routing

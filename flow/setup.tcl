@@ -50,6 +50,17 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
 }
 set_thread_count $::env(FLOW_THREADS)
 
+# Tool hooks
+# A stage may hand over to the tool's own commands at one point. The make include of the tools names the
+# folder of the hooks, one file per stage script.
+proc stage_hook {stage} {
+  if {![info exists ::env(FLOW_HOOKS)]} return
+  set file [file join $::env(FLOW_HOOKS) $stage.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
 # Stage output
 # Cells added by a stage (scan twins, buffers, tree) join the supplies before the stage is saved.
 proc save_stage {name} {

@@ -30,10 +30,10 @@ FORCE:
 
 # Stage NAME from SCRIPT, after stage BEFORE (none for the first), with further inputs
 define flow_stage
-$(FLOW_OUT)/$(1).odb: $(call flow_sums,$(FLOW_COMMON) $(FLOW_DIR)/$(2).tcl $(if $(3),$(FLOW_OUT)/$(3).odb,$(FLOW_NETLIST)) $(4))
+$(FLOW_OUT)/$(1).odb: $(call flow_sums,$(FLOW_COMMON) $(FLOW_DIR)/$(2).tcl $(if $(3),$(FLOW_OUT)/$(3).odb,$(FLOW_NETLIST)) $(wildcard $(PNR_HOOKS)/$(2).tcl) $(4))
 	@mkdir -p $(FLOW_OUT)/logs
 	FLOW_RUN_DIR=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
-	  FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" \
+	  FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_HOOKS=$(PNR_HOOKS) \
 	  $(if $(3),FLOW_DB_IN=$(FLOW_OUT)/$(3).odb) \
 	  $(PNR_RUN) $(FLOW_DIR)/$(2).tcl > $(FLOW_OUT)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_OUT)/logs/$(1).log; exit 1)
 
