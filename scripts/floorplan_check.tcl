@@ -334,8 +334,12 @@ foreach bterm [$block getBTerms] {
     east { set ok [expr {abs($x1 - $side) < $side_tolerance}] }
     south { set ok [expr {$y0 < $side_tolerance && $x0 >= $half}] }
     notch {
-      set on_north_leg [expr {abs($y0 - $half) < $side_tolerance && $x1 <= $half && $half - $x0 <= $notch_reach}]
-      set on_east_leg [expr {abs($x0 - $half) < $side_tolerance && $y1 <= $half && $half - $y0 <= $notch_reach}]
+      # A notch pin stands just inside the edge, clear of the notch obstruction.
+      set near [expr {$notch_pin_inset + $side_tolerance}]
+      set on_north_leg [expr {$y0 - $half > -$side_tolerance && $y0 - $half < $near && $x1 <= $half \
+        && $half - $x0 <= $notch_reach}]
+      set on_east_leg [expr {$x0 - $half > -$side_tolerance && $x0 - $half < $near && $y1 <= $half \
+        && $half - $y0 <= $notch_reach}]
       set ok [expr {$on_north_leg || $on_east_leg}]
     }
   }
