@@ -63,7 +63,11 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing model for the parent is written without drivers (LIQ_MODEL_VIEW set to 1), because the parent
+# times its own driver into each arc.
+if {![info exists ::LIQ_MODEL_VIEW] || !$::LIQ_MODEL_VIEW} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. That arrival exists only once the tree is built,
