@@ -557,6 +557,12 @@ have the entry state bits that an allocation writes before they are used
 (ready, issued and age bits, replay delay). What each reset does on its own is
 stated in the interface document.
 
+The ``axi_clk`` tree serves 55 registers against about 6,100 on ``clk``, so it
+comes out about 80 ps shallower, and every crossing would lose that much.
+The layout therefore delays the whole ``axi_clk`` tree by buffers at its port
+until its mean arrival at the slow corner is within half a buffer of that of
+``clk``.
+
 Register block
 ==============
 
@@ -661,7 +667,10 @@ The dispatch banks, the lane select and the picker rows are held in regions
 during global placement. The dispatch registers, the issue unit (in-flight
 records, outcome and cancel logic, speculative tags) and the register block are
 placed by timing, and the floorplan check reports how each unit's area falls
-across the quadrants.
+across the quadrants. The placers keep every other cell out of a region, so the
+regions are removed once global placement is done. Otherwise the buffers that
+repair adds to a bank's own nets would be pushed out of the bank, across the
+payload columns or into the picker.
 
 Banks 0 and 1 lie in a region that grows north from the north leg's notch edge,
 between the predictor macros and the inner corner. Banks 2 and 3 lie in a
@@ -672,20 +681,26 @@ Each region is sized from its banks' cell area at a density of 58%.
 Picker array
 ------------
 
-The picker is placed as an array. Every entry's row gets a stripe of five cell
-rows (1.35 um), entry 0 at the top, and the 56 stripes are stacked north from
-the inner corner of the L, 75.6 um in all. Each stripe is split into the four
-spans, one per dispatch bank, and the row's own logic, in the same order in
-every stripe (spans 0 and 1, the row's logic, spans 2 and 3, from west to east).
+The picker is placed as an array. Every entry's row gets a stripe of ten cell
+rows (2.7 um), and the stripes stand in two columns of 28, the rows of dispatch
+banks 0 and 1 in the west column and those of banks 2 and 3 in the east one,
+each with its first entry at the top. Each stripe is split into the four spans,
+one per dispatch bank, and the row's own logic, in the same order in every
+stripe (spans 0 and 1, the row's logic, spans 2 and 3, from west to east).
 Every box of a kind has the width that the largest one needs at a density of
-0.65 (13.12 um for a span and 9.29 um for the row's logic, 61.78 um in all).
+0.65 (6.59 um for a span and 4.64 um for the row's logic, 62.0 um for the two
+columns). The array starts 8.1 um east and 2.7 um north of the inner corner.
 
-The 448 request nets by cache bank then run straight across the array, each down
-the column of the spans that read it, and every age bit is kept
-in the span of its column. Stripes of five rows make the array about as tall as
-the quadrant (78.57 um) and leave room east of it. The stripes are removed after
-global placement, so that the repair which follows can put its buffers for the
-request nets and age bits inside the array.
+The 448 request nets by cache bank then run straight down the array, each down
+the column of the spans that read it in both halves, and every age bit is kept
+in the span of its column. A first array of one column of 56 stripes, five cell
+rows each, did not route: the busiest cut through a stripe carried about 57
+wires sideways in 1.35 um, more than M2, M4 and M6 hold. Ten rows give each
+row twice the height for half the width, at the cost of one crossing per
+request net between the columns. The array keeps off the inner corner because
+all traffic between the two legs crosses there. The stripes are removed after
+global placement with the other regions, so that the repair which follows can
+put its buffers for the request nets and age bits inside the array.
 
 Pins
 ----
@@ -722,7 +737,9 @@ Pins
      -
 
 The east pins stay north of the payload macros, which block M1 to M4 along the
-east edge of the south-east quadrant.
+east edge of the south-east quadrant. The notch is an obstruction on every
+routing layer, and metal that touches it is a short to the router, so the notch
+pins stand 0.096 um (two M5 pitches) inside the edge.
 
 Macros
 ------

@@ -26,9 +26,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Balance of the two clocks
-# axi_clk has a tenth of clk's registers, so its tree is about 80 ps shallower, and every path between the
-# two clocks, which are timed as one synchronous pair, would lose that much. Buffers at the axi_clk port
-# delay its whole tree until its mean arrival at the slow corner is within half a buffer of clk's.
+# axi_clk clocks 55 registers against about 6,100 on clk, so its tree is about 80 ps shallower, and every
+# path between the two clocks, which are timed as one synchronous pair, would lose that much. Buffers at
+# the axi_clk port delay its whole tree until its mean arrival at the slow corner is within half a buffer
+# of clk's.
 estimate_parasitics -placement
 set port [get_ports axi_clk]
 set location [lmap value [lrange [[[ord::get_db_block] findBTerm axi_clk] getFirstPinLocation] 1 2] {
