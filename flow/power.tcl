@@ -25,9 +25,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # The macros' supply pins run across them on M4. M5 to M7 straps over each macro take them up to the
 # core's M8 straps. The payload group draws about 15 W/mm2, so its straps are denser than the predictors'.
-proc macro_grid {name cell pitch} {
+# The M5 straps, which meet the M4 pins, are denser again, since they carry each macro's whole current
+# along its pins.
+proc macro_grid {name cell pitch m5_pitch} {
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cell -halo $::macro_halo -grid_over_boundary
-  add_pdn_stripe -grid $name -layer M5 -width $::macro_m5_width -pitch $pitch -offset [expr {$pitch / 4}]
+  add_pdn_stripe -grid $name -layer M5 -width $::macro_m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
   add_pdn_stripe -grid $name -layer M6 -width $::macro_m6_width -pitch $pitch -offset [expr {$pitch / 4}]
   add_pdn_stripe -grid $name -layer M7 -width $::macro_m7_width -pitch $pitch -offset [expr {$pitch / 4}]
   add_pdn_connect -grid $name -layers {M4 M5}
@@ -35,8 +37,8 @@ proc macro_grid {name cell pitch} {
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid $name -layers {M7 M8}
 }
-macro_grid predictor $predictor_cell $predictor_strap_pitch
-macro_grid payload $payload_cell $payload_strap_pitch
+macro_grid predictor $predictor_cell $predictor_strap_pitch $predictor_m5_pitch
+macro_grid payload $payload_cell $payload_strap_pitch $payload_m5_pitch
 
 pdngen
 

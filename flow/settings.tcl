@@ -57,18 +57,24 @@ set notch_corner_gap 4.0
 set notch_pin_inset 0.096
 
 # Power grid
+# Pitches from the grid analysis of the routed array layout (runs/ir_grid.rst). At 10.8 um on M7 the rails
+# in the channels between the payload columns are joined too seldom, and at 4.32 um over the payload group
+# the M5 straps that meet the macros' M4 pins set the macros' drop. M7 straps at half the pitch and half the
+# width take no more of M7 than before; M8 and M9 carry no signals, so their straps follow M7's pitch.
 set rail_width 0.018
-set m7_width 0.544
-set m7_pitch 10.8
+set m7_width 0.288
+set m7_pitch 5.4
 set m8_width 1.6
-set m8_pitch 10.8
+set m8_pitch 5.4
 set m9_width 1.6
-set m9_pitch 10.8
+set m9_pitch 5.4
 set macro_m5_width 0.12
 set macro_m6_width 0.288
 set macro_m7_width 0.544
 set predictor_strap_pitch 6.48
+set predictor_m5_pitch 1.62
 set payload_strap_pitch 4.32
+set payload_m5_pitch 1.08
 
 # Scan
 set scan_chains 8
