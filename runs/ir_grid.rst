@@ -39,5 +39,6 @@ strip of the south-east quadrant and at the inner corner, and 531 markers after 
 
 Variant G keeps the M7 share of the first layouts by halving the straps' width with their pitch, leaves M6
 and M7 over the macros as they were, and takes M8 and M9, which carry no signals, to the same pitch. Scaled by
-the factors above it would read about 1.3% on VDD and 1.7% on VSS at sign-off, which is an estimate until a
-sign-off run measures it.
+the factors above it would read about 1.3% on VDD and 1.7% on VSS at sign-off. The full pass (commit
+``9ba4d9b``) measured 1.21% (8.5 mV) on VDD and 1.63% (11.4 mV) on VSS, both at a payload macro, and routed with
+no router violation.

@@ -14,7 +14,20 @@ Run                       Commit   Stage reached                         WNS ps 
 14 entries, layout A      f12739f  GDS, full sign-off (FAIL)             -6.4     -25      +3.0   23,315   13,849; router 40,635  11,297
 14 entries, layout B      7498cba  GDS, full sign-off (FAIL)             -3.9     -3.9     -2.6   5,460    13,164; router 27,638  11,182
 14 entries, picker array  2248881  GDS, no sign-off (router stops)        -477     -8,513   +6.3   16,314   router 66,637          10,946
+two-column array          10068a2* detailed route (router stops)         -38.6    -276     +10.4  10,886   router 1,038           10,838
+clock balance             30575d2* detailed route (router stops)         -20.0    -135     +20.0  9,773    router 849             10,855
+array off the corner      30575d2* GDS, full sign-off (FAIL on stale     +50.0    0        +11.1  2,986    none; router none      10,771
+                                   pending rows; IR open)
+dense grid, wide straps   d14dd0c* GDS (router stops)                    -110.9   -2,014   +19.6  17,865   router 531             10,852
+                          variant
+dense grid, narrow M7     d14dd0c  GDS                                   +6.0     0        +17.3  3,952    router none            10,793
+full pass, clean checkout 9ba4d9b  GDS, full sign-off (SIGNOFF PASS)     +31.7    0        +16.3  3,952    0; router 0            10,793
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
-The first pass is described in ``first_pass.rst``, the picker array in ``picker_array.rst``, and the sizing of the
-entry array in ``sizing.rst``.
+The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
+first pass is described in ``first_pass.rst``, the picker array in ``picker_array.rst``, the routing closure in
+``routing.rst``, the power grid pitches in ``ir_grid.rst``, and the sizing of the entry array in ``sizing.rst``.
+Rows without a sign-off give WNS and TNS at global routing and the hold slack after extraction, or at global
+routing where nothing was extracted. A commit marked * is the one that took the run's changes in, with others;
+the run itself started from the working tree before it. The two grid variants of ``d14dd0c`` differ only in the
+M7, M6 and macro strap settings described in ``ir_grid.rst``, and the committed one is the narrow-M7 variant.
