@@ -215,7 +215,9 @@ way. Row C6 was found by the first layout rather than by the review.
      - The picker's 448 request nets, placed freely, overflowed global routing,
        with 42% of the die over capacity at 14 entries.
      - serious
-     - Each row is a module, and the rows are placed as an array from the inner
-       corner. That halved the congested share to 21%, with the pick loop at
-       +84 ps at global route. Still open, because routing does not close.
-     - the run record "Picker array"
+     - Each row is a module, and the rows are placed as an array near the
+       inner corner. That halved the congested share to 21%, with the pick loop
+       at +84 ps at global route. Two columns of taller stripes, the removal of
+       the placement regions after global placement and an array that keeps
+       off the inner corner then closed the route with no router violation.
+     - the run records "Picker array" and "Routing closure"

@@ -105,8 +105,9 @@ macros draw 34 mW, most of it in the payload columns along the east edge.
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout, for the frozen database
-and for the database with the late change.
+``make handoff`` builds these views in ``build/handoff`` from the routed
+database. Each corner's timing model and parasitics come from a session of their
+own, so that no view takes another corner's delays.
 
 .. list-table::
    :header-rows: 1
@@ -114,20 +115,23 @@ and for the database with the late change.
 
    * - view
      - content
-   * - GDS
-     - the routed block, macros merged
-   * - abstract LEF
+   * - GDS (``liq.gds``)
+     - the routed block; the register-file macros are empty cells, since the kit
+       has no layout for them
+   * - abstract LEF (``liq.lef``)
      - L outline, pins with layers, blockages on M1 to M7 over the L
-   * - Liberty timing model
-     - the port timing of the signed-off block at the SS corner (setup and hold)
-       and the FF corner (hold)
-   * - netlist
+   * - Liberty timing model (``liq_slow.lib``, ``liq_fast.lib``)
+     - the port timing of the routed block at the SS corner (setup and hold) and
+       the FF corner (hold), written without input drivers, because the parent
+       times its own drivers
+   * - netlist (``liq.v``)
      - the final Verilog netlist with scan chains
-   * - SPEF
+   * - SPEF (``liq_slow.spef``, ``liq_fast.spef``)
      - parasitics of the final layout
-   * - SDC
-     - the constraints by mode (``func``, ``shift``) that the block was signed
-       off with
+   * - SDC (``liq.sdc``)
+     - the ``func`` constraints as the block was signed off, with the port budgets
+       taken against the routed tree; the ``shift`` mode is the project's
+       constraints file with ``LIQ_MODE`` set to ``shift``
 
 The scan chains (8, with chain 7 on ``axi_clk`` only) end at ``scan_in`` and
 ``scan_out`` on the south edge, and ``scan_en`` also enables the block's clock

@@ -633,8 +633,8 @@ freeze.
 Utilization is standard-cell area over the core less macros and halos, measured
 by our own floorplan check over the L and over each quadrant. After placement
 the check allows 45% to 56% over the L and at most 65% in any quadrant. The
-first array placement gave 49.7% over the L, 40.2% in the north-west, 56.9% in
-the north-east and 50.4% in the south-east quadrant.
+placement of the full pass (commit ``9ba4d9b``) gave 49.8% over the L, 42.2% in
+the north-west, 56.0% in the north-east and 49.7% in the south-east quadrant.
 
 Quadrants
 ---------
@@ -773,13 +773,45 @@ within the skew window at port registers.
 Power grid
 ----------
 
-Signals route on M1 to M7. The grid has M1 and M2 rails on the cell rows, M5 and
-M6 straps over the core and over the macros, M7 straps, and the core grid's M8
-and M9 straps, with the supply pins on M9. The macros draw 34 mW in 0.0028 mm2
-(1.5 mW per payload macro, 2.5 mW per predictor macro), so the payload columns
-run at about 15 W/mm2, several times the block average. The M5 to M7 straps over
-the payload columns are therefore spaced for that density, at half the pitch used
-elsewhere in the block.
+Signals route on M1 to M7, and the grid runs from the M1 and M2 rails to supply
+pins on M9. The macros draw 34 mW in 0.0028 mm2 (1.5 mW per payload macro, 2.5 mW
+per predictor macro), so the payload columns run at about 15 W/mm2, several times
+the block average. Each macro therefore has its own straps on M5 to M7, and the
+M5 straps, which meet the macros' M4 supply pins, are the densest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - layer
+     - where
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every cell row
+     - 0.018
+     - row
+   * - M5
+     - over the payload and predictor macros
+     - 0.12
+     - 1.08 and 1.62
+   * - M6, M7
+     - over the payload and predictor macros
+     - 0.288, 0.544
+     - 4.32 and 6.48
+   * - M7
+     - over the core, joined to the rails by stacked vias
+     - 0.288
+     - 5.4
+   * - M8, M9
+     - over the whole block, supply pins on M9
+     - 1.6
+     - 5.4
+
+The M7 straps are narrow so that they take no more of M7 than the first
+layouts' straps of 0.544 um at 10.8 um did, and the vias between M6 and M7 have a
+cut pitch of 78 nm for the V6 spacing rule. The pitches come from the grid
+analysis in the run record "Power grid pitches".
 
 IR drop is at most 2% of the supply on each rail, measured from the M9 supply
 pins at TT (0.70 V), which is 14 mV on VDD and 14 mV on VSS. The block is one
@@ -790,9 +822,9 @@ Vt mix
 
 SLVT cells are at most 32% of the standard-cell instances (taps, fillers and
 decaps not counted), set by the core's leakage budget, and LVT is unrestricted.
-Our own script reports the mix from the first placement on. In the first
-layout the pick loop met its budget at placement with 5% to 7% of the cells in
-SLVT, and the routed design held 13.5%.
+Our own script reports the mix from the first placement on. In the full pass
+(commit ``9ba4d9b``) 4.45% of the cells were SLVT after placement and 10.04% in
+the routed design.
 
 Timing budgets
 ==============
