@@ -6,7 +6,8 @@ SIGNOFF_ARGS=--record`` rebuilt the block from the RTL to GDS, ran our own check
 both modes at every corner. The sign-off ended in SIGNOFF PASS, with nothing on the pending list, and recorded its
 figures in ``signoff.csv``. The run took 101 minutes: synthesis 1.5 minutes, the layout flow to GDS 8 minutes at
 8 threads, our own checks 60 minutes (most of it compiling the workload at four sizes), and the sign-off command
-31 minutes at 8 jobs. The lines of the sign-off command are kept in ``full_pass_signoff.txt``.
+31 minutes at 8 jobs. The lines of the sign-off command are kept in ``full_pass_signoff.txt``. Afterwards
+``make handoff`` wrote the hand-off views from the same build folder without rerunning any stage.
 
 RTL freeze is declared at this commit. The RTL, testbench and reference model last changed in ``2248881``; the
 outline (an L of 161.46 um side) is fixed with them.
