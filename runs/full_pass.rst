@@ -63,13 +63,14 @@ corner      sinks            count  min    mean   max    skew   from mean
 SS          clk registers    6,129  202.1  212.0  222.4  20.3   10.5
 SS          clk port regs    1,081  202.1  211.8  221.6  19.5   9.9
 SS          axi_clk regs     55     206.8  207.8  208.9  2.1    1.1
-SS          macro clock pins 20     185.1  205.6  215.7  30.6
+SS          macro clock pins 40     184.5  205.7  215.7  31.2
 FF          clk registers    6,129  120.6  130.3  139.4  18.9   9.7
 FF          axi_clk regs     55     130.7  132.0  133.0  2.3    1.3
 =========== ================ ====== ====== ====== ====== ====== ==========
 
-The macro row counts one clock pin a macro, the one that the timer takes as the register clock; the read clock
-pins are not in the report.
+In the run itself the script counted only one clock pin a macro, the one that the timer lists among the
+registers (20 pins, 185.1 to 215.7 ps at SS). The figures above for the macros come from the corrected script,
+which takes both clock pins of every macro, run again on the same build.
 
 What was not checked
 --------------------

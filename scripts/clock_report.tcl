@@ -74,22 +74,36 @@ puts $file "corner $corner, mode func, parasitics: $parasitics, times in ps"
 puts $file ""
 puts $file [format "%-8s %-15s %6s %8s %8s %8s %8s %8s %10s" clock sinks count "min" mean "max" skew \
   early_min "from mean"]
+# Both clock pins of every macro, read and write; the timer lists only one of them among the registers.
+set macro_clock_pins {}
+foreach master $macro_cells {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"]] {
+    if {[get_property $pin is_clock]} {
+      lappend macro_clock_pins $pin
+    }
+  }
+}
+if {[llength $macro_clock_pins] == 0} {
+  error "no macro clock pin found"
+}
+
 foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
   set late {}
   set early {}
   set port_late {}
   set port_early {}
   set macro_late {}
+  foreach pin $macro_clock_pins {
+    if {$clock in [lmap item [get_property $pin clocks] { get_name $item }]} {
+      lappend macro_late [get_property $pin arrival_max_rise]
+    }
+  }
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     set rise_late [get_property $pin arrival_max_rise]
     set rise_early [get_property $pin arrival_min_rise]
-    if {$master in $macro_cells} {
-      lappend macro_late $rise_late
-      continue
-    }
-    if {[string match ICG* $master]} continue
+    if {$master in $macro_cells || [string match ICG* $master]} continue
     lappend late $rise_late
     lappend early $rise_early
     if {[dict exists $port_cells [get_full_name $cell]]} {
@@ -114,7 +128,7 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
   }
   if {[llength $macro_late] > 0} {
     lassign [summary $macro_late] count low mean high
-    puts $file [format "%-8s %-15s %6d %8.1f %8.1f %8.1f %8.1f" $clock "macro pins" $count $low $mean $high \
+    puts $file [format "%-8s %-15s %6d %8.1f %8.1f %8.1f %8.1f" $clock "macro clk pins" $count $low $mean $high \
       [expr {$high - $low}]]
   }
 }
