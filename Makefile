@@ -30,13 +30,14 @@ check:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(JOBS)
 
-# The whole sign-off: synthesis, the flow to GDS, our own checks, and the command last. A failing own check
+# The whole sign-off: synthesis, the flow to GDS, the hand-off views, our own checks, and the command last. A failing own check
 # is reported and the rest still run. A run that is to renew runs/signoff.csv is started with
 # SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow
+	$(MAKE) handoff
 	@status=0; \
 	for check in placed-check flow-check scan-shift clock-report reset-check throughput; do \
 	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \

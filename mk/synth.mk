@@ -8,7 +8,16 @@ RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 synth: $(SYNTH_DIR)/liq.v
 
-$(SYNTH_DIR)/liq.v: design.json $(RTL_SOURCES) constraints/liq.sdc tools/synth.tcl tools/tools.mk
+# The part of design.json that synthesis reads, rewritten only when it changes, so that an edit of the bench's
+# entries does not synthesize the design again
+SYNTH_DESIGN := $(SYNTH_DIR)/design_inputs.json
+$(SYNTH_DESIGN): FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json; d = json.load(open("design.json")); \
+	  print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "macros", "clocks", "platform")}, indent=1))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/liq.v: $(SYNTH_DESIGN) $(RTL_SOURCES) constraints/liq.sdc tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_PARAMS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
