@@ -18,7 +18,9 @@ columns in the south-east quadrant, and the M7 straps of the grid.
 to GDS, passed all our own checks and ended in **SIGNOFF PASS** with an empty pending list (28 checks passed, 5 not
 applicable; `runs/full_pass.rst`, `runs/full_pass_signoff.txt`). Its figures are recorded in `runs/signoff.csv`.
 The DRC deck ran on the 58 of 289 windows that the sign-off command drew. The late change (the ECO) has not been
-made yet.
+made yet. Every figure below comes from that run unless another source is named. Later commits change documents,
+the clock report's count of macro clock pins, the dependency of synthesis on `design.json`, and `make signoff`,
+which now also writes the hand-off views; none of them changes the RTL, the constraints or the layout flow.
 
 RTL freeze is declared at commit `9ba4d9b`, whose RTL, testbench and reference model last changed in `2248881`.
 The outline (161.46 um L) is fixed with it. From here on an RTL change needs a reason from a report, a review or
@@ -70,7 +72,7 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the sign-off groups that need only the sources (lock, design, bench, coverage, mutants), synthesis, the
 layout flow through placement and scan stitching, the placed-design and floorplan checks, equivalence of the placed
 netlist with the RTL, the early sign-off on the placed DEF, and the four-state reset simulation. `make signoff`
-rebuilds everything from the sources to GDS, runs our own checks (placed design, floorplan and Vt mix, scan shift
+rebuilds everything from the sources to GDS, writes the hand-off views, runs our own checks (placed design, floorplan and Vt mix, scan shift
 through all eight chains, clock report, reset simulation, throughput at 12 to 24 entries) and then the sign-off
 command. Other targets: `make synth`, `make flow` (to GDS), `make handoff` (abstract LEF, Liberty and SPEF per
 corner, netlist, SDC and GDS in `build/handoff`), `make scan-shift`, `make clock-report`, `make throughput`,
