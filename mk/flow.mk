@@ -70,13 +70,21 @@ $(FLOW_OUT)/layout.png: $(call flow_sums,scripts/layout_picture.tcl $(FLOW_OUT)/
 	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_DEF=$(FLOW_OUT)/8_detail_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(FLOW_OUT)/logs/layout_picture.log 2>&1
 
-# The routed layout's picture, which doc/layout.png is a copy of
-$(FLOW_OUT)/final.png: $(call flow_sums,scripts/layout_picture.tcl $(FLOW_OUT)/final.def)
-	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_DEF=$(FLOW_OUT)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=900 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(FLOW_OUT)/logs/final_picture.log 2>&1
+# Routed layout with its wires, which runs/layout_routed.png is a copy of
+$(FLOW_OUT)/layout_routed.png: $(call flow_sums,scripts/layout_picture.tcl $(FLOW_OUT)/final.def)
+	@mkdir -p $(FLOW_OUT)/logs
+	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_DEF=$(FLOW_OUT)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(FLOW_OUT)/logs/routed_picture.log 2>&1
+
+# Routed layout's cells by unit, which doc/layout.png is a copy of
+$(FLOW_OUT)/layout_units.png: $(call flow_sums,scripts/layout_units.py scripts/gds_merge.py $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/final.def)
+	@mkdir -p $(FLOW_OUT)/logs
+	$(KLAYOUT_PYTHON) scripts/layout_units.py $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/final.def $@ 900 \
+	  > $(FLOW_OUT)/logs/units_picture.log 2>&1 || (tail -n 5 $(FLOW_OUT)/logs/units_picture.log; exit 1)
+	tail -n 1 $(FLOW_OUT)/logs/units_picture.log
 
 flow-check: $(FLOW_OUT)/reports/floorplan_check.txt $(FLOW_OUT)/reports/vt_mix.txt
-flow-picture: $(FLOW_OUT)/layout.png $(FLOW_OUT)/final.png
+flow-picture: $(FLOW_OUT)/layout.png $(FLOW_OUT)/layout_routed.png $(FLOW_OUT)/layout_units.png
 
 # Final layout
 # The last stage writes the final DEF and netlist beside its database.

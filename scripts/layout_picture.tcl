@@ -1,4 +1,4 @@
-# Layout picture from a DEF
+# Layout picture from a DEF, with the wires but without the grid
 
 source $::env(FLOW_SETTINGS)
 read_lef $tech_lef
@@ -12,9 +12,10 @@ if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
   set width $::env(FLOW_IMAGE_WIDTH)
 }
 
-# Cells, macros, pins and the M5 to M7 straps. Signal and clock wires, rails, the M8 and M9 grid and the notch's
-# obstructions would hide the rest.
-set hidden {Layers/M1 Layers/M2 Layers/M8 Layers/M9 Layers/V1 Layers/V8 Blockages/Routing Nets/Signal Nets/Clock}
+# Hiding the supply nets takes out the rails and all straps from M5 to M9. The notch is an obstruction on every
+# routing layer and would cover the south-west quadrant. Instance names are left out, since only the macros'
+# would be legible, and those cut short.
+set hidden {Nets/Power Nets/Ground Blockages/Routing Misc/Instances/Names}
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
