@@ -26,4 +26,16 @@ Three survivors remain, and we found no legal input that shows them at the ports
   the resets of the entries, the credit pulse and the D1 kill win there. A one-cycle reset, which the interface
   does not allow, shows it.
 
+The clock gate mutant shows only inside the block. We tried a checker bound into the kit's clock-gating cell,
+which fails a run when a gated clock rises other than at a rising edge of ``clk``, or is still high a quarter
+period after ``clk`` falls. With it on ``b8e86df``, all twelve runs fail with the bank 0 gate inverted, and so
+does the workload run with the gate of bank 1, 2 or 3 inverted (``gated clock rose while clk is 0``). The
+mutation run then catches 29 of 30 and 19 of 20. The sign-off's design check does not accept a bench that
+reaches inside the design, though::
+
+    FAIL  design       13 of 14 items passed, 57 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/liq_clock_gate_check.sv:28 bind ICGx1_ASAP7_75t_R
+
+The checker is therefore not part of the bench, and the figures above stand.
+
 These stay survivors, since the check cannot prove them.
