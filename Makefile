@@ -49,9 +49,9 @@ signoff:
 model:
 	murphi/run.sh
 
-# Workload at 12 and 24 entries per bank
+# Workload at 12 to 24 entries per bank, in the simulator
 throughput:
-	scripts/throughput.sh
+	THROUGHPUT_SIM="$(SIM_RUN)" scripts/throughput.sh
 
 # Constraints, macros and supplies of the placed design
 PLACED_DEF ?= $(BUILD)/flow/8_detail_place.def

@@ -5,9 +5,14 @@ cd "$(dirname "$0")/.."
 
 goal=3.4
 out=${OUT:-build/throughput}
-threads=${THREADS:-4}
+sim=${THROUGHPUT_SIM:-}
+if [ -z "$sim" ]; then
+  echo "throughput: FAIL: THROUGHPUT_SIM does not name the simulator's command line"
+  exit 1
+fi
 macros="macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v macros/ICGx1_ASAP7_75t_R.v"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 status=0
 
 for entries in ${ENTRIES:-12 14 16 24}; do
@@ -24,24 +29,23 @@ for entries in ${ENTRIES:-12 14 16 24}; do
   fi
   files=$(echo "$rtl" | sed "s#rtl/liq.sv#$dir/liq.sv#")
 
-  verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb \
-    --top-module liq_tb --Mdir "$dir/obj" -o liq_tb \
-    $files $macros model/liq_ref.sv tb/liq_tb.sv > "$dir/build.log" 2>&1 \
-    || { tail -n 20 "$dir/build.log"; exit 1; }
-
   # Spread banks give four loads of four different cache banks in every cycle and are held to the goal.
   # Random banks let loads of one cycle meet in a cache bank, and their rate is only reported.
   for banks in spread random; do
     log=$dir/workload_$banks.log
-    "$dir/obj/liq_tb" +test=workload +banks=$banks +period_ns=1.176 > "$log" 2>&1 || true
+    exit_code=0
+    $sim -Itb --top liq_tb $files $macros model/liq_ref.sv tb/liq_tb.sv \
+      +test=workload +banks=$banks +period_ns=$period > "$log" 2>&1 || exit_code=$?
 
     last=$(grep -v '^[[:space:]]*$' "$log" | grep -v '^- ' | tail -n 1)
     figure=$(awk '$1 == "FIGURE" && $2 == "gloads_per_s" {print $3}' "$log")
     window=$(grep '^workload window' "$log" || true)
     echo "entries $entries, $banks banks: gloads_per_s ${figure:-none}, $last (${window#workload window: })"
-    if [ "$last" != "BENCH PASS" ] || [ -z "$figure" ]; then
+    if [ "$exit_code" -ne 0 ] || [ "$last" != "BENCH PASS" ] || [ -z "$figure" ]; then
+      echo "entries $entries, $banks banks: FAIL, simulator exit $exit_code; see $log"
       status=1
     elif [ "$banks" = spread ] && ! awk -v f="$figure" -v g="$goal" 'BEGIN {exit !(f >= g)}'; then
+      echo "entries $entries, spread banks: FAIL, $figure G loads/s at $period ns is below the goal of $goal"
       status=1
     fi
   done
