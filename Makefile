@@ -53,15 +53,15 @@ model:
 throughput:
 	THROUGHPUT_SIM="$(SIM_RUN)" scripts/throughput.sh
 
-# Constraints, macros and supplies of the placed design
-PLACED_DEF ?= $(BUILD)/flow/8_detail_place.def
+# Constraints, macros and supplies of the placed design, in the layout tool
+PLACED_REPORT ?= $(BUILD)/flow/reports/placed_check.txt
 placed-check: $(PLACED_DEF)
-	mkdir -p $(BUILD)/flow/reports
+	mkdir -p $(dir $(PLACED_REPORT))
 	FLOW_SETTINGS=flow/settings.tcl FLOW_DEF=$(PLACED_DEF) FLOW_SDC=constraints/liq.sdc \
-	  openroad -no_splash -exit scripts/placed_check.tcl > $(BUILD)/flow/reports/placed_check.txt 2>&1 \
-	  || { grep -v STA-1212 $(BUILD)/flow/reports/placed_check.txt | tail -20; exit 1; }
-	@if grep -E "not found|Warning: There|^FAIL" $(BUILD)/flow/reports/placed_check.txt; then exit 1; fi
-	@tail -n 1 $(BUILD)/flow/reports/placed_check.txt
+	  $(PNR_RUN) scripts/placed_check.tcl > $(PLACED_REPORT) 2>&1 \
+	  || { grep -v STA-1212 $(PLACED_REPORT) | tail -20; exit 1; }
+	@if grep -E "not found|Warning: There|^FAIL" $(PLACED_REPORT); then exit 1; fi
+	@tail -n 1 $(PLACED_REPORT)
 
 # Continuous integration: sources, synthesis, the flow through placement and its checks
 ci:

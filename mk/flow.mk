@@ -54,18 +54,26 @@ $(eval $(call flow_stage,10_global_route,global_route,9_clock))
 $(eval $(call flow_stage,11_route,route,10_global_route))
 $(eval $(call flow_stage,12_finish,finish,11_route))
 
-# Placed design checks and picture
-$(FLOW_OUT)/reports/floorplan_check.txt: $(call flow_sums,scripts/floorplan_check.tcl $(FLOW_DIR)/settings.tcl $(FLOW_OUT)/8_detail_place.odb)
-	@mkdir -p $(@D)
-	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_DEF=$(FLOW_OUT)/8_detail_place.def \
-	  $(OPENROAD) -no_splash -exit scripts/floorplan_check.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
-	mv $@.log $@
+# Placed design checks
+# They read the placed DEF as it stands and never start the flow, so a damaged copy of it can be checked alone.
+PLACED_DEF ?= $(FLOW_OUT)/8_detail_place.def
+CHECK_REPORTS ?= $(FLOW_OUT)/reports
 
-$(FLOW_OUT)/reports/vt_mix.txt: $(call flow_sums,scripts/vt_mix.py $(FLOW_OUT)/8_detail_place.odb)
-	@mkdir -p $(@D)
-	python3 scripts/vt_mix.py $(FLOW_OUT)/8_detail_place.def > $@.log || (cat $@.log; exit 1)
-	mv $@.log $@
+floorplan-check: $(PLACED_DEF)
+	@mkdir -p $(CHECK_REPORTS)
+	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_DEF=$(PLACED_DEF) \
+	  $(PNR_RUN) scripts/floorplan_check.tcl > $(CHECK_REPORTS)/floorplan_check.txt 2>&1 \
+	  || { grep -E "^FAIL|^Error" $(CHECK_REPORTS)/floorplan_check.txt; tail -n 1 $(CHECK_REPORTS)/floorplan_check.txt; exit 1; }
+	@tail -n 1 $(CHECK_REPORTS)/floorplan_check.txt
 
+vt-mix: $(PLACED_DEF)
+	@mkdir -p $(CHECK_REPORTS)
+	python3 scripts/vt_mix.py $(PLACED_DEF) > $(CHECK_REPORTS)/vt_mix.txt || { cat $(CHECK_REPORTS)/vt_mix.txt; exit 1; }
+	@tail -n 1 $(CHECK_REPORTS)/vt_mix.txt
+
+flow-check: floorplan-check vt-mix
+
+# Pictures
 $(FLOW_OUT)/layout.png: $(call flow_sums,scripts/layout_picture.tcl $(FLOW_OUT)/8_detail_place.odb)
 	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_DEF=$(FLOW_OUT)/8_detail_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(FLOW_OUT)/logs/layout_picture.log 2>&1
@@ -83,7 +91,6 @@ $(FLOW_OUT)/layout_units.png: $(call flow_sums,scripts/layout_units.py scripts/g
 	  > $(FLOW_OUT)/logs/units_picture.log 2>&1 || (tail -n 5 $(FLOW_OUT)/logs/units_picture.log; exit 1)
 	tail -n 1 $(FLOW_OUT)/logs/units_picture.log
 
-flow-check: $(FLOW_OUT)/reports/floorplan_check.txt $(FLOW_OUT)/reports/vt_mix.txt
 flow-picture: $(FLOW_OUT)/layout.png $(FLOW_OUT)/layout_routed.png $(FLOW_OUT)/layout_units.png
 
 # Final layout
@@ -98,7 +105,7 @@ $(FLOW_OUT)/final.gds: $(call flow_sums,scripts/gds_merge.py $(FLOW_DIR)/setting
 
 flow: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
 
-.PHONY: flow flow-check flow-picture FORCE
+.PHONY: flow flow-check floorplan-check vt-mix flow-picture FORCE
 
 # Scan shift through every chain of the final netlist, with the kit's cell models
 SCAN_NETLIST ?= $(FLOW_OUT)/final.v
@@ -107,7 +114,7 @@ SCAN_OUT ?= build/scan_shift
 SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MACRO_MODELS := macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v
 
-scan-shift: $(SCAN_NETLIST)
+scan-shift:
 	SCAN_SIM="$(SIM_RUN)" python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_OUT) \
 	  --cells $(SCAN_CELL_MODELS) --models $(SCAN_MACRO_MODELS)
 
@@ -115,7 +122,7 @@ scan-shift: $(SCAN_NETLIST)
 CLOCK_DB ?= $(FLOW_OUT)/12_finish.odb
 CLOCK_OUT ?= build/clock_report
 
-clock-report: $(CLOCK_DB)
+clock-report:
 	@mkdir -p $(CLOCK_OUT)
 	for corner in slow fast; do \
 	  FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner \

@@ -33,11 +33,18 @@ set side $die_side
 set half [expr {$side / 2.0}]
 
 # Outline
+# The database's Tcl binding gives the points as a list of x y pairs or as a vector of points.
 set points {}
 set vertices [[$block getDieAreaPolygon] getPoints]
-for {set i 0} {$i < [$vertices size]} {incr i} {
-  set point [$vertices get $i]
-  lappend points [list [um [$point x]] [um [$point y]]]
+if {[llength [lindex $vertices 0]] == 2} {
+  foreach vertex $vertices {
+    lappend points [list [um [lindex $vertex 0]] [um [lindex $vertex 1]]]
+  }
+} else {
+  for {set i 0} {$i < [$vertices size]} {incr i} {
+    set point [$vertices get $i]
+    lappend points [list [um [$point x]] [um [$point y]]]
+  }
 }
 if {[lindex $points 0] eq [lindex $points end]} {
   set points [lrange $points 0 end-1]
