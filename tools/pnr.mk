@@ -10,3 +10,8 @@ PNR_CTS_OPTIONS := -max_skew 40
 
 # Hooks: the tool's own commands that a flow stage hands over to, one file per stage script
 PNR_HOOKS := tools/hooks
+
+# A script of our own on a database outside the flow, such as the damage that a fault plants
+.PHONY: pnr-script
+pnr-script:
+	$(PNR_RUN) $(PNR_SCRIPT)
