@@ -56,3 +56,52 @@ reason = "no writable field lies above bit 5, and a write to a counter clears it
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY"
+
+# Own checks, each on a damaged input
+
+[[fault]]
+name = "rotated_macro"
+build = "python3 tests/faults/damage.py rotate_macro build/flow/8_detail_place.def"
+command = "make floorplan-check"
+says = "only R0 and MY keep its M4 pins on their tracks"
+needs = ["build/flow/8_detail_place.def"]
+
+[[fault]]
+name = "unclocked_flop"
+build = "python3 tests/faults/damage.py unclock_flop build/flow/8_detail_place.def"
+command = "make placed-check"
+says = "unclocked register/latch pin"
+needs = ["build/flow/8_detail_place.def"]
+
+[[fault]]
+name = "slvt_picker"
+build = "python3 tests/faults/damage.py slvt_picker build/flow/8_detail_place.def"
+command = "make vt-mix"
+says = "FAIL SLVT holds"
+needs = ["build/flow/8_detail_place.def"]
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/damage.py cut_chain build/flow/final.v"
+command = "make scan-shift"
+says = "7 of 8 chains returned their pattern"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "cut_clock"
+build = "make pnr-script PNR_SCRIPT=tests/faults/cut_clock.tcl"
+command = "make clock-report"
+says = "clock clk reaches no register"
+needs = ["build/flow/12_finish.odb"]
+
+[[fault]]
+name = "credit_reset"
+patch = "tests/faults/credit_reset.patch"
+command = "make reset-check"
+says = "unknown control output"
+
+[[fault]]
+name = "slow_clock"
+patch = "tests/faults/slow_clock.patch"
+command = "make throughput"
+says = "is below the goal of 3.4"
