@@ -57,7 +57,7 @@ what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY"
 
-# Own checks, each on a damaged input
+# Own checks, each on a bad input
 
 [[fault]]
 name = "rotated_macro"

@@ -1,0 +1,72 @@
+Faults planted in our own checks
+================================
+
+Each of our own checks was made to fail once on a bad input, to see that it fails for the reason it exists and
+says so. The faults stand in ``signoff/liq.toml`` as ``[[fault]]`` entries, so the sign-off's faults group
+plants each one in a copy of the project and its build. It runs the check's make target on a clean copy, where
+it must pass, and on the planted copy, where it must fail and print the given line. Five faults damage a built
+file with ``tests/faults/damage.py`` or ``tests/faults/cut_clock.tcl``, and two patch a source. No fault reruns
+any part of the flow.
+
+The run was ``signoff run signoff/liq.toml --only faults -j 4`` on commit ``f4902a7``, with the placed DEF, the
+final netlist and the routed database of the full pass (commit ``9ba4d9b``) as the build. It ended in::
+
+    PASS  faults       7 of 7 items passed, 109 s
+
+What was planted
+----------------
+
+================ ======================= =====================================================================
+Check            Target                  Fault
+================ ======================= =====================================================================
+Floorplan        ``floorplan-check``     The first payload macro in the placed DEF turned from MY to R180
+Placed design    ``placed-check``        The clock pin of ``bank[0].u_entries.entry[0].delay_q[0]`` taken off
+                                         the clk net of the placed DEF
+Vt mix           ``vt-mix``              All 20,508 LVT and RVT cells of the picker given their SLVT flavour
+Scan shift       ``scan-shift``          ``scan_in[3]`` replaced by 0 at the buffer that reads it in the final
+                                         netlist
+Clock report     ``clock-report``        The clk port moved to a new, unconnected net in the routed database
+Reset check      ``reset-check``         The credit backlog of each dispatch bank left out of reset
+Throughput       ``throughput``          The clk period in ``design.json`` set to 1.25 ns (800 MHz)
+================ ======================= =====================================================================
+
+What each check printed
+-----------------------
+
+On the planted copies (the first line is the one that the fault requires)::
+
+    floorplan    FAIL macros: u_payload.g_bank\[0\].g_pipe\[0\].u_ram.g_32x46.u_macro is R180; only R0 and MY
+                 keep its M4 pins on their tracks
+    placed       Warning: There is 1 unclocked register/latch pin.
+                 Warning: There are 3 unconstrained endpoints.
+    Vt mix       FAIL SLVT holds 40.97% of the cells, above 32%
+    scan shift   scan_shift: FAIL: simulator exit 1, 7 of 8 chains returned their pattern
+                 SCAN FAIL chain 3: length 876, 439 of 893 bits wrong
+    clock        Error: clock_report.tcl, 134 clock clk reaches no register
+    reset        cycle 135: unknown control output: iss valid 0000, spec_tag 000000000, spec_cancel 0000,
+                 dsp_credit xxxx, AXI 00000
+                 the check saw 203 cycles and 0 credits of bank 0
+    throughput   entries 12, spread banks: FAIL, 3.2000 G loads/s at 1.25 ns is below the goal of 3.4
+                 (the same at 14, 16 and 24 entries, each bench run itself passing)
+
+On the clean copies::
+
+    floorplan    floorplan check: pass
+    placed       placed check: PASS
+    Vt mix       vt mix: pass, SLVT 4.45% of at most 32%
+    scan shift   scan_shift: PASS, 8 chains, 6184 scan flops
+    clock        clk port registers 1081, skew 17.6 ps at the fast corner (report written for both corners)
+    reset        four-state reset check: 203 cycles checked, 0 errors
+    throughput   3.4014 G loads/s with spread banks at 12, 14, 16 and 24 entries
+
+Run by hand in a scratch copy, the planted checks took 1.6 s (Vt mix) to 33 s (throughput), and the clock
+report's damage took 1.2 s on the 167 MB database.
+
+Not covered
+-----------
+
+The clock report has no limit of its own. It fails only where a clock reaches no register or no macro clock pin
+is found, so a tree with a large skew passes it, and the sign-off's clocks check is what judges the skew. The
+placed-design check also fails on an SDC object that matches nothing. That was seen by hand with a misspelt
+port pattern (``port 'oc_date*' not found``), but it is not one of the planted faults, because it would need a
+patch of the constraints.
