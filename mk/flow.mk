@@ -133,21 +133,3 @@ clock-report:
 	cat $(CLOCK_OUT)/clock.rpt
 
 .PHONY: scan-shift clock-report
-
-# Hand-off views: abstract, timing model and parasitics for each corner, netlist, constraints and GDS. Each corner
-# is written in a session of its own, so that no view takes another corner's delays.
-HANDOFF_DB ?= $(FLOW_OUT)/12_finish.odb
-HANDOFF_DIR ?= build/handoff
-
-handoff: $(HANDOFF_DB) $(FLOW_OUT)/final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	for step in "model slow" "model fast" "views slow"; do \
-	  set -- $$step; \
-	  FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_STEP=$$1 \
-	    HANDOFF_CORNER=$$2 HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/handoff.tcl > $(HANDOFF_DIR)/$$1_$$2.log 2>&1 \
-	    || { tail -n 5 $(HANDOFF_DIR)/$$1_$$2.log; exit 1; }; \
-	done
-	cp $(FLOW_OUT)/final.gds $(HANDOFF_DIR)/liq.gds
-	ls $(HANDOFF_DIR)
-
-.PHONY: handoff

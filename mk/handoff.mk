@@ -1,0 +1,59 @@
+# Hand-off views of the frozen and the late change's databases
+
+HANDOFF_OUT ?= build/handoff
+HANDOFF_FROZEN ?= $(FLOW_OUT)
+HANDOFF_ECO ?= $(ECO_FLOW)
+
+# Each database's views are made by a make that reads no layout rules, so they take the database as it stands
+# and never start a layout stage.
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f tools/tools.mk -f mk/handoff.mk handoff-views \
+  FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC)
+
+handoff-liq:
+	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_FROZEN) HANDOFF_DIR=$(HANDOFF_OUT)/liq
+
+handoff-liq_eco:
+	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_ECO) HANDOFF_DIR=$(HANDOFF_OUT)/liq_eco
+
+handoff: handoff-liq handoff-liq_eco
+
+# Views of one database
+# Every corner's timing model and parasitics, and every mode's constraints, come from a session of their own, so
+# that no view takes another corner's delays.
+HANDOFF_DB_DIR ?= $(FLOW_OUT)
+HANDOFF_DIR ?= $(HANDOFF_OUT)/liq
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_INPUTS := $(HANDOFF_DB_DIR)/12_finish.odb scripts/handoff.tcl $(FLOW_DIR)/settings.tcl $(FLOW_SDC)
+HANDOFF_RUN = FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) HANDOFF_DB=$(HANDOFF_DB_DIR)/12_finish.odb \
+  HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/handoff.tcl
+
+$(HANDOFF_DIR)/liq_%.lib $(HANDOFF_DIR)/liq_%.spef $(HANDOFF_DIR)/liq_%_clocks.txt: $(HANDOFF_INPUTS)
+	@mkdir -p $(@D)
+	HANDOFF_STEP=model HANDOFF_CORNER=$* $(HANDOFF_RUN) > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_DIR)/model_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/liq_%.sdc: $(HANDOFF_INPUTS)
+	@mkdir -p $(@D)
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(HANDOFF_RUN) > $(HANDOFF_DIR)/constraints_$*.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_DIR)/constraints_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/liq.lef $(HANDOFF_DIR)/liq.v &: $(HANDOFF_INPUTS)
+	@mkdir -p $(@D)
+	HANDOFF_STEP=abstract $(HANDOFF_RUN) > $(HANDOFF_DIR)/abstract.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_DIR)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/liq.gds: $(HANDOFF_DB_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,liq.gds liq.lef liq.v \
+  $(foreach corner,$(HANDOFF_CORNERS),liq_$(corner).lib liq_$(corner).spef liq_$(corner)_clocks.txt) \
+  $(foreach mode,$(HANDOFF_MODES),liq_$(mode).sdc))
+
+handoff-views: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+.DELETE_ON_ERROR:
+
+.PHONY: handoff handoff-liq handoff-liq_eco handoff-views
