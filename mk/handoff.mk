@@ -56,4 +56,20 @@ handoff-views: $(HANDOFF_VIEWS)
 
 .DELETE_ON_ERROR:
 
-.PHONY: handoff handoff-liq handoff-liq_eco handoff-views
+# Drop-in check of the late change's views against the frozen block's
+# It reads the views as they stand and never makes them, so a damaged copy can be checked alone. The budgets'
+# driver comes from the kit's Liberty at each corner, and paths between clk and axi_clk carry the 50 ps by which
+# the integration lets their pins differ.
+HANDOFF_CHECK_FROZEN ?= $(HANDOFF_OUT)/liq
+HANDOFF_CHECK_ECO ?= $(HANDOFF_OUT)/liq_eco
+HANDOFF_CHECK_REPORT ?= $(HANDOFF_CHECK_ECO)/handoff_check.txt
+HANDOFF_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+handoff-check:
+	python3 scripts/handoff_check.py $(HANDOFF_CHECK_FROZEN) $(HANDOFF_CHECK_ECO) --limits signoff/liq.limits.toml \
+	  --driver-lib slow=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	  --driver-lib typical=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+	  --driver-lib fast=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+	  --clock-offset 50 --report $(HANDOFF_CHECK_REPORT)
+
+.PHONY: handoff handoff-liq handoff-liq_eco handoff-views handoff-check
