@@ -6,7 +6,8 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it. Each row gives a case that the plan got wrong, how
 serious it was, the fix that the specification now carries (or why there is
 none), and the test or run that covers it. Rows R1 to R12 come from the review of
-the first plan, and rows S1 and S2 from a second review of the fixed plan.
+the first plan, and rows S1 and S2 from a second review of the fixed plan. Rows
+E1 to E3 come from the review of the late change.
 
 Review of the plan
 ==================
@@ -221,3 +222,62 @@ way. Row C6 was found by the first layout rather than by the review.
        the placement regions after global placement and an array that keeps
        off the inner corner then closed the route with no router violation.
      - the run records "Picker array" and "Routing closure"
+
+Late change
+===========
+
+The change to way-mispredict replay was reviewed in the same way, against the
+requirements, the plan, the specification and the RTL of the frozen design. The
+fixes are in the specification's section Late change and in the patch that
+carries the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan took the hit way as registered for every result, but the frozen
+       design registers it only into the training way, and only for a hit with
+       the way known. Otherwise it holds the predicted way. Take an entry with
+       way 1 and way valid set, whose line is in way 3. Rewriting the entry from
+       that register writes way 1 back, so the replay mispredicts again every
+       seven cycles and the load, its entry and its credit are held for ever.
+     - serious
+     - Each pipe registers the outcome's way and way-known bit for every result,
+       and the entry and the training write take the way from there. That
+       logic sits on the ``oc_data`` input path at 640 ps, which is timed again.
+     - ``test=way_replay``: every replay after a way mispredict with the way
+       known carries the reported way with way valid 1 and hits, and a load of
+       the same PC reads that way from the predictor
+   * - E2
+     - A way mispredict with the way unknown has no actual way. A change that
+       takes bits 2:1 anyway keeps way valid on a way that nobody reported, and
+       the load mispredicts again for as long as the pipe cannot find the way.
+       The testbench hid this by driving the true way in bits 2:1 even with way
+       known 0.
+     - serious
+     - The way is rewritten only when it is known. Otherwise way valid is
+       cleared as in the frozen design, and training writes the predicted way
+       at confidence 0. The testbench drives a wrong way in bits 2:1 whenever way
+       known is 0, in every run.
+     - ``test=way_unknown``: no load mispredicts its way twice, and every
+       replay after an unknown way has way valid 0
+   * - E3
+     - A single new-way register per entry, loaded from one source, fails when
+       several replays reach one dispatch bank in one cycle. With pipes 0 and 1
+       mispredicting for two entries of one bank, the second entry takes the
+       first one's way and mispredicts again. The correct structure, a way
+       select per pipe in every entry, was estimated at 650 to 850 instances
+       before repair rather than about 100.
+     - serious
+     - Every entry selects its new way per pipe by the pipe's replay entry ID,
+       as it selects a new bank after a bank conflict. A trial netlist of the
+       change is counted against the limit of 1,000 instances before routing.
+     - ``test=way_one_bank``: four way mispredicts to four entries of one
+       dispatch bank in one cycle, each to its own way, in every bank; the
+       late change's sign-off goal on changed instances

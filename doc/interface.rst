@@ -285,6 +285,15 @@ When valid is 0 the other issue fields carry no meaning and are not compared.
      - way known
      - hit way is valid
 
+For a way mispredict the hit way is the way that holds the line. The frozen
+block uses bits 2:1 only to train on a hit with way known 1. The late change
+(Bighorn-LIQ specification, section Late change) also uses them on a way
+mispredict with way known 1: the entry takes that way and keeps way valid, so
+the replay's issue word carries the reported way with way valid 1, and the
+predictor lane is written with that way at confidence 2. With way known 0 the
+bits are ignored by both, and the changed block clears way valid and trains the
+predicted way at confidence 0 as the frozen one does.
+
 ``st_resolved`` lane k is {valid [6], store ID [5:0]}. ``flush`` is {valid [8],
 ROB ID [7:0]}.
 

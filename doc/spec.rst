@@ -1009,9 +1009,103 @@ electrical rules, the layout (placement, macros, grid, routing, ir) and the deck
 Late change
 ===========
 
-After sign-off, way-mispredict replay changes. The replayed load then takes the
-actual way from ``oc_data`` and the predictor trains with it. The change is
-applied to the frozen routed database with outline, pins and macro placement
-kept, touches at most 1,000 instances, and is signed off with the same limits.
-The frozen design already registers each pipe's outcome, hit way included, so
-the change is a multiplexer per entry and the training data path.
+After sign-off, way-mispredict replay changes. A load whose outcome is a way
+mispredict with the way known is replayed on the way that the outcome reports,
+instead of reading all ways, and the predictor learns that way. Everything else
+stays as the sections above describe it, which remain the description of the
+frozen design.
+
+Each pipe registers the outcome's way (``oc_data`` bits 2:1) and way-known bit
+(bit 0) for every result, from P+6 into P+7, next to the registered outcome that
+the frozen design already keeps. At the end of P+7 the registered way
+mispredict then acts on its entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - way known
+     - entry
+     - predictor lane (lowest candidate pipe)
+   * - 1
+     - way set to the reported way, way valid kept at 1
+     - actual bank, reported way, confidence 2
+   * - 0
+     - way valid cleared, way kept (as in the frozen design)
+     - actual bank, predicted way, confidence 0 (as in the frozen design)
+
+The load is pickable again from P+7 as before. A pick in P+7 reads the entry's
+fields in P+8, so even the earliest replay issues with the reported way and way
+valid 1, and it hits unless the line has moved. Confidence 2 is the lowest at
+which dispatch uses the way, since way valid at dispatch is confidence bit 1.
+Training of hits, misses and bank conflicts does not change, and when several
+pipes are candidates in one cycle the lowest one still writes.
+
+Each entry selects its new way per pipe, by the replay entry ID of each pipe, in
+the same way as it selects a new bank after a bank conflict. Up to four way
+mispredicts can reach entries of one dispatch bank in one cycle, and each entry
+takes the way of its own pipe. The bank's clock gate already opens for every
+way mispredict in P+7, so the rewrite needs no new enable.
+
+As an example, take an entry predicted for way 1 with way valid set, whose line
+is in way 3. Its outcome in P+6 is a way mispredict with way 3 known. At the end
+of P+7 the entry holds way 3 with way valid 1, and the predictor lane of its PC
+holds way 3 at confidence 2, unless a lower pipe trains in the same cycle. The
+replay, picked in P+7 at the earliest, leaves
+on ``iss_data`` in P+10 with way 3 and way valid 1 and hits. A load of the same
+PC dispatched from P+8 on reads way 3 with way valid 1. In the frozen design the
+replay would have read all ways, and the predictor would have kept way 1 at
+confidence 0.
+
+The rewrite follows the rules of the frozen design's P+7 actions. A flush in
+P+6 that kills the load kills its record, so there is no way mispredict, no
+rewrite and no training. A flush in P+7 does not stop the rewrite of the entry
+that it kills in the same cycle, just as it does not stop the bank rewrite or
+the clear of way valid. That entry is invalid from then on, and the next
+allocation of its slot writes every static field, the way included. The training
+write of P+7 still goes out, as for every other result. ``rst_n`` clears the
+registered outcome flags, so no rewrite follows a reset. The event counters do
+not change, and ``COUNT_5`` counts every way mispredict of a live record,
+whether the way is known or not.
+
+The change is made without touching the frozen design's RTL, testbench,
+reference model or scripts, so that make still rebuilds the frozen database from
+them. The RTL, model and testbench changes are one patch
+(``eco/way_replay.patch``), which make applies to a copy of the sources in
+``build/eco/src``. The copy has its own design description
+(``eco/design.json``) and its own sign-off configuration
+(``signoff/liq_eco.toml``) with the same limits, a ``[frozen]`` table that holds
+the frozen database's outline, pins, ports and placement, and the change's own
+goal of at most 1,000 instances added, removed, resized or moved. The change is
+applied to the frozen routed database with its outline, pins and macro placement
+kept.
+
+In the changed testbench a pipe that reports way known 0 drives a wrong way in
+bits 2:1, in every run, so that a block which reads the way bits without the
+way-known bit fails. The testbench also checks in every run that the issue word
+after a way mispredict carries the reported way with way valid 1, or way valid 0
+when no way was reported, and that no load mispredicts its way twice. Three runs
+are added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - covers
+   * - ``+test=way_replay``
+     - way mispredicts with the way known, one at a time and on all four pipes
+       in one cycle, then in random dependent traffic. Every replay carries the
+       reported way and hits, and a load of the same PC dispatched between the
+       mispredict's training write and the replay's reads the reported way with
+       way valid 1. Also flushes of the replayed load in P+6, P+7 and P+8, with
+       its slot refilled right after.
+   * - ``+test=way_unknown``
+     - way mispredicts with no way known, alone, four in a cycle and in random
+       traffic with misses, bank conflicts and lost outcomes. Every load
+       mispredicts its way at most once, replays with way valid 0, and the
+       predictor keeps the predicted way at confidence 0.
+   * - ``+test=way_one_bank``
+     - four loads of one dispatch bank woken together and picked in one cycle,
+       each mispredicting to a way of its own, in every dispatch bank and with
+       two orders of the ways. Each entry must replay with its own way.
