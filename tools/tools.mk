@@ -7,6 +7,8 @@ SYNTH_VT ?= LVT RVT
 # The lines of the log that give the timing aim and the register proof
 SYNTH_SUMMARY = grep -E 'FLOW-040|PROOF-001'
 SYNTH_RUN = TMPDIR=/tmp SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VT="$(SYNTH_VT)" $(SYNTH) tools/synth.tcl
+# A netlist patch module: SOURCE TOP OUT_FILE [CONSTRAINTS.sdc] [PARAMETER=VALUE ..]
+SYNTH_PATCH_RUN = TMPDIR=/tmp $(SYNTH) tools/synth_patch.tcl
 
 # Place and route
 PNR ?= laypnr
