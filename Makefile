@@ -30,19 +30,24 @@ check:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(JOBS)
 
-# The whole sign-off: synthesis, the flow to GDS, the hand-off views, our own checks, and the command last. A failing own check
-# is reported and the rest still run. A run that is to renew runs/signoff.csv is started with
-# SIGNOFF_ARGS=--record.
+# The whole sign-off: synthesis and the flow to GDS of the frozen block, then the late change on its database,
+# the hand-off views of both, our own checks of both, and the command on both configurations last. A failing
+# own check is reported and the rest still run. A run that is to renew runs/signoff.csv is started with
+# SIGNOFF_ARGS=--record, and a release with SIGNOFF_ARGS=--release.
+FROZEN_CHECKS := placed-check flow-check scan-shift clock-report reset-check throughput
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow
+	$(MAKE) eco-synth
+	$(MAKE) eco-flow
 	$(MAKE) handoff
 	@status=0; \
-	for check in placed-check flow-check scan-shift clock-report reset-check throughput; do \
+	for check in $(FROZEN_CHECKS) $(ECO_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Protocol models, outside CI (Debian package rumur)
@@ -66,6 +71,8 @@ placed-check: $(PLACED_DEF)
 # Continuous integration: sources, synthesis, the flow through placement and its checks
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(JOBS)
+	$(MAKE) eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco -j $(JOBS)
 	$(MAKE) synth
 	$(MAKE) flow-detail_place
 	$(MAKE) placed-check
