@@ -12,9 +12,13 @@ Outline and ports
 =================
 
 The outline is a square bounding box less its south-west quadrant. The abstract
-covers the L only, so the notch is free for the integer scheduler and its
-routing. The block routes signals on M1 to M7 and carries the core grid on M8
-and M9.
+blocks the L on every layer that the block uses and leaves the notch free for
+the integer scheduler and its routing. Its size is still the bounding square,
+because the kit's technology LEF has no overlap layer for an L, so the top must
+let the scheduler overlap that square in the notch. The block routes signals on
+M1 to M7 and carries the core grid on M8 and M9. The notch pins stand 0.096 um
+inside the notch edges, so a wire from the scheduler crosses that strip of the
+block's blockage to reach them.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +48,13 @@ the core's clock unit, with its rising edges on every other rising edge of
 ``clk``. The two are related and the paths between them are timed, with no
 synchronizers. The top must deliver the two clock pins at most 50 ps apart. The
 block's constraints add 50 ps of setup and hold uncertainty between the clocks to
-cover that offset, so a larger offset is not signed off. The port budgets count
-from the mean clock arrival at the block's registers, and the timing model
-carries the block's insertion delay. In scan shift both pins run at 100 MHz.
+cover that offset, so a larger offset is not signed off. The register paths
+between the clocks lie inside the block, where the timing model does not show
+them, so the top's timing cannot check this condition and the clock unit must
+hold it. The
+port budgets count from the mean clock arrival at the block's registers, and the
+timing model carries the block's insertion delay. In scan shift both pins run at
+100 MHz.
 
 Resets
 ======
@@ -105,33 +113,65 @@ macros draw 34 mW, most of it in the payload columns along the east edge.
 Hand-off views
 ==============
 
-``make handoff`` builds these views in ``build/handoff`` from the routed
-database. Each corner's timing model and parasitics come from a session of their
+``make handoff`` writes the views of the frozen block to ``build/handoff/liq``
+and those of the late change to ``build/handoff/liq_eco``, each from its routed
+database. Both folders hold the same files for the same cell ``liq``, so the top
+takes the late change by reading the other folder. Each corner's timing model
+and parasitics, and each mode's constraints, come from a layout session of their
 own, so that no view takes another corner's delays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
    * - view
-     - content
+     - content, and what it rests on
    * - GDS (``liq.gds``)
-     - the routed block; the register-file macros are empty cells, since the kit
-       has no layout for them
+     - the routed block. The register-file macros are empty cells, since the
+       kit has no layout for them.
    * - abstract LEF (``liq.lef``)
-     - L outline, pins with layers, blockages on M1 to M7 over the L
-   * - Liberty timing model (``liq_slow.lib``, ``liq_fast.lib``)
-     - the port timing of the routed block at the SS corner (setup and hold) and
-       the FF corner (hold), written without input drivers, because the parent
-       times its own drivers
+     - pins with their layers and shapes, and blockages over the L on every
+       layer in use (M1 to M9, implants and wells)
+   * - Liberty timing model (``liq_slow.lib``, ``liq_typical.lib``,
+       ``liq_fast.lib``)
+     - the port timing of the routed block at SS, TT and FF, written without
+       input drivers, because the parent times its own drivers into each arc.
+       The macros have one typical view, which is used with a 10% derate at
+       every corner, so arcs through them are estimates.
+   * - mean clock arrival (``liq_slow_clocks.txt`` and so on)
+     - each clock's mean arrival at the block's registers at that corner, with
+       the clock pin at rest. The port budgets count from it.
+   * - SPEF (``liq_slow.spef`` and so on)
+     - the layout tool's extraction with the kit's rules. ASAP7 has one set of
+       rules, so the three files carry the same parasitics.
    * - netlist (``liq.v``)
-     - the final Verilog netlist with scan chains
-   * - SPEF (``liq_slow.spef``, ``liq_fast.spef``)
-     - parasitics of the final layout
-   * - SDC (``liq.sdc``)
-     - the ``func`` constraints as the block was signed off, with the port budgets
-       taken against the routed tree; the ``shift`` mode is the project's
-       constraints file with ``LIQ_MODE`` set to ``shift``
+     - the final Verilog netlist with the scan chains
+   * - SDC (``liq_func.sdc``, ``liq_shift.sdc``)
+     - the block's constraints in each mode as signed off, with drivers and
+       loads, and the port budgets tied to the register nearest the mean clock
+       arrival at SS
+
+Sign-off extracts its own parasitics with the same rules in another extractor.
+On the frozen block our extraction gives the nets 8.1% more capacitance than
+sign-off's (155.1 pF against 143.5 pF). Timing models written from sign-off's
+parasitics instead moved the budget slack of single arcs by up to 20 ps at SS
+and 10 ps at FF, and left the hold side (hold checks and the early clock to
+output) at most 15 ps lower at SS and 7.3 ps lower at FF (run record "Hand-off
+views and their drop-in check", section Parasitics, views of commit
+``9143fd4``). The top should keep that much hold margin at the block's ports.
+
+``make handoff-check`` holds the late change's views to the frozen block's. It
+fails on any difference between the two abstracts, on an arc of a frozen timing
+model that the late change's model lacks, and on an arc of either that breaks
+its port budget at any corner. An arc is taken at the budget's driver and 4 fF
+load with the clock pin at rest, and counted from that model's mean clock
+arrival. An input's setup requirement, input delay and driver delay must fit the
+period less the setup uncertainty, an output's clock to output and output delay
+likewise, and the hold side must clear the hold uncertainty with the budgets'
+minimum delays of 0. Where an arc's register is on the other clock than the
+port's budget (``rst_n`` into the register block), the 50 ps clock offset is
+added. The check writes every arc's value and slack in both models to
+``build/handoff/liq_eco/handoff_check.txt``.
 
 The scan chains (8, with chain 7 on ``axi_clk`` only) end at ``scan_in`` and
 ``scan_out`` on the south edge, and ``scan_en`` also enables the block's clock
