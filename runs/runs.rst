@@ -31,4 +31,5 @@ Rows without a sign-off give WNS and TNS at global routing and the hold slack af
 routing where nothing was extracted. A commit marked * is the one that took the run's changes in, with others;
 the run itself started from the working tree before it. The two grid variants of ``d14dd0c`` differ only in the
 M7, M6 and macro strap settings described in ``ir_grid.rst``, and the committed one is the narrow-M7 variant.
-The faults planted in our own checks, which are no layout runs, are recorded in ``own_check_faults.rst``.
+The faults planted in our own checks, which are no layout runs, are recorded in ``own_check_faults.rst``, and
+the hand-off views and their drop-in check in ``handoff_check.rst``.
