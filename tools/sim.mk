@@ -4,6 +4,9 @@ SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps
 SIM_DIR ?= build/bench/sim
 SIM_MACROS := macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v macros/ICGx1_ASAP7_75t_R.v
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Checkers that reach into the design, which the sign-off's bench may not hold, join our own runs only
+SIM_CHECKERS ?= tb/liq_clock_gate_check.sv
 SIM_PERIOD_NS ?= 1.176
 
 .PHONY: bench reset-check
@@ -15,7 +18,7 @@ bench:
 	@status=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
-	  $(SIM_RUN) -Itb --top liq_tb $(SIM_RTL) $(SIM_MACROS) model/liq_ref.sv tb/liq_tb.sv \
+	  $(SIM_RUN) -Itb --top liq_tb $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH) $(SIM_CHECKERS) \
 	    $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1 || status=1; \
 	  last=$$(grep -v '^[[:space:]]*$$' $(SIM_DIR)/$$name.log | tail -n 1); \
 	  errors=$$(grep -c '^ERROR' $(SIM_DIR)/$$name.log); \
