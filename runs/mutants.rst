@@ -36,6 +36,11 @@ reaches inside the design, though::
     FAIL  design       13 of 14 items passed, 57 s
             fail bench/inside: 1 places where the bench reaches inside the design: tb/liq_clock_gate_check.sv:28 bind ICGx1_ASAP7_75t_R
 
-The checker is therefore not part of the bench, and the figures above stand.
+The checker is therefore not part of the sign-off's bench, and the figures above stand. It is part of our own
+simulator runs instead (``make bench``, ``tb/liq_clock_gate_check.sv``, commit after ``eeee26f``): all twelve runs
+pass on the design as it is, and the workload run of a copy whose bank 0 gate takes the inverted clock fails
+(``ERROR cycle 153 (179.340 ns): liq_tb.dut.bank[0].u_entries.u_clock_gate.u_icg.u_check: gated clock rose while
+clk is 0, last rising edge of clk at 178.752 ns``). The mutant stays a survivor of the sign-off's mutation run,
+where the checker cannot go.
 
 These stay survivors, since the check cannot prove them.
