@@ -78,7 +78,52 @@ of ``oc_data[24]``, failed on both::
          (value 550.6 ps, input 640 on clk)
 
 The moved pin also stands as the fault ``moved_pin`` of the late change's sign-off configuration, which damages
-the late change's abstract in the sign-off's copy of the build and runs the check there.
+the late change's abstract in the sign-off's copy of the build and runs the check there (see below).
+
+Late change
+-----------
+
+The late change's routed database of 02:35 on 21 December (869 changed instances, ``12_finish.odb`` with
+SHA-256 ``f1627895``) was copied into the scratch build, and ``make handoff-liq_eco`` wrote its views from the
+copy in 59 s (the GDS 133.0 MB, each SPEF 140.1 MB and the netlist 16.9 MB, against 127.7, 136.4 and 16.7 MB
+for the frozen block). ``make handoff-check`` then failed with exit code 1::
+
+    abstract: 784 pins with 841 shapes, blockages on 20 layers; 0 differences
+    slow: 1492 arcs; mean clock arrival moved axi_clk +0.1, clk +0.8 ps
+    FAIL slow: arc setup_rising of alu_tag[2] on clk breaks its budget by 5.5 ps in the late change's model
+         (value 405.9 ps, input 530 on clk)
+    FAIL slow: arc minimum_period of clk on clk breaks its budget by 4.7 ps in the late change's model
+         (value 1180.7 ps, period 1176)
+    handoff check: FAIL, 2 failures
+
+The two abstracts are equal byte for byte, and every arc of the frozen models is in the late change's with the
+same kind and clock. The mean clock arrival moved by at most 0.8 ps. The tightest slacks are:
+
+====================== ================= ================= =================
+Arc                    SS                TT                FF
+====================== ================= ================= =================
+input setup            6.8 / -5.5        153.7 / 150.1     224.5 / 221.8
+input hold             94.1 / 94.4       62.0 / 62.2       42.8 / 42.8
+output, late           139.6 / 137.5     265.8 / 264.1     338.9 / 337.4
+output, early          128.2 / 127.8     84.2 / 83.8       58.7 / 58.4
+clk minimum period     29.0 / -4.7       367.4 / 334.1     542.5 / 527.6
+====================== ================= ================= =================
+
+Each cell gives the frozen and the late change's slack in ps. The change moved the setup slack of 135 input arcs
+at SS by a picosecond or more, by -88.4 ps at worst, and the hold requirement of ``oc_data[16]``, which now
+feeds the replayed way, rose from -30.2 to 79.1 ps (slack 132.5 ps). Both failures agree with the late change's
+own final report from the same extraction, whose worst setup slack is -4.2 ps against +29.0 ps for the frozen
+block. That database therefore does not yet drop in. We have not run sign-off on it, whose own parasitics gave
+the frozen arcs up to 20 ps more setup slack at SS.
+
+The fault ``moved_pin`` was run by the sign-off (``signoff run signoff/liq_eco.toml --only faults``) in a scratch
+copy of the project whose build held the frozen views in both folders, so that the clean copy passes::
+
+    PASS  faults       1 of 1 items passed, 11 s
+
+With the late change's views above, the clean copy fails on the two arcs, so the fault item fails as well until
+the late change meets its budgets. That scratch build was under 3 GB, so the fault's list of needed files was
+not exercised.
 
 Parasitics
 ----------
@@ -104,6 +149,6 @@ Not covered
 
 The check compares the functional-mode models only, and neither the SDC, the netlist, the SPEF nor the GDS of
 the two blocks. It takes the clock pins at rest, which leaves out the clock slew of the top's tree, and it
-judges the arcs against the budgets, not against the top's actual neighbours. The fault ``moved_pin`` has been
-validated but not yet run by the sign-off. The notch pins stand 0.096 um inside the notch edges under the
-abstract's blockage, and whether the top's router reaches them there has not been tried.
+judges the arcs against the budgets, not against the top's actual neighbours. The notch pins stand 0.096 um
+inside the notch edges under the abstract's blockage, and whether the top's router reaches them there has not
+been tried.
