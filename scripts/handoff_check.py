@@ -130,11 +130,7 @@ def library_units(library):
 
 
 def templates_of(library):
-    found = {}
-    for kind in ("lu_table_template", "power_lut_template"):
-        for group in library.find(kind):
-            found[group.args[0]] = group
-    return found
+    return {group.args[0]: group for group in library.find("lu_table_template")}
 
 
 def read_model(path):
