@@ -131,7 +131,7 @@ own, so that no view takes another corner's delays.
        kit has no layout for them.
    * - abstract LEF (``liq.lef``)
      - pins with their layers and shapes, and blockages over the L on every
-       layer in use (M1 to M9, implants and wells)
+       layer in use (M1 to M9, Pad and the base layers)
    * - Liberty timing model (``liq_slow.lib``, ``liq_typical.lib``,
        ``liq_fast.lib``)
      - the port timing of the routed block at SS, TT and FF, written without
