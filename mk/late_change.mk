@@ -121,3 +121,16 @@ eco-reset-check: $(ECO_SRC)/.patched
 ECO_CHECKS := eco-placed-check eco-flow-check eco-scan-shift eco-clock-report eco-reset-check handoff-check
 
 .PHONY: eco-placed-check eco-flow-check eco-scan-shift eco-clock-report eco-reset-check
+
+# Changed cells on the late change's routed layout, with the removed ones where the frozen layout had them.
+# runs/eco_changes.png is a copy of it.
+$(ECO_FLOW)/eco_changes.png: $(call eco_sums,scripts/eco_picture.py scripts/layout_units.py scripts/gds_merge.py \
+    $(FLOW_DIR)/settings.tcl $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/eco_changes_routed.txt $(FLOW_OUT)/final.def)
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(FLOW_DIR)/settings.tcl $(ECO_FLOW)/final.def \
+	  $(ECO_FLOW)/reports/eco_changes_routed.txt $(FLOW_OUT)/final.def $@ 900 \
+	  > $(ECO_OUT)/eco_picture.log 2>&1 || { tail -n 5 $(ECO_OUT)/eco_picture.log; exit 1; }
+	tail -n 1 $(ECO_OUT)/eco_picture.log
+
+eco-picture: $(ECO_FLOW)/eco_changes.png
+
+.PHONY: eco-picture

@@ -50,11 +50,9 @@ def macro_label(name):
     return [name.split(".")[0]]
 
 
-def main():
-    if len(sys.argv) not in (4, 5):
-        sys.exit("usage: layout_units.py SETTINGS.tcl DESIGN.def OUT.png [WIDTH]")
-    settings_path, def_path, image_path = sys.argv[1:4]
-    width = int(sys.argv[4]) if len(sys.argv) == 5 else 900
+def read_placement(settings_path, def_path):
+    """Flow settings, layout and top cell of a DEF read for its placement, with the outline layer and the name
+    of the property that holds each instance's name."""
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     flow = settings(settings_path)
 
@@ -81,13 +79,66 @@ def main():
     top = design.top_cell()
     outline = design.find_layer(db.LayerInfo(config.cell_outline_layer))
     if top is None or outline is None:
-        sys.exit("layout_units: no top cell or outline in the DEF")
+        sys.exit(f"layout_units: no top cell or outline in {def_path}")
+    return flow, design, top, outline, config.instance_property_name
 
-    # Picture layers, drawn in this order, each with its fill, frame and frame width
+
+def blank_picture(design, top, outline):
+    """Picture layout with the block's outline on its first layer."""
     picture = db.Layout()
     picture.dbu = design.dbu
     canvas = picture.create_cell(top.name)
     die_layer = picture.layer(100, 0)
+    canvas.shapes(die_layer).insert(top.shapes(outline))
+    return picture, canvas, die_layer
+
+
+def draw_legend(canvas, ink_layer, entries, x, y):
+    """Swatch and text of each (text, layer) entry, downwards from x, y in um. An entry without a layer is
+    a heading."""
+    for text, layer in entries:
+        if layer is not None:
+            canvas.shapes(layer).insert(db.DBox(x, y, x + LEGEND_HEIGHT, y + LEGEND_HEIGHT))
+        indent = LEGEND_HEIGHT * 1.6 if layer is not None else 0
+        position = db.DTrans(db.DVector(x + indent, y))
+        canvas.shapes(ink_layer).insert(db.DText(text, position, LEGEND_HEIGHT, -1))
+        y -= LEGEND_PITCH
+
+
+def save_picture(picture, styles, frame, width, image_path):
+    """Draw the picture's layers in order, each as (layer, fill, frame, frame width), and return the height."""
+    view = lay.LayoutView()
+    view.set_config("background-color", BACKGROUND)
+    view.set_config("grid-visible", "false")
+    view.set_config("grid-show-ruler", "false")
+    view.set_config("text-font", "2")
+    view.set_config("text-lazy-rendering", "false")
+    index = view.show_layout(picture, False)
+    view.clear_layers()
+    for layer, fill, frame_colour, frame_width in styles:
+        properties = lay.LayerPropertiesNode()
+        info = picture.get_info(layer)
+        properties.source = f"{info.layer}/{info.datatype}@{index + 1}"
+        properties.fill_color = int(fill[1:], 16)
+        properties.frame_color = int(frame_colour[1:], 16)
+        properties.dither_pattern = 0
+        properties.width = frame_width
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    height = round(width * frame.height() / frame.width())
+    view.save_image_with_options(image_path, width, height, 0, 1, 0, frame, False)
+    return height
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: layout_units.py SETTINGS.tcl DESIGN.def OUT.png [WIDTH]")
+    settings_path, def_path, image_path = sys.argv[1:4]
+    width = int(sys.argv[4]) if len(sys.argv) == 5 else 900
+    flow, design, top, outline, property_name = read_placement(settings_path, def_path)
+
+    # Picture layers, drawn in this order, each with its fill, frame and frame width
+    picture, canvas, die_layer = blank_picture(design, top, outline)
     rows_layer = picture.layer(101, 0)
     macro_layer = picture.layer(102, 0)
     ink_layer = picture.layer(103, 0)
@@ -97,13 +148,10 @@ def main():
     # Texts get no frame, because a frame marks each text's origin with a dot
     styles += [(macro_layer, MACRO_FILL, INK, 1), (ink_layer, INK, INK, 0)]
 
-    canvas.shapes(die_layer).insert(top.shapes(outline))
-
     # Cells by unit, macros by master
     patterns = [(label, re.compile(pattern)) for label, pattern, _ in UNITS]
     counts = {label: 0 for label, _, _ in UNITS}
     macros = []
-    property_name = config.instance_property_name
     for instance in top.each_inst():
         master = instance.cell.name
         name = instance.property(property_name)
@@ -140,35 +188,11 @@ def main():
     y = block.bottom + block.height() / 2 - LEGEND_MARGIN - LEGEND_HEIGHT
     entries = [(label, unit_layers[label]) for label, _, _ in UNITS]
     entries += [("payload macro: bank B, pipe P", macro_layer), ("predictor macro: copy N", macro_layer)]
-    for label, layer in entries:
-        canvas.shapes(layer).insert(db.DBox(x, y, x + LEGEND_HEIGHT, y + LEGEND_HEIGHT))
-        position = db.DTrans(db.DVector(x + LEGEND_HEIGHT * 1.6, y))
-        canvas.shapes(ink_layer).insert(db.DText(label, position, LEGEND_HEIGHT, -1))
-        y -= LEGEND_PITCH
+    draw_legend(canvas, ink_layer, entries, x, y)
 
     # Drawing
-    view = lay.LayoutView()
-    view.set_config("background-color", BACKGROUND)
-    view.set_config("grid-visible", "false")
-    view.set_config("grid-show-ruler", "false")
-    view.set_config("text-font", "2")
-    view.set_config("text-lazy-rendering", "false")
-    index = view.show_layout(picture, False)
-    view.clear_layers()
-    for layer, fill, frame, frame_width in styles:
-        properties = lay.LayerPropertiesNode()
-        info = picture.get_info(layer)
-        properties.source = f"{info.layer}/{info.datatype}@{index + 1}"
-        properties.fill_color = int(fill[1:], 16)
-        properties.frame_color = int(frame[1:], 16)
-        properties.dither_pattern = 0
-        properties.width = frame_width
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
     margin = block.width() * 0.01
-    frame = block.enlarged(margin, margin)
-    height = round(width * frame.height() / frame.width())
-    view.save_image_with_options(image_path, width, height, 0, 1, 0, frame, False)
+    height = save_picture(picture, styles, block.enlarged(margin, margin), width, image_path)
 
     summary = ", ".join(f"{label} {count}" for label, count in counts.items())
     print(f"layout_units: {image_path}, {width} x {height}, {len(macros)} macros; cells: {summary}")
