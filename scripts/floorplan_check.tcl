@@ -361,12 +361,16 @@ puts "pins: [join [lmap {edge count} $counted { format "%s %d" $edge $count }] {
 if {$signal_top ne "M7"} {
   fault "layers: signals reach $signal_top, not M7"
 }
+# The shape iterator serves in both layout tools, where a list of a wire's shapes is not in each.
 set high_wires 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::getWireShapes $wire] {
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
     if {[$shape isVia]} continue
     if {[[$shape getTechLayer] getRoutingLevel] > $signal_top_level} {
       incr high_wires
