@@ -22,6 +22,8 @@ dense grid, wide straps   d14dd0c* GDS (router stops)                    -110.9 
                           variant
 dense grid, narrow M7     d14dd0c  GDS                                   +6.0     0        +17.3  3,952    router none            10,793
 full pass, clean checkout 9ba4d9b  GDS, full sign-off (SIGNOFF PASS)     +31.7    0        +16.3  3,952    0; router 0            10,793
+late change, development  8407764* GDS, sign-off groups without the       +24.0    0        +16.4  828      router 0               10,890
+build                              patched bench (all passed)
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
@@ -32,4 +34,6 @@ routing where nothing was extracted. A commit marked * is the one that took the 
 the run itself started from the working tree before it. The two grid variants of ``d14dd0c`` differ only in the
 M7, M6 and macro strap settings described in ``ir_grid.rst``, and the committed one is the narrow-M7 variant.
 The faults planted in our own checks, which are no layout runs, are recorded in ``own_check_faults.rst``, and
-the hand-off views and their drop-in check in ``handoff_check.rst``.
+the hand-off views and their drop-in check in ``handoff_check.rst``. The late change's development build, on
+the frozen database of the full pass, is described in ``eco_trials.rst``; its overflow is the global router's
+figure at its incremental routing.
