@@ -108,7 +108,12 @@ The supply pins (VDD, VSS) are on M9, on the block's straps of the core grid.
 The static IR drop within the block is at most 2% of the supply on each rail,
 measured from those pins. The block is one level, so that budget is all its own,
 and the drop in the core grid above the pins is the core top's to budget. The
-macros draw 34 mW, most of it in the payload columns along the east edge.
+specification assumes 34 mW in the macros (1.5 mW for each payload macro and
+2.5 mW for each predictor macro), most of it in the payload columns along the
+east edge. The sign-off's power and IR figures count each macro at the power of
+its Liberty model plus that assumption, 128 mW of macro power on the workload in
+all, so the block's power (141.7 mW) and drop (VDD 1.21%, VSS 1.63%, full pass of
+``9ba4d9b``) are bounds from above.
 
 Hand-off views
 ==============
