@@ -251,7 +251,7 @@ carries the change.
      - Each pipe registers the outcome's way and way-known bit for every result,
        and the entry and the training write take the way from there. That
        logic sits on the ``oc_data`` input path at 640 ps, which is timed again.
-     - ``test=way_replay``: every replay after a way mispredict with the way
+     - ``test=way_replay`` (run ``+test=replay,way_replay``): every replay after a way mispredict with the way
        known carries the reported way with way valid 1 and hits, and a load of
        the same PC reads that way from the predictor
    * - E2
@@ -265,7 +265,7 @@ carries the change.
        cleared as in the frozen design, and training writes the predicted way
        at confidence 0. The testbench drives a wrong way in bits 2:1 whenever way
        known is 0, in every run.
-     - ``test=way_unknown``: no load mispredicts its way twice, and every
+     - ``test=way_unknown`` (run ``+test=training,way_unknown``): no load mispredicts its way twice, and every
        replay after an unknown way has way valid 0
    * - E3
      - A single new-way register per entry, loaded from one source, fails when
@@ -278,6 +278,6 @@ carries the change.
      - Every entry selects its new way per pipe by the pipe's replay entry ID,
        as it selects a new bank after a bank conflict. A trial netlist of the
        change is counted against the limit of 1,000 instances before routing.
-     - ``test=way_one_bank``: four way mispredicts to four entries of one
+     - ``test=way_one_bank`` (run ``+test=bank_rewrite,way_one_bank``): four way mispredicts to four entries of one
        dispatch bank in one cycle, each to its own way, in every bank; the
        late change's sign-off goal on changed instances

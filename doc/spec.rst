@@ -1084,28 +1084,31 @@ In the changed testbench a pipe that reports way known 0 drives a wrong way in
 bits 2:1, in every run, so that a block which reads the way bits without the
 way-known bit fails. The testbench also checks in every run that the issue word
 after a way mispredict carries the reported way with way valid 1, or way valid 0
-when no way was reported, and that no load mispredicts its way twice. Three runs
-are added:
+when no way was reported, and that no load mispredicts its way twice. Three
+tests are added. The sign-off command takes at most 12 runs, so each new test
+follows a related test of the frozen bench in the same run (a run's ``+test``
+may name several tests, separated by commas), and each starts from quiet
+traffic with the predictor enabled, four loads a cycle and counts of its own.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - run
-     - covers
-   * - ``+test=way_replay``
+     - the added test covers
+   * - ``+test=replay,way_replay``
      - way mispredicts with the way known, one at a time and on all four pipes
        in one cycle, then in random dependent traffic. Every replay carries the
        reported way and hits, and a load of the same PC dispatched between the
        mispredict's training write and the replay's reads the reported way with
        way valid 1. Also flushes of the replayed load in P+6, P+7 and P+8, with
        its slot refilled right after.
-   * - ``+test=way_unknown``
+   * - ``+test=training,way_unknown``
      - way mispredicts with no way known, alone, four in a cycle and in random
        traffic with misses, bank conflicts and lost outcomes. Every load
        mispredicts its way at most once, replays with way valid 0, and the
        predictor keeps the predicted way at confidence 0.
-   * - ``+test=way_one_bank``
+   * - ``+test=bank_rewrite,way_one_bank``
      - four loads of one dispatch bank woken together and picked in one cycle,
        each mispredicting to a way of its own, in every dispatch bank and with
        two orders of the ways. Each entry must replay with its own way.
