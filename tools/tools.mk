@@ -25,5 +25,10 @@ EQUIV_WALL_S ?= 3600
 EQUIV_RUN = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	bash tools/equiv/run.sh
 
+# The late change's placement was developed and counted at 4 threads, and a run of the layout tool repeats exactly
+# only at the same count.
+PNR_ECO_PLACE_THREADS := 4
+PNR_ECO_PLACE_RUN = $(PNR) -threads $(PNR_ECO_PLACE_THREADS) -no_splash -exit
+
 -include tools/sim.mk
 -include tools/pnr.mk
