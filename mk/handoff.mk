@@ -9,11 +9,17 @@ HANDOFF_ECO ?= $(ECO_FLOW)
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f tools/tools.mk -f mk/handoff.mk handoff-views \
   FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC)
 
+# The timing views rest on the sign-off's own extraction of each database, which a sign-off run of that group
+# alone writes for every corner; the layout tool's extraction gives the nets 8% more capacitance.
 handoff-liq:
-	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_FROZEN) HANDOFF_DIR=$(HANDOFF_OUT)/liq
+	signoff run signoff/liq.toml --only parasitics --out $(HANDOFF_OUT)/signoff_liq -j $(JOBS)
+	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_FROZEN) HANDOFF_DIR=$(HANDOFF_OUT)/liq \
+	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq/parasitics
 
 handoff-liq_eco:
-	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_ECO) HANDOFF_DIR=$(HANDOFF_OUT)/liq_eco
+	signoff run signoff/liq_eco.toml --only parasitics --out $(HANDOFF_OUT)/signoff_liq_eco -j $(JOBS)
+	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_ECO) HANDOFF_DIR=$(HANDOFF_OUT)/liq_eco \
+	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq_eco/parasitics
 
 handoff: handoff-liq handoff-liq_eco
 
@@ -23,6 +29,10 @@ handoff: handoff-liq handoff-liq_eco
 HANDOFF_DB_DIR ?= $(FLOW_OUT)
 HANDOFF_DIR ?= $(HANDOFF_OUT)/liq
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_TAG_slow := SS
+HANDOFF_TAG_typical := TT
+HANDOFF_TAG_fast := FF
+HANDOFF_SPEF_DIR ?=
 HANDOFF_MODES := func shift
 HANDOFF_INPUTS := $(HANDOFF_DB_DIR)/12_finish.odb scripts/handoff.tcl $(FLOW_DIR)/settings.tcl $(FLOW_SDC)
 HANDOFF_RUN = FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) HANDOFF_DB=$(HANDOFF_DB_DIR)/12_finish.odb \
@@ -30,7 +40,8 @@ HANDOFF_RUN = FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) HANDOF
 
 $(HANDOFF_DIR)/liq_%.lib $(HANDOFF_DIR)/liq_%.spef $(HANDOFF_DIR)/liq_%_clocks.txt: $(HANDOFF_INPUTS)
 	@mkdir -p $(@D)
-	HANDOFF_STEP=model HANDOFF_CORNER=$* $(HANDOFF_RUN) > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+	HANDOFF_STEP=model HANDOFF_CORNER=$* $(if $(HANDOFF_SPEF_DIR),HANDOFF_PARASITICS=$(HANDOFF_SPEF_DIR)/$(HANDOFF_TAG_$*).spef) \
+	  $(HANDOFF_RUN) > $(HANDOFF_DIR)/model_$*.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_DIR)/model_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/liq_%.sdc: $(HANDOFF_INPUTS)

@@ -63,7 +63,8 @@ $(ECO_FLOW)/eco_netlist.v: $(call eco_sums,scripts/eco_splice.py $(FLOW_OUT)/fin
 # the changed logic placed and repaired, and counted, on the frozen database
 $(ECO_FLOW)/eco_place.odb: $(call eco_sums,$(FLOW_COMMON) flow/eco_place.tcl $(PNR_HOOKS)/eco_place.tcl \
     $(ECO_FLOW)/eco_netlist.v $(ECO_FROZEN_DB))
-	FLOW_DB_IN=$(ECO_FROZEN_DB) ECO_NETLIST=$(ECO_FLOW)/eco_netlist.v $(ECO_RUN) flow/eco_place.tcl \
+	FLOW_DB_IN=$(ECO_FROZEN_DB) ECO_NETLIST=$(ECO_FLOW)/eco_netlist.v FLOW_RUN_DIR=$(ECO_FLOW) FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_THREADS=$(PNR_ECO_PLACE_THREADS) FLOW_HOOKS=$(PNR_HOOKS) $(PNR_ECO_PLACE_RUN) flow/eco_place.tcl \
 	  > $(ECO_FLOW)/logs/eco_place.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/eco_place.log; exit 1; }
 	head -n 1 $(ECO_FLOW)/reports/eco_changes.txt
 

@@ -113,7 +113,11 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 define_process_corner -ext_model_index 0 X
-if {$step eq "model"} {
+if {$step eq "model" && [info exists ::env(HANDOFF_PARASITICS)]} {
+  # The sign-off's own extraction of this corner, so that the views carry the timing that was signed off
+  file copy -force $::env(HANDOFF_PARASITICS) $out/liq_$corner.spef
+  read_spef $out/liq_$corner.spef
+} elseif {$step eq "model"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out/liq_$corner.spef
   read_spef $out/liq_$corner.spef
