@@ -1080,6 +1080,19 @@ goal of at most 1,000 instances added, removed, resized or moved. The change is
 applied to the frozen routed database with its outline, pins and macro placement
 kept.
 
+In the layout, the change is a multiplexer in front of each changed register,
+whose other input is that register's frozen next state. This logic is written
+as a module of its own (``eco/liq_way_patch.sv``), synthesized alone and spliced
+into the frozen netlist with the twelve new registers, which join the frozen
+scan chain 6 behind the last register of the issue unit. The layout tool takes
+that netlist onto the frozen routed database, keeping every cell and wire that
+still serves, and the new cells are placed and repaired with every frozen cell
+locked. The equivalence check proves the result equal to the patched RTL, in
+which the rewrite comes ahead of the allocation for the same reason. The two
+never meet on one entry, since an entry is live from its allocation until its
+outcome. How this scheme was found is in the run record "Late change: how the
+netlist patch was found".
+
 In the changed testbench a pipe that reports way known 0 drives a wrong way in
 bits 2:1, in every run, so that a block which reads the way bits without the
 way-known bit fails. The testbench also checks in every run that the issue word
