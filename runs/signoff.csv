@@ -14,3 +14,19 @@ liq,setup_slack_ns,0.031736
 liq,synth_cells,51510
 liq,timed_endpoints,28226
 liq,wire_length_um,714404
+liq_eco,bench_gloads_per_s,3.4014
+liq_eco,bench_window_end_ns,754.992
+liq_eco,bench_window_start_ns,284.592
+liq_eco,cell_area_um2,8032.43
+liq_eco,core_area_um2,25376.5
+liq_eco,die_area_um2,26069.3
+liq_eco,eco_changed_instances,893
+liq_eco,excepted_endpoints,0
+liq_eco,exceptions,2
+liq_eco,hold_slack_ns,0.016406
+liq_eco,period_ns,1.176
+liq_eco,power_mw,141.922
+liq_eco,setup_slack_ns,0.023986
+liq_eco,synth_cells,50897
+liq_eco,timed_endpoints,28274
+liq_eco,wire_length_um,731372
