@@ -24,6 +24,12 @@ dense grid, narrow M7     d14dd0c  GDS                                   +6.0   
 full pass, clean checkout 9ba4d9b  GDS, full sign-off (SIGNOFF PASS)     +31.7    0        +16.3  3,952    0; router 0            10,793
 late change, development  8407764* GDS, sign-off groups without the       +24.0    0        +16.4  828      router 0               10,890
 build                              patched bench (all passed)
+late change, development  2c3fabf* GDS, full sign-off with --record      +24.0    0        +16.4  828      0; router 0            10,890
+build, record                      (SIGNOFF PASS)
+release 1.0, frozen       2c3fabf  GDS, full sign-off with --release     +31.7    0        +16.3  3,952    0; router 0            10,793
+                                   (SIGNOFF PASS)
+release 1.0, late change  2c3fabf  GDS, full sign-off with --release     +24.0    0        +16.4  828      0; router 0            10,890
+                                   (SIGNOFF PASS)
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
@@ -36,4 +42,6 @@ M7, M6 and macro strap settings described in ``ir_grid.rst``, and the committed 
 The faults planted in our own checks, which are no layout runs, are recorded in ``own_check_faults.rst``, and
 the hand-off views and their drop-in check in ``handoff_check.rst``. The late change's development build, on
 the frozen database of the full pass, is described in ``eco_trials.rst``; its overflow is the global router's
-figure at its incremental routing.
+figure at its incremental routing. Its record run took the views of the same database and the development build's
+repair stage, which commit ``2c3fabf`` holds. Release 1.0, from a clean checkout of ``2c3fabf``, is described in
+``release_1_0.rst`` and the late change's database in ``late_change.rst``.
