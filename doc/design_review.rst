@@ -249,7 +249,8 @@ carries the change.
        seven cycles and the load, its entry and its credit are held for ever.
      - serious
      - Each pipe registers the outcome's way and way-known bit for every result,
-       and the entry and the training write take the way from there. That
+       and the entry takes the way from there; the training register takes the
+       reported way from the same outcome. That
        logic sits on the ``oc_data`` input path at 640 ps, which is timed again.
      - ``test=way_replay`` (run ``+test=replay,way_replay``): every replay after a way mispredict with the way
        known carries the reported way with way valid 1 and hits, and a load of
@@ -280,4 +281,5 @@ carries the change.
        change is counted against the limit of 1,000 instances before routing.
      - ``test=way_one_bank`` (run ``+test=bank_rewrite,way_one_bank``): four way mispredicts to four entries of one
        dispatch bank in one cycle, each to its own way, in every bank; the
-       late change's sign-off goal on changed instances
+       late change's sign-off goal on changed instances (869 before routing,
+       893 at release 1.0, of at most 1,000)
