@@ -1,0 +1,201 @@
+DRC windows of the frozen block
+===============================
+
+The kit has no sign-off DRC deck, so the sign-off command runs the flow's KLayout deck on windows of the die. Our
+die of 161.46 um is cut into 17 x 17 windows of 9.498 um, counted from the south-west corner, and each run of the
+``drc`` check draws 58 of the 289. The full pass of commit ``9ba4d9b`` ran one such draw. We ran the check again
+on the same GDS and DEF with 15 other seeds, which brought the windows run to 205 of 289 (71%). They include the
+inner corner of the L, both notch pin edges and both channels of the payload group in full, and 12 of the 16
+windows of the predictor channel. No judged marker was found in any window.
+
+How it was run
+--------------
+
+Every run used the full pass's ``final.gds`` and ``final.def`` without a change, from a second checkout of the
+repository whose build folder links to the full pass's layout files. Two runs went at a time, each with 4 jobs:
+
+.. code-block:: sh
+
+   signoff run signoff/liq.toml --only drc --seed N --out build/drc_seedN -j 4
+
+The report does not name the full pass's seed. Seed 0 draws the same 58 windows in the same order, so the full
+pass ran with seed 0. A seed always draws the same windows on this GDS: the 11 seeds that were run to the end
+drew exactly the windows that their first draw had shown.
+
+Each run leaves one GDS per window in its ``drc`` folder. The routing vias in such a file are clipped to the
+window and about 0.6 um around it, so the middle of their bounding box names the window. ``scripts/drc_windows.py``
+reads the window files of a set of runs this way, finds the regions in the DEF (die outline, macros by cell,
+notch pins by name) and prints the map below. In most seeds one or two window files hold a single tap cell at
+the start of a row on the west edge or on a notch edge, and no routing (for example window 57 of seed 2, a tap
+at (81.81, 23.49) um). Where such a window lies on the grid cannot be read from its file, so it is not counted.
+
+The draw favours windows with many cells. Over the 85 draws of seeds 0 to 84, a window with fewer than 50 logic
+cells came up in 2.2% of the draws, one with 50 to 150 cells in 8.7%, and one with 350 or more in 41%. The 64
+windows that lie wholly in the notch never came up. Because the sparse channel windows come up rarely, we first started
+seeds 5 to 84 and stopped each run as soon as its window files were written (about 3.5 minutes, before the deck
+ran), and then ran to the end the smallest set of those seeds that covers every region window that had come up
+at all: seeds 16, 19, 20, 25, 33, 65, 66, 74, 75, 76 and 81. The stopped runs checked nothing and are not counted
+below.
+
+Runs
+----
+
+"Windows" are the windows placed on the grid, with the tap-only windows added after the plus sign. "New" counts
+the windows that no run above it had run. Judged markers are those outside the 14 rules that the kit's stock
+blocks also break. The time is the check's own, as the command printed it. For seed 0 it is the time since the
+start of the full sign-off at 8 jobs, in which the deck itself ran from 23:42 to 00:04.
+
+==== ========== ===== ============ ======= ============= ========
+seed windows    new   cumulative   judged  stock markers time (s)
+==== ========== ===== ============ ======= ============= ========
+0    58         58    58           0       82,842        1,686
+1    58         41    99           0       80,856        1,650
+2    57 + 1     26    125          0       84,248        1,697
+3    56 + 2     17    142          0       85,019        1,738
+4    57 + 1     10    152          0       81,430        1,682
+16   58         9     161          0       86,347        1,544
+19   58         6     167          0       85,813        1,619
+20   57 + 1     6     173          0       82,260        1,473
+25   58         8     181          0       85,845        1,621
+33   58         8     189          0       82,973        1,508
+65   57 + 1     3     192          0       84,985        1,431
+66   58         2     194          0       87,009        1,526
+74   57 + 1     1     195          0       86,532        1,407
+75   58         3     198          0       83,848        1,420
+76   58         2     200          0       78,257        1,191
+81   57 + 1     5     205          0       81,763        1,518
+==== ========== ===== ============ ======= ============= ========
+
+Every run ended as the full pass's did, for example seed 33::
+
+   PASS  drc          3 of 3 items passed, 1508 s
+           note: the deck ran on 58 of the die's 289 windows; --seed draws others
+           note: 82973 markers lie in 14 rules that stock blocks break too, and are not judged
+
+========================== ================== ==================
+figure                     full pass (seed 0) all 16 seeds
+========================== ================== ==================
+distinct windows run       58 (20.1%)         205 (70.9%)
+windows that meet the L    58 of 225          205 of 225
+judged markers             0                  0
+========================== ================== ==================
+
+The stock markers fall in the same 14 rules as in the full pass, and GATE.S.1 has none in three of the runs. Over
+the 16 runs they range as follows.
+
+============== ================= ==============
+rule           markers per run   runs with any
+============== ================= ==============
+V7.M8.AUX.2    28,356 to 30,170  16
+V5.M6.AUX.2    20,397 to 26,481  16
+V2.M3.AUX.2    11,692 to 13,728  16
+V4.M5.AUX.2    6,624 to 7,116    16
+M4.S.5         3,683 to 4,977    16
+M1.S.2         2,165 to 2,749    16
+LIG.S.4-5      1,672 to 2,213    16
+M5.S.5         1,337 to 1,897    16
+V6.M7.AUX.2    224 to 896        16
+LIG.LISD.S.7   46 to 724         16
+V0.S.1         14 to 183         16
+GATE.S.1       0 to 121          13
+M4.S.3         19 to 39          16
+M4.S.4         13 to 31          16
+============== ================= ==============
+
+Regions
+-------
+
+A window is named by its column and row, so window (c, r) spans x from 9.498 c to 9.498 (c + 1) um and y
+likewise. The regions come from the full pass's DEF:
+
+* Inner corner. The reflex corner of the outline, at (80.73, 80.73) um, is the middle of window (8, 8).
+* Notch pin edges. The ``alu_tag`` pins lie on the north leg's notch edge from x = 63.28 to 76.72 um, in windows
+  (6, 8), (7, 8) and (8, 8). The ``spec_tag`` and ``spec_cancel`` pins lie on the east leg's notch edge from
+  y = 61.74 to 76.72 um, in windows (8, 6), (8, 7) and (8, 8).
+* Payload channels. They run between the macro columns of pipes 0 and 1 (x = 108.57 to 125.36 um) and of pipes 2
+  and 3 (x = 137.52 to 154.28 um), from y = 12.43 to 79.63 um. That is columns 11 to 13 and 14 to 16, rows 1 to
+  8, 24 windows each. A window counts when it overlaps a channel by more than the 1.08 um halo both ways, so the
+  columns that hold the macro pin edges (11, 13, 14 and 16) are included.
+* Predictor channel. It runs between the predictor columns from x = 9.44 to 26.14 um and y = 93.17 to 160.37 um,
+  which is columns 1 and 2, rows 9 to 16. Column 0 meets the channel only in 0.06 um of halo.
+
+================== ========= ===== ===============================
+region             windows   run   not run
+================== ========= ===== ===============================
+inner corner       1         1
+notch pin edges    5         5
+payload, pipes 0-1 24        24
+payload, pipes 2-3 24        24
+predictor channel  16        12    (1, 9), (1, 10), (1, 14), (1, 15)
+================== ========= ===== ===============================
+
+The seeds that ran each region window, from ``scripts/drc_windows.py``::
+
+   inner corner
+      (8,8) 0,19,20,65,66,75,81
+   notch pin edges
+      (6,8) 1,4,16,20,76,81; (7,8) 1,19; (8,6) 33; (8,7) 25; (8,8) 0,19,20,65,66,75,81
+   payload channel of pipes 0 and 1, x 108.57 to 125.36
+      (11,1) 25; (11,2) 3; (11,3) 19,25; (11,4) 1,16,65; (11,5) 65; (11,6) 0,4,20; (11,7) 0;
+      (11,8) 1,2,3,4,74,81; (12,1) 0,19,20,66,75; (12,2) 0,20; (12,3) 19,20,76; (12,4) 25,65,74,75,76;
+      (12,5) 16,19,33,65; (12,6) 81; (12,7) 4,16,33; (12,8) 1,4,25,66; (13,1) 2,4; (13,2) 16; (13,3) 2,65;
+      (13,4) 1,20,65,76; (13,5) 19; (13,6) 81; (13,7) 76; (13,8) 1,33,66
+   payload channel of pipes 2 and 3, x 137.52 to 154.28
+      (14,1) 75,76; (14,2) 0; (14,3) 16; (14,4) 2,20,25,76; (14,5) 0,75,76; (14,6) 66; (14,7) 1,74,76,81;
+      (14,8) 2,74,75,81; (15,1) 1,16,74; (15,2) 75; (15,3) 81; (15,4) 20; (15,5) 33; (15,6) 76;
+      (15,7) 0,25; (15,8) 1,20,25,33,76; (16,1) 4,74,76; (16,2) 2; (16,3) 0,4; (16,4) 4,16; (16,5) 0,16,74;
+      (16,6) 65; (16,7) 66; (16,8) 1,66,74
+   predictor channel, x 9.44 to 26.14
+      (1,11) 33; (1,12) 25; (1,13) 4,65; (1,16) 19; (2,9) 1; (2,10) 0,76; (2,11) 0,20,25,33,75;
+      (2,12) 0,16,19,65,66,81; (2,13) 3,16,19,66,76; (2,14) 25; (2,15) 74; (2,16) 20
+
+Map
+---
+
+The map is generated by ``scripts/drc_windows.py`` from the 16 run folders and the full pass's DEF (north is up,
+column 0 at the west edge). The left grid gives how many of the 16 runs ran each window, with ``+`` for ten or
+more. The right grid marks the regions: ``C`` inner corner, ``N`` notch pins, ``P`` payload channels, ``R``
+predictor channel. Blank windows lie wholly in the notch.
+
+::
+
+   16  . 1 1 . 1 3 6 7 5 2 9 6 4 6 7 4 .    . R R . . . . . . . . . . . . . .
+   15  . . 1 1 1 6 + 7 6 6 8 4 6 7 6 5 1    . R R . . . . . . . . . . . . . .
+   14  . . 1 . 4 5 2 5 6 9 + 9 + + 3 5 1    . R R . . . . . . . . . . . . . .
+   13  . 2 5 1 3 4 5 2 6 4 6 9 6 7 7 9 .    . R R . . . . . . . . . . . . . .
+   12  . 1 6 3 5 7 5 4 7 8 7 7 6 8 5 7 .    . R R . . . . . . . . . . . . . .
+   11  . 1 5 1 5 + + 6 5 8 8 5 6 + 8 6 1    . R R . . . . . . . . . . . . . .
+   10  . . 2 1 5 3 3 4 6 9 8 + 9 9 9 4 1    . R R . . . . . . . . . . . . . .
+    9  . . 1 3 7 5 2 4 7 8 8 + 9 7 9 7 2    . R R . . . . . . . . . . . . . .
+    8  . . 1 3 2 1 6 2 7 3 5 6 4 3 4 5 3    . . . . . . N N C . . P P P P P P
+    7                  1 8 4 1 3 1 4 2 1                    N . . P P P P P P
+    6                  1 2 5 3 1 1 1 1 1                    N . . P P P P P P
+    5                  1 7 5 1 4 1 3 1 3                    . . . P P P P P P
+    4                  3 6 3 3 5 4 4 1 2                    . . . P P P P P P
+    3                  5 6 4 2 3 2 1 1 2                    . . . P P P P P P
+    2                  4 6 3 1 2 1 1 1 1                    . . . P P P P P P
+    1                  3 9 3 1 5 2 2 3 3                    . . . P P P P P P
+    0                  . 9 3 4 4 4 4 6 2                    . . . . . . . . .
+       0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6    0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6
+
+It was printed by::
+
+   python3 scripts/drc_windows.py build/flow/final.def 0=FULL_PASS/signoff/liq 1=build/drc_seed1 ... \
+       81=build/drc_seed81 --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_*.lef
+
+where ``FULL_PASS`` is the full pass's own build folder.
+
+What was not run
+----------------
+
+Of the 225 windows that meet the L, 20 were not run. Four of them are in the predictor channel: (1, 9), (1, 10),
+(1, 14) and (1, 15), which hold 0, 2, 9 and 13 logic cells. None of the four came up in any of the 85 draws of
+seeds 0 to 84, so more seeds of this kind are unlikely to reach them soon. The other 16 lie outside the named
+regions: column 0 over the west predictor macros (rows 8 to 16), (1, 8), (3, 14) and (3, 16) at the predictor
+macros, (8, 0) at the south edge, and (16, 12), (16, 13) and (16, 16) at the east edge. Ten of these came up in
+draws that were stopped, and seeds 5, 10, 35, 36, 43, 47, 67, 69 and 77 would run all ten. The 64 windows wholly
+in the notch hold nothing and were not run. The tap-only windows are not counted anywhere above.
+
+The draw depends on where the cells are, so the same seeds may draw other windows on another GDS of the same
+die. The seeds above are the ones to repeat there, and the map script shows what they drew. The macros are black
+boxes in the GDS, as in every DRC run of this block.
