@@ -60,14 +60,15 @@ from above.
 | drop into the core top unchanged | | abstracts equal; every arc of the frozen models present and within its budget at SS, TT and FF (worst: `alu_tag[2]` setup at SS, 1.2 ps to spare; frozen 10.7 ps) |
 
 Open and not run: the DRC deck runs on the windows that the sign-off command draws, 58 of the die's 289 for each
-seed. Six further seeds on the frozen block and two on the late change found no judged marker, and the frozen
-block's runs cover 152 distinct windows (53%) after the first four (`runs/drc_eco.rst`); whether every window over
-the inner corner, the notch pin edges and the macro channels was run is not settled, and the late change's GDS
-has run fewer seeds than the frozen block's. The macros are black boxes in the GDS. No ATPG was run. The inverted bank clock-gate mutant survives the sign-off's mutation run, since the sign-off's bench
+seed. On the frozen block 16 seeds covered 205 windows (70.9%) with no judged marker, among them the inner corner,
+the notch pin edges and the payload channels, and 12 of the 16 windows of the predictor channel, whose other four
+never came up in 85 draws (`runs/drc_windows.rst`). The late change's GDS ran the default seed and seeds 1 to
+4, 151 windows (52.2%), with no judged marker (`runs/drc_eco.rst`), not the other eleven seeds.
+The macros are black boxes in the GDS. No ATPG was run. The inverted bank clock-gate mutant survives the sign-off's mutation run, since the sign-off's bench
 may not reach inside the design; our own `make bench` binds a checker into the gate cells that catches it
-(`runs/mutants.rst`). CI (`make ci`, now with the late change's lock, design and bench groups) took 22.6 minutes (1,359 s) on commit
-`8c4ed4a` in a fresh clone with an empty HOME, while a sign-off ran beside it, against the 20 minutes that it
-aims at.
+(`runs/mutants.rst`). CI (`make ci`, now with the late change's lock, design and bench groups) passed in 22.4 minutes (1,344 s) on
+commit `295ac42` in a fresh clone with an empty HOME, while DRC runs shared the machine, against the 20 minutes
+that it aims at.
 
 ## Layout of the repository
 
