@@ -14,11 +14,23 @@ if {$mode ni {func shift layout}} {
 }
 
 # Clocks
+# LIQ_CLK_PERIOD gives the block's clk period in ps for the functional modes: 1176 (850 MHz, the default) for liq
+# and liq_eco, 1000 for the speed grade liq_1ghz. axi_clk is clk divided by two, and scan shift runs at 100 MHz.
+if {[info exists ::LIQ_CLK_PERIOD]} {
+    set func_period $::LIQ_CLK_PERIOD
+} elseif {[info exists ::env(LIQ_CLK_PERIOD)] && $::env(LIQ_CLK_PERIOD) ne ""} {
+    set func_period $::env(LIQ_CLK_PERIOD)
+} else {
+    set func_period 1176
+}
+if {![string is integer -strict $func_period] || $func_period <= 0} {
+    error "liq.sdc: LIQ_CLK_PERIOD must be a period in ps, not '$func_period'"
+}
 if {$mode eq "shift"} {
     set clk_period 10000
     set axi_period 10000
 } else {
-    set clk_period 1176
+    set clk_period $func_period
     set axi_period [expr {2 * $clk_period}]
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -81,18 +93,24 @@ proc port_budget {direction reference late ports} {
     set_${direction}_delay {*}$reference -min 0 $ports
 }
 
+# The neighbours run on the block's clock, so each budget of clk keeps the share of the cycle that it has at
+# 850 MHz (given in ps of the 1176 ps cycle), rounded up to the next ps: at 1000 ps, 590 becomes 502.
+proc clk_share {budget_at_850 period} {
+    expr {int(ceil($budget_at_850 * $period / 1176.0))}
+}
+
 # North edge: dispatch, resolved stores, flush
-port_budget input $core 590 [get_ports dsp_data*]
-port_budget output $core 590 [get_ports dsp_credit*]
-port_budget input $core 420 [get_ports {st_resolved* flush*}]
+port_budget input $core [clk_share 590 $func_period] [get_ports dsp_data*]
+port_budget output $core [clk_share 590 $func_period] [get_ports dsp_credit*]
+port_budget input $core [clk_share 420 $func_period] [get_ports {st_resolved* flush*}]
 
 # East edge: issue and outcome
-port_budget output $core 470 [get_ports iss_data*]
-port_budget input $core 640 [get_ports oc_data*]
+port_budget output $core [clk_share 470 $func_period] [get_ports iss_data*]
+port_budget input $core [clk_share 640 $func_period] [get_ports oc_data*]
 
 # Notch edges: integer scheduler
-port_budget input $core 530 [get_ports alu_tag*]
-port_budget output $core 530 [get_ports {spec_tag* spec_cancel*}]
+port_budget input $core [clk_share 530 $func_period] [get_ports alu_tag*]
+port_budget output $core [clk_share 530 $func_period] [get_ports {spec_tag* spec_cancel*}]
 
 # South edge: AXI4-Lite register block
 set axi_budget [expr {0.45 * $axi_period}]

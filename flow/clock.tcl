@@ -8,8 +8,15 @@ set_wire_rc -clock -layer $cts_wire_layer
 # Macro clock pins
 # The 40 macro clock pins load 25 fF each and sit beside the issue registers, so they stay sinks of the
 # register tree with their real load. Skew at those registers is read back below.
-set macro_pins [get_pins -of_objects [get_cells -filter "is_macro"] -filter "is_clock"]
-puts "macro clock pins: [llength $macro_pins]"
+set macro_insts {}
+foreach cell $macro_cells {
+  lappend macro_insts {*}[get_cells -filter "ref_name == $cell"]
+}
+set macro_pins [get_pins -of_objects $macro_insts -filter "is_clock"]
+puts "macro clock pins: [llength $macro_pins] on [llength $macro_insts] macros"
+if {[llength $macro_pins] == 0} {
+  error "no clock pin found on the macros $macro_cells"
+}
 
 # Options of the tool's own tree builder, such as a skew bound, come from the make include of the tools.
 set tool_options {}

@@ -2,6 +2,10 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A derivative block's own settings, read after the common ones, so that they change only what they name
+if {[info exists ::env(FLOW_EXTRA_SETTINGS)] && $::env(FLOW_EXTRA_SETTINGS) ne ""} {
+  source $::env(FLOW_EXTRA_SETTINGS)
+}
 set run_dir $::env(FLOW_RUN_DIR)
 set report_dir $run_dir/reports
 file mkdir $report_dir

@@ -11,7 +11,10 @@ FLOW_SDC ?= constraints/liq.sdc
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(FLOW_SDC)
+# A derivative block names its own settings, read after the common ones, and further inputs of every stage
+FLOW_EXTRA_SETTINGS ?=
+FLOW_EXTRA_INPUTS ?=
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl $(FLOW_SDC) $(FLOW_EXTRA_SETTINGS) $(FLOW_EXTRA_INPUTS)
 
 # Content stamps
 # A stamp is rewritten only when its file's content changes, so a stage reruns on new content, not on a new date.
@@ -33,7 +36,7 @@ define flow_stage
 $(FLOW_OUT)/$(1).odb: $(call flow_sums,$(FLOW_COMMON) $(FLOW_DIR)/$(2).tcl $(if $(3),$(FLOW_OUT)/$(3).odb,$(FLOW_NETLIST)) $(wildcard $(PNR_HOOKS)/$(2).tcl) $(4))
 	@mkdir -p $(FLOW_OUT)/logs
 	FLOW_RUN_DIR=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
-	  FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_HOOKS=$(PNR_HOOKS) \
+	  FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_HOOKS=$(PNR_HOOKS) FLOW_EXTRA_SETTINGS=$(FLOW_EXTRA_SETTINGS) \
 	  $(if $(3),FLOW_DB_IN=$(FLOW_OUT)/$(3).odb) \
 	  $(PNR_RUN) $(FLOW_DIR)/$(2).tcl > $(FLOW_OUT)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_OUT)/logs/$(1).log; exit 1)
 
