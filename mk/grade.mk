@@ -59,9 +59,10 @@ grade-reset-check: $(GRADE_SRC)/.patched
 
 # Issue rate of the workload at the grade's clock, in the simulator
 grade-throughput: $(GRADE_SRC)/.patched
-	cd $(GRADE_SRC) && THROUGHPUT_SIM="$(SIM_RUN)" THROUGHPUT_PERIOD_NS=$(GRADE_PERIOD_NS) $(ROOT)/scripts/throughput.sh
+	THROUGHPUT_SIM="$(SIM_RUN)" THROUGHPUT_DESIGN=grade/design.json THROUGHPUT_LIMITS=signoff/liq_1ghz.limits.toml \
+	  OUT=$(GRADE_OUT)/throughput scripts/throughput.sh
 
-GRADE_CHECKS := grade-placed-check grade-flow-check grade-scan-shift grade-clock-report grade-reset-check
+GRADE_CHECKS := grade-placed-check grade-flow-check grade-scan-shift grade-clock-report grade-reset-check grade-throughput
 
 .PHONY: grade-synth grade-flow grade-stage grade-placed-check grade-flow-check grade-scan-shift grade-clock-report \
   grade-reset-check grade-throughput

@@ -3,7 +3,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-goal=3.4
+# The design description and the limits file name the block; the goal is the limits' issue rate.
+design=${THROUGHPUT_DESIGN:-design.json}
+limits=${THROUGHPUT_LIMITS:-signoff/liq.limits.toml}
+goal=$(python3 -c 'import sys, tomllib; print(next(g["min"] for g in tomllib.load(open(sys.argv[1], "rb"))["goal"] if g["figure"] == "bench_gloads_per_s"))' "$limits")
 out=${OUT:-build/throughput}
 sim=${THROUGHPUT_SIM:-}
 if [ -z "$sim" ]; then
@@ -11,8 +14,11 @@ if [ -z "$sim" ]; then
   exit 1
 fi
 macros="macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v macros/ICGx1_ASAP7_75t_R.v"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+include=$(python3 -c 'import json, sys; print(" ".join("-I" + d for d in json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design")
+period=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' "$design")
+top=$(echo "$rtl" | tr ' ' '\n' | grep -E '(^|/)liq\.sv$')
 status=0
 
 for entries in ${ENTRIES:-12 14 16 24}; do
@@ -22,19 +28,19 @@ for entries in ${ENTRIES:-12 14 16 24}; do
   # The bench instantiates the block with its default size and reads it from CONFIG, so each size builds from a
   # copy of the top whose default is changed.
   sed -E "s/(parameter[[:space:]]+int[[:space:]]+ENTRIES_PER_BANK[[:space:]]*=[[:space:]]*)[0-9]+/\1$entries/" \
-    rtl/liq.sv > "$dir/liq.sv"
+    "$top" > "$dir/liq.sv"
   if ! grep -Eq "ENTRIES_PER_BANK[[:space:]]*=[[:space:]]*$entries" "$dir/liq.sv"; then
-    echo "entries $entries: no ENTRIES_PER_BANK default found in rtl/liq.sv"
+    echo "entries $entries: no ENTRIES_PER_BANK default found in $top"
     exit 1
   fi
-  files=$(echo "$rtl" | sed "s#rtl/liq.sv#$dir/liq.sv#")
+  files=$(echo "$rtl" | sed "s#$top#$dir/liq.sv#")
 
   # Spread banks give four loads of four different cache banks in every cycle and are held to the goal.
   # Random banks let loads of one cycle meet in a cache bank, and their rate is only reported.
   for banks in spread random; do
     log=$dir/workload_$banks.log
     exit_code=0
-    $sim -Itb --top liq_tb $files $macros model/liq_ref.sv tb/liq_tb.sv \
+    $sim $include --top liq_tb $files $macros $bench \
       +test=workload +banks=$banks +period_ns=$period > "$log" 2>&1 || exit_code=$?
 
     last=$(grep -v '^[[:space:]]*$' "$log" | grep -v '^- ' | tail -n 1)
