@@ -1,8 +1,9 @@
-# Hand-off views of the frozen and the late change's databases
+# Hand-off views of the frozen and the late change's databases, and of the speed grade's
 
 HANDOFF_OUT ?= build/handoff
 HANDOFF_FROZEN ?= $(FLOW_OUT)
 HANDOFF_ECO ?= $(ECO_FLOW)
+HANDOFF_GRADE ?= $(GRADE_FLOW)
 
 # Each database's views are made by a make that reads no layout rules, so they take the database as it stands
 # and never start a layout stage.
@@ -21,7 +22,16 @@ handoff-liq_eco:
 	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_ECO) HANDOFF_DIR=$(HANDOFF_OUT)/liq_eco \
 	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq_eco/parasitics
 
-handoff: handoff-liq handoff-liq_eco
+# The grade's views read the constraints at its own period, in every session, and are made again when the period
+# changes.
+handoff-liq_1ghz:
+	$(if $(GRADE_PERIOD),,$(error the speed grade's period GRADE_PERIOD is not set))
+	signoff run signoff/liq_1ghz.toml --only parasitics --out $(HANDOFF_OUT)/signoff_liq_1ghz -j $(JOBS)
+	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_GRADE) HANDOFF_DIR=$(HANDOFF_OUT)/liq_1ghz \
+	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq_1ghz/parasitics \
+	  HANDOFF_PERIOD=$(GRADE_PERIOD) HANDOFF_EXTRA_INPUTS=mk/grade.mk
+
+handoff: handoff-liq handoff-liq_eco handoff-liq_1ghz
 
 # Views of one database
 # Every corner's timing model and parasitics, and every mode's constraints, come from a session of their own, so
@@ -34,8 +44,12 @@ HANDOFF_TAG_typical := TT
 HANDOFF_TAG_fast := FF
 HANDOFF_SPEF_DIR ?=
 HANDOFF_MODES := func shift
-HANDOFF_INPUTS := $(HANDOFF_DB_DIR)/12_finish.odb scripts/handoff.tcl $(FLOW_DIR)/settings.tcl $(FLOW_SDC)
-HANDOFF_RUN = FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) HANDOFF_DB=$(HANDOFF_DB_DIR)/12_finish.odb \
+# clk period in ps for the constraints; empty gives the released blocks' 850 MHz
+HANDOFF_PERIOD ?=
+HANDOFF_EXTRA_INPUTS ?=
+HANDOFF_INPUTS := $(HANDOFF_DB_DIR)/12_finish.odb scripts/handoff.tcl $(FLOW_DIR)/settings.tcl $(FLOW_SDC) \
+  $(HANDOFF_EXTRA_INPUTS)
+HANDOFF_RUN = $(if $(HANDOFF_PERIOD),LIQ_CLK_PERIOD=$(HANDOFF_PERIOD) )FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) HANDOFF_DB=$(HANDOFF_DB_DIR)/12_finish.odb \
   HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/handoff.tcl
 
 $(HANDOFF_DIR)/liq_%.lib $(HANDOFF_DIR)/liq_%.spef $(HANDOFF_DIR)/liq_%_clocks.txt: $(HANDOFF_INPUTS)
@@ -75,12 +89,26 @@ HANDOFF_CHECK_FROZEN ?= $(HANDOFF_OUT)/liq
 HANDOFF_CHECK_ECO ?= $(HANDOFF_OUT)/liq_eco
 HANDOFF_CHECK_REPORT ?= $(HANDOFF_CHECK_ECO)/handoff_check.txt
 HANDOFF_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_DRIVER_LIBS := --driver-lib slow=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  --driver-lib typical=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+  --driver-lib fast=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 handoff-check:
 	python3 scripts/handoff_check.py $(HANDOFF_CHECK_FROZEN) $(HANDOFF_CHECK_ECO) --limits signoff/liq.limits.toml \
-	  --driver-lib slow=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-	  --driver-lib typical=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
-	  --driver-lib fast=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
-	  --clock-offset 50 --report $(HANDOFF_CHECK_REPORT)
+	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_REPORT)
 
-.PHONY: handoff handoff-liq handoff-liq_eco handoff-views handoff-check
+# Drop-in check of the speed grade's views
+# The grade is held to the frozen block's outline, pin edges and pin order, where a pin may move along its edge
+# only by the move that the integration notes give with its reason. Its arcs are held to its own budgets, and the
+# frozen arcs to theirs.
+HANDOFF_CHECK_GRADE ?= $(HANDOFF_OUT)/liq_1ghz
+HANDOFF_CHECK_GRADE_REPORT ?= $(HANDOFF_CHECK_GRADE)/handoff_check.txt
+HANDOFF_PIN_REASONS ?= doc/integration.rst
+
+handoff-check-grade:
+	python3 scripts/handoff_check.py $(HANDOFF_CHECK_FROZEN) $(HANDOFF_CHECK_GRADE) --name "speed grade" \
+	  --limits signoff/liq_1ghz.limits.toml --frozen-limits signoff/liq.limits.toml \
+	  --floorplan --pin-reasons $(HANDOFF_PIN_REASONS) \
+	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_GRADE_REPORT)
+
+.PHONY: handoff handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-views handoff-check handoff-check-grade

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Drop-in check of the late change's hand-off views against the frozen block's."""
+"""Drop-in check of a block's hand-off views against the frozen block's."""
 
 import argparse
 import fnmatch
@@ -255,19 +255,19 @@ def shape_text(layer, shape):
     return f"{layer} {kind} {' '.join(str(value) for value in values)}"
 
 
-def compare_abstracts(frozen_path, eco_path):
+def compare_abstracts(frozen_path, candidate_path, name):
     frozen = parse_lef(frozen_path)
-    eco = parse_lef(eco_path)
+    eco = parse_lef(candidate_path)
     differences = []
     if frozen[0] != eco[0]:
-        differences.append(f"macro name {frozen[0]} in the frozen abstract, {eco[0]} in the late change's")
+        differences.append(f"macro name {frozen[0]} in the frozen abstract, {eco[0]} in the {name}'s")
     for key in sorted(set(frozen[1]) | set(eco[1])):
         if frozen[1].get(key) != eco[1].get(key):
             differences.append(f"{key}: {' '.join(frozen[1].get(key, ('none',)))} in the frozen abstract, "
-                               f"{' '.join(eco[1].get(key, ('none',)))} in the late change's")
+                               f"{' '.join(eco[1].get(key, ('none',)))} in the {name}'s")
     frozen_pins, eco_pins = frozen[2], eco[2]
     for pin in sorted(set(frozen_pins) - set(eco_pins)):
-        differences.append(f"pin {pin}: missing from the late change's abstract")
+        differences.append(f"pin {pin}: missing from the {name}'s abstract")
     for pin in sorted(set(eco_pins) - set(frozen_pins)):
         differences.append(f"pin {pin}: not in the frozen abstract")
     for pin in sorted(set(frozen_pins) & set(eco_pins)):
@@ -275,7 +275,7 @@ def compare_abstracts(frozen_path, eco_path):
         for key in sorted(set(was["attributes"]) | set(now["attributes"])):
             if was["attributes"].get(key) != now["attributes"].get(key):
                 differences.append(f"pin {pin}: {key} {' '.join(was['attributes'].get(key, ('none',)))} was "
-                                   f"{' '.join(now['attributes'].get(key, ('none',)))} in the late change")
+                                   f"{' '.join(now['attributes'].get(key, ('none',)))} in the {name}")
         if was["shapes"] == now["shapes"]:
             continue
         removed = [(layer, shape) for layer, shapes in was["shapes"].items() for shape in shapes
@@ -290,18 +290,290 @@ def compare_abstracts(frozen_path, eco_path):
                                f"to {shape_text(new_layer, added[0][1])}")
         else:
             for layer, shape in removed:
-                differences.append(f"pin {pin}: shape {shape_text(layer, shape)} gone in the late change")
+                differences.append(f"pin {pin}: shape {shape_text(layer, shape)} gone in the {name}")
             for layer, shape in added:
-                differences.append(f"pin {pin}: shape {shape_text(layer, shape)} new in the late change")
+                differences.append(f"pin {pin}: shape {shape_text(layer, shape)} new in the {name}")
     for layer in sorted(set(frozen[3]) | set(eco[3])):
         was, now = frozen[3].get(layer, set()), eco[3].get(layer, set())
         for shape in sorted(was - now):
-            differences.append(f"blockage {shape_text(layer, shape)} gone in the late change")
+            differences.append(f"blockage {shape_text(layer, shape)} gone in the {name}")
         for shape in sorted(now - was):
-            differences.append(f"blockage {shape_text(layer, shape)} new in the late change")
+            differences.append(f"blockage {shape_text(layer, shape)} new in the {name}")
     summary = (f"{len(frozen_pins)} pins with {sum(len(s) for p in frozen_pins.values() for s in p['shapes'].values())} "
                f"shapes, blockages on {len(frozen[3])} layers")
-    return summary, differences
+    return summary, differences, []
+
+
+# Floorplan of an abstract: outline, pin edges and pin order
+
+# A pin belongs to the nearest edge of the outline within this distance of its centre, in um. The notch pins
+# stand 0.144 um from their edge.
+PIN_REACH = 1.0
+# Coordinates in the abstract are on a 1 nm grid.
+SAME = 0.0005
+
+
+def rectangles(shapes, what):
+    found = []
+    for layer, items in sorted(shapes.items()):
+        for kind, values in sorted(items):
+            if kind != "RECT":
+                raise ValueError(f"{what}: {kind} on {layer}, where the floorplan check reads rectangles only")
+            found.append((layer, values))
+    return found
+
+
+def covers(boxes, x, y):
+    return any(box[0] < x < box[2] and box[1] < y < box[3] for box in boxes)
+
+
+def grid(boxes):
+    """The grid that the boxes' edges draw, and which of its cells the boxes cover."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    ys = sorted({y for box in boxes for y in (box[1], box[3])})
+    covered = {(i, j) for i in range(len(xs) - 1) for j in range(len(ys) - 1)
+               if covers(boxes, (xs[i] + xs[i + 1]) / 2, (ys[j] + ys[j + 1]) / 2)}
+    return xs, ys, covered
+
+
+def area_outside(boxes, others):
+    """Area that the boxes cover and the others do not."""
+    xs, ys, _ = grid(boxes + others)
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if covers(boxes, x, y) and not covers(others, x, y):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def outline_edges(boxes):
+    """Edges of the region that the boxes cover: name, facing, position across and span along."""
+    xs, ys, covered = grid(boxes)
+    pieces = []
+    for i, x in enumerate(xs):
+        for j in range(len(ys) - 1):
+            west, east = (i - 1, j) in covered, (i, j) in covered
+            if west != east:
+                pieces.append(("east" if west else "west", x, ys[j], ys[j + 1]))
+    for j, y in enumerate(ys):
+        for i in range(len(xs) - 1):
+            south, north = (i, j - 1) in covered, (i, j) in covered
+            if south != north:
+                pieces.append(("north" if south else "south", y, xs[i], xs[i + 1]))
+    joined = []
+    for facing, across, low, high in sorted(pieces):
+        if joined and joined[-1][:2] == (facing, across) and abs(joined[-1][3] - low) < SAME:
+            joined[-1] = (facing, across, joined[-1][2], high)
+        else:
+            joined.append((facing, across, low, high))
+    outer = {"west": xs[0], "south": ys[0], "east": xs[-1], "north": ys[-1]}
+    edges = []
+    for facing, across, low, high in joined:
+        axis = "x" if facing in ("east", "west") else "y"
+        name = f"{facing} edge" if abs(across - outer[facing]) < SAME else f"notch edge facing {facing} at {axis} {across:g}"
+        if any(edge[0] == name for edge in edges):
+            name += f" from {low:g} to {high:g}"
+        edges.append((name, facing, across, low, high))
+    return edges
+
+
+def pin_place(boxes, edges):
+    """The edge that a pin stands on and its position along that edge, or None for a pin on no edge."""
+    x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+    y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+    best = None
+    for name, facing, across, low, high in edges:
+        along, off = (y, x) if facing in ("east", "west") else (x, y)
+        if low <= along <= high and (best is None or abs(off - across) < best[0]):
+            best = (abs(off - across), name, along)
+    if best is None or best[0] > PIN_REACH:
+        return None, None
+    return best[1], best[2]
+
+
+def translation(was, now):
+    """The shift that takes one set of pin rectangles onto the other, or None if none does."""
+    if len(was) != len(now) or not was:
+        return None
+    dx = now[0][1][0] - was[0][1][0]
+    dy = now[0][1][1] - was[0][1][1]
+    for (old_layer, old), (new_layer, new) in zip(was, now):
+        shifted = (old[0] + dx, old[1] + dy, old[2] + dx, old[3] + dy)
+        if old_layer != new_layer or any(abs(a - b) > SAME for a, b in zip(shifted, new)):
+            return None
+    return dx, dy
+
+
+def list_tables(text):
+    """Rows of every list-table of a reStructuredText document, each row a list of its cells' text."""
+    tables = []
+    lines = text.splitlines()
+    for number, line in enumerate(lines):
+        if not line.strip().startswith(".. list-table::"):
+            continue
+        rows = []
+        for body in lines[number + 1:]:
+            if body.strip() and not body[0].isspace():
+                break
+            item = body.strip()
+            if re.match(r"\* -(\s|$)", item):
+                rows.append([item[3:].strip()])
+            elif re.match(r"-(\s|$)", item) and rows:
+                rows[-1].append(item[1:].strip())
+            elif item and rows:
+                rows[-1][-1] = f"{rows[-1][-1]} {item}".strip()
+        tables.append(rows)
+    return tables
+
+
+def read_pin_reasons(path):
+    """Moved pins and their reasons, from the document's list-table whose columns are pin, move (um) and reason."""
+    tables = [rows for rows in list_tables(Path(path).read_text())
+              if rows and len(rows[0]) == 3 and [cell.split()[0].lower() if cell else "" for cell in rows[0]] ==
+              ["pin", "move", "reason"]]
+    if len(tables) > 1:
+        raise ValueError(f"{path}: {len(tables)} tables of moved pins, not one")
+    reasons = {}
+    for row in tables[0][1:] if tables else []:
+        if len(row) != 3:
+            raise ValueError(f"{path}: moved pin row {row} has {len(row)} cells, not 3")
+        pin = row[0].strip("` ")
+        move = [float(value) for value in re.findall(r"[-+]?\d+(?:\.\d*)?", row[1])]
+        if len(move) != 2 or not row[2]:
+            raise ValueError(f"{path}: moved pin {pin} needs a move of two values in um and a reason")
+        if pin in reasons:
+            raise ValueError(f"{path}: pin {pin} is listed twice as moved")
+        reasons[pin] = (move[0], move[1], row[2])
+    return reasons
+
+
+def compare_floorplans(frozen_path, candidate_path, name, reasons):
+    """Outline, pin edges and pin order of a derivative's abstract against the frozen block's. A pin may move along
+    its edge with a reason; every other change is a difference."""
+    frozen = parse_lef(frozen_path)
+    candidate = parse_lef(candidate_path)
+    differences = []
+    listed = []
+    if frozen[0] != candidate[0]:
+        differences.append(f"macro name {frozen[0]} in the frozen abstract, {candidate[0]} in the {name}'s")
+    for key in sorted(set(frozen[1]) | set(candidate[1])):
+        if frozen[1].get(key) != candidate[1].get(key):
+            differences.append(f"{key}: {' '.join(frozen[1].get(key, ('none',)))} in the frozen abstract, "
+                               f"{' '.join(candidate[1].get(key, ('none',)))} in the {name}'s")
+
+    # Outline, which the blockages over the L give on every layer in use
+    blocked = {}
+    for label, path, lef in (("frozen", frozen_path, frozen), ("candidate", candidate_path, candidate)):
+        blocked[label] = {layer: [box for _, box in rectangles({layer: shapes}, f"{path}: blockage")]
+                          for layer, shapes in lef[3].items()}
+    for layer in sorted(set(blocked["frozen"]) | set(blocked["candidate"])):
+        was, now = blocked["frozen"].get(layer, []), blocked["candidate"].get(layer, [])
+        lost, gained = area_outside(was, now), area_outside(now, was)
+        if lost > 0 or gained > 0:
+            differences.append(f"outline: blockage on {layer} differs by {lost:.3f} um2 only in the frozen abstract "
+                               f"and {gained:.3f} um2 only in the {name}'s")
+    edges = {label: outline_edges([box for boxes in layers.values() for box in boxes])
+             for label, layers in blocked.items()}
+    if not edges["frozen"]:
+        raise ValueError(f"{frozen_path}: no blockage, so no outline")
+    if edges["frozen"] != edges["candidate"]:
+        differences.append(f"outline: edges {[edge[0] for edge in edges['frozen']]} in the frozen abstract, "
+                           f"{[edge[0] for edge in edges['candidate']]} in the {name}'s")
+
+    # Pins: same set, same attributes, each on its edge
+    frozen_pins, candidate_pins = frozen[2], candidate[2]
+    for pin in sorted(set(frozen_pins) - set(candidate_pins)):
+        differences.append(f"pin {pin}: missing from the {name}'s abstract")
+    for pin in sorted(set(candidate_pins) - set(frozen_pins)):
+        differences.append(f"pin {pin}: not in the frozen abstract")
+    places = {"frozen": {}, "candidate": {}}
+    shapes = {"frozen": {}, "candidate": {}}
+    for label, path, pins in (("frozen", frozen_path, frozen_pins), ("candidate", candidate_path, candidate_pins)):
+        for pin, record in pins.items():
+            shapes[label][pin] = rectangles(record["shapes"], f"{path}: pin {pin}")
+            if record["attributes"].get("USE", ("SIGNAL",))[0] in ("POWER", "GROUND"):
+                continue
+            places[label][pin] = pin_place([box for _, box in shapes[label][pin]], edges[label])
+            if places[label][pin][0] is None:
+                where = "the frozen abstract" if label == "frozen" else f"the {name}'s abstract"
+                differences.append(f"pin {pin}: on no edge of the outline in {where}")
+
+    moved = set()
+    for pin in sorted(set(frozen_pins) & set(candidate_pins)):
+        was, now = frozen_pins[pin], candidate_pins[pin]
+        for key in sorted(set(was["attributes"]) | set(now["attributes"])):
+            if was["attributes"].get(key) != now["attributes"].get(key):
+                differences.append(f"pin {pin}: {key} {' '.join(was['attributes'].get(key, ('none',)))} was "
+                                   f"{' '.join(now['attributes'].get(key, ('none',)))} in the {name}")
+        old, new = shapes["frozen"][pin], shapes["candidate"][pin]
+        if old == new:
+            continue
+        if pin not in places["frozen"]:
+            # The supply pins lie on the straps of the core grid, which the block takes as it is.
+            for layer, box in sorted(set(old) - set(new)):
+                differences.append(f"pin {pin}: shape {shape_text(layer, ('RECT', box))} gone in the {name}")
+            for layer, box in sorted(set(new) - set(old)):
+                differences.append(f"pin {pin}: shape {shape_text(layer, ('RECT', box))} new in the {name}")
+            continue
+        (edge, _), (edge_now, _) = places["frozen"][pin], places["candidate"].get(pin, (None, None))
+        if edge is None or edge_now is None:
+            continue
+        if edge_now != edge:
+            differences.append(f"pin {pin}: moved from the {edge} to the {edge_now} in the {name}")
+            continue
+        shift = translation(old, new)
+        texts = (", ".join(shape_text(layer, ("RECT", box)) for layer, box in old),
+                 ", ".join(shape_text(layer, ("RECT", box)) for layer, box in new))
+        if shift is None:
+            differences.append(f"pin {pin}: shapes {texts[0]} are {texts[1]} in the {name}")
+            continue
+        dx, dy = shift
+        facing = next(item[1] for item in edges["frozen"] if item[0] == edge)
+        across = dx if facing in ("east", "west") else dy
+        text = f"pin {pin}: moved by ({dx:+.3f}, {dy:+.3f}) um"
+        if abs(across) > SAME:
+            differences.append(f"{text}, off the line of its {edge}, from {texts[0]} to {texts[1]}")
+            continue
+        moved.add(pin)
+        text += f" along the {edge}, from {texts[0]} to {texts[1]}"
+        reason = reasons.get(pin)
+        if reason is None:
+            differences.append(f"{text}, with no reason in the integration notes")
+        elif abs(reason[0] - dx) > SAME or abs(reason[1] - dy) > SAME:
+            differences.append(f"{text}, where the integration notes give a move of ({reason[0]:+.3f}, "
+                               f"{reason[1]:+.3f}) um")
+        else:
+            listed.append(f"{text}; reason: {reason[2]}")
+    for pin in sorted(set(reasons) - moved):
+        differences.append(f"pin {pin}: listed as moved in the integration notes, but not moved along its edge "
+                           f"in the {name}'s abstract")
+
+    # Order along each edge
+    for edge in [item[0] for item in edges["frozen"]]:
+        orders = {label: [pin for pin, _ in sorted(((pin, along) for pin, (place, along) in places[label].items()
+                                                    if place == edge), key=lambda item: (item[1], item[0]))]
+                  for label in places}
+        was, now = orders["frozen"], orders["candidate"]
+        if set(was) != set(now) or was == now:
+            continue
+        changed = [index for index, (first, second) in enumerate(zip(was, now)) if first != second]
+        differences.append(f"pin order on the {edge}: {len(changed)} of {len(was)} places differ, the first "
+                           f"holds {was[changed[0]]} in the frozen abstract and {now[changed[0]]} in the {name}'s")
+
+    counts = {edge[0]: 0 for edge in edges["frozen"]}
+    for place, _ in places["frozen"].values():
+        if place is not None:
+            counts[place] += 1
+    box = [min(edge[2] for edge in edges["frozen"] if edge[1] in ("east", "west")),
+           min(edge[2] for edge in edges["frozen"] if edge[1] in ("north", "south")),
+           max(edge[2] for edge in edges["frozen"] if edge[1] in ("east", "west")),
+           max(edge[2] for edge in edges["frozen"] if edge[1] in ("north", "south"))]
+    summary = (f"outline of {len(edges['frozen'])} edges in a {box[2] - box[0]:g} by {box[3] - box[1]:g} um box, "
+               f"{len(frozen_pins)} pins, of them on the edges "
+               + ", ".join(f"{count} {place}" for place, count in counts.items()))
+    return summary, differences, listed
 
 
 # Budgets
@@ -455,42 +727,44 @@ class Budget:
         return None
 
 
-def check_models(corner, frozen, eco, budgets, report):
-    """Every arc of the frozen model in the late change's, with both held to the budgets."""
+def check_models(corner, frozen, candidate, budgets, report, name):
+    """Every arc of the frozen model in the candidate's, with each model held to its own budgets."""
     failures = []
     worst = {}
     rows = 0
-    for name in sorted(set(frozen["pins"]) | set(eco["pins"])):
-        was, now = frozen["pins"].get(name), eco["pins"].get(name)
+    whose = {"frozen": "frozen", "candidate": name}
+    for port in sorted(set(frozen["pins"]) | set(candidate["pins"])):
+        was, now = frozen["pins"].get(port), candidate["pins"].get(port)
         if was is None or now is None:
-            failures.append(f"{corner}: pin {name} {'missing from the late change' if now is None else 'new in the late change'}")
+            failures.append(f"{corner}: pin {port} {'missing from' if now is None else 'new in'} the {name}")
             continue
         if was["direction"] != now["direction"]:
-            failures.append(f"{corner}: pin {name} is {was['direction']} in the frozen model, {now['direction']} in the late change's")
-        for label, pin, budget in (("frozen", was, budgets["frozen"]), ("late change", now, budgets["eco"])):
+            failures.append(f"{corner}: pin {port} is {was['direction']} in the frozen model, {now['direction']} in the {name}'s")
+        for label, pin in (("frozen", was), ("candidate", now)):
+            budget = budgets[label]
             if pin["direction"] == "input" and pin["capacitance"] > budget.driver_limit:
-                failures.append(f"{corner}: {name} loads the driver with {pin['capacitance']:.2f} fF in the {label} model, "
+                failures.append(f"{corner}: {port} loads the driver with {pin['capacitance']:.2f} fF in the {whose[label]} model, "
                                 f"over its {budget.driver_limit:.2f} fF")
             if pin["direction"] == "output" and pin["arcs"] and pin["max_capacitance"] < budget.load:
-                failures.append(f"{corner}: {name} may drive {pin['max_capacitance']:.2f} fF in the {label} model, "
+                failures.append(f"{corner}: {port} may drive {pin['max_capacitance']:.2f} fF in the {whose[label]} model, "
                                 f"under the budget's {budget.load:.2f} fF")
         for key in sorted(set(was["arcs"]) | set(now["arcs"])):
             kind, clock = key
             results = {}
-            for label, pin, model in (("frozen", was, frozen), ("eco", now, eco)):
+            for label, pin, model in (("frozen", was, frozen), ("candidate", now, candidate)):
                 if key in pin["arcs"]:
-                    results[label] = budgets[label].slack(name, pin, kind, clock, pin["arcs"][key], model["arrivals"])
-            if "eco" not in results:
-                failures.append(f"{corner}: arc {kind} of {name} on {clock} missing from the late change's model")
+                    results[label] = budgets[label].slack(port, pin, kind, clock, pin["arcs"][key], model["arrivals"])
+            if "candidate" not in results:
+                failures.append(f"{corner}: arc {kind} of {port} on {clock} missing from the {name}'s model")
             rows += 1
             cells = []
-            for label in ("frozen", "eco"):
+            for label in ("frozen", "candidate"):
                 result = results.get(label)
                 if label not in results:
                     cells += ["-", "-"]
                 elif result is None:
                     cells += ["no budget", "-"]
-                    failures.append(f"{corner}: arc {kind} of {name} on {clock} in the {'frozen' if label == 'frozen' else 'late change'}'s "
+                    failures.append(f"{corner}: arc {kind} of {port} on {clock} in the {whose[label]}'s "
                                     f"model has no budget to be held to")
                 else:
                     value, slack, _ = result
@@ -498,66 +772,118 @@ def check_models(corner, frozen, eco, budgets, report):
                     if slack is not None:
                         group = (kind, label)
                         if group not in worst or slack < worst[group][0]:
-                            worst[group] = (slack, name)
+                            worst[group] = (slack, port)
                         if slack < 0:
-                            failures.append(f"{corner}: arc {kind} of {name} on {clock} breaks its budget by {-slack:.1f} ps "
-                                            f"in the {'frozen' if label == 'frozen' else 'late change'}'s model "
-                                            f"(value {value:.1f} ps, {result[2]})")
-            basis = next((result[2] for result in results.values() if result), "")
-            report.write(f"{corner:8} {name:22} {kind:22} {clock:8} {cells[0]:>9} {cells[1]:>9} {cells[2]:>9} {cells[3]:>9}  {basis}\n")
+                            failures.append(f"{corner}: arc {kind} of {port} on {clock} breaks its budget by {-slack:.1f} ps "
+                                            f"in the {whose[label]}'s model (value {value:.1f} ps, {result[2]})")
+            basis = " / ".join(dict.fromkeys(result[2] for result in results.values() if result))
+            report.write(f"{corner:8} {port:22} {kind:22} {clock:8} {cells[0]:>9} {cells[1]:>9} {cells[2]:>9} {cells[3]:>9}  {basis}\n")
     return rows, worst, failures
+
+
+def clock_periods(sdc_path):
+    """Period of each clock in written constraints, ps."""
+    pattern = re.compile(r"^create_clock -name (\S+) -period (\S+) ")
+    periods = {}
+    for line in Path(sdc_path).read_text().splitlines():
+        match = pattern.match(line)
+        if match:
+            periods[match.group(1)] = float(match.group(2))
+    if not periods:
+        raise ValueError(f"{sdc_path}: no clocks")
+    return periods
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("frozen", type=Path, help="folder of the frozen block's views")
-    parser.add_argument("eco", type=Path, help="folder of the late change's views")
-    parser.add_argument("--limits", type=Path, required=True)
+    parser.add_argument("candidate", type=Path, help="folder of the views that are to drop in for the frozen block")
+    parser.add_argument("--name", default="late change", help="what the candidate is, for the messages")
+    parser.add_argument("--limits", type=Path, required=True, help="the candidate's limits")
+    parser.add_argument("--frozen-limits", type=Path, help="the frozen block's limits, if not the candidate's")
+    parser.add_argument("--floorplan", action="store_true",
+                        help="hold the abstract to the frozen outline, pin edges and pin order, not to equality")
+    parser.add_argument("--pin-reasons", type=Path, help="integration notes with the table of moved pins")
     parser.add_argument("--driver-lib", action="append", default=[], metavar="CORNER=LIBERTY",
                         help="kit Liberty that holds the budget's driver cell at a corner")
     parser.add_argument("--clock-offset", type=float, required=True,
                         help="offset allowed between the clock pins, ps, added to paths between two clocks")
     parser.add_argument("--report", type=Path, required=True)
     arguments = parser.parse_args()
+    if arguments.pin_reasons and not arguments.floorplan:
+        raise ValueError("--pin-reasons needs --floorplan, since equal abstracts allow no moved pin")
 
     driver_libs = dict(item.split("=", 1) for item in arguments.driver_lib)
-    clocks, ports = read_limits(arguments.limits)
-    driver_name = port_budget(ports, "*", "driver")
-    load = port_budget(ports, "*", "load_ff")
-    if driver_name is None or load is None:
-        raise ValueError(f"{arguments.limits}: no driver or load for the ports")
+    limits = {}
+    for label, path in (("frozen", arguments.frozen_limits or arguments.limits), ("candidate", arguments.limits)):
+        clocks, ports = read_limits(path)
+        driver_name = port_budget(ports, "*", "driver")
+        load = port_budget(ports, "*", "load_ff")
+        if driver_name is None or load is None:
+            raise ValueError(f"{path}: no driver or load for the ports")
+        limits[label] = (clocks, ports, driver_name, load)
+    folders = {"frozen": arguments.frozen, "candidate": arguments.candidate}
+    whose = {"frozen": "frozen", "candidate": arguments.name}
 
     failures = []
     arguments.report.parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.report, "w") as report:
-        report.write(f"Hand-off check of {arguments.eco} against {arguments.frozen}\n\n")
-        summary, differences = compare_abstracts(arguments.frozen / "liq.lef", arguments.eco / "liq.lef")
+        report.write(f"Hand-off check of {arguments.candidate} ({arguments.name}) against {arguments.frozen}\n\n")
+        if arguments.floorplan:
+            reasons = read_pin_reasons(arguments.pin_reasons) if arguments.pin_reasons else {}
+            summary, differences, listed = compare_floorplans(arguments.frozen / "liq.lef", arguments.candidate / "liq.lef",
+                                                              arguments.name, reasons)
+            summary += f"; {len(listed)} pins moved with a reason"
+        else:
+            summary, differences, listed = compare_abstracts(arguments.frozen / "liq.lef", arguments.candidate / "liq.lef",
+                                                             arguments.name)
         print(f"abstract: {summary}; {len(differences)} differences")
         report.write(f"Abstract: {summary}; {len(differences)} differences\n")
+        for line in listed:
+            print(f"  {line}")
+            report.write(f"  {line}\n")
         for line in differences:
             report.write(f"  {line}\n")
         failures += [f"abstract: {line}" for line in differences]
 
+        # The views must carry the periods that their limits give, or every budget below is read at the wrong clock.
+        written = {label: clock_periods(folder / "liq_func.sdc") for label, folder in folders.items()}
+        print("constraints: " + "; ".join(
+            f"{whose[label]} " + ", ".join(f"{clock} {period:g}" for clock, period in sorted(periods.items()))
+            for label, periods in written.items()) + " ps")
+        report.write("\nClock periods in the written constraints, ps\n")
+        for label in folders:
+            for clock, entry in sorted(limits[label][0].items()):
+                period = written[label].get(clock)
+                report.write(f"  {whose[label]:12} {clock:8} {period if period is not None else '-':>9} "
+                             f"limits {entry['period']:.0f}\n")
+                if period is None or abs(period - entry["period"]) > 0.5:
+                    failures.append(f"constraints: {clock} has period {period} ps in the {whose[label]} views' "
+                                    f"liq_func.sdc, {entry['period']:.0f} ps in their limits")
+
         report.write("\nArcs at the budget's driver and load, clock pins at rest; values and slacks in ps\n")
-        report.write(f"{'corner':8} {'pin':22} {'arc':22} {'clock':8} {'frozen':>9} {'slack':>9} {'late chg':>9} {'slack':>9}  budget\n")
+        report.write(f"{'corner':8} {'pin':22} {'arc':22} {'clock':8} {'frozen':>9} {'slack':>9} "
+                     f"{arguments.candidate.name[:9]:>9} {'slack':>9}  budget\n")
         for corner in CORNERS:
             if corner not in driver_libs:
                 raise ValueError(f"no --driver-lib for corner {corner}")
-            driver, driver_limit = read_driver(driver_libs[corner], driver_name)
             models = {}
             budgets = {}
-            for label, folder in (("frozen", arguments.frozen), ("eco", arguments.eco)):
+            for label, folder in folders.items():
+                clocks, ports, driver_name, load = limits[label]
+                driver, driver_limit = read_driver(driver_libs[corner], driver_name)
                 models[label] = {"pins": read_model(folder / f"liq_{corner}.lib"),
                                  "arrivals": mean_arrivals(folder / f"liq_{corner}_clocks.txt")}
                 budgets[label] = Budget(clocks, ports, port_clocks(folder / "liq_func.sdc"), driver, driver_limit,
                                         load, arguments.clock_offset)
-            rows, worst, corner_failures = check_models(corner, models["frozen"], models["eco"], budgets, report)
-            shift = ", ".join(f"{clock} {models['eco']['arrivals'][clock] - arrival:+.1f}"
+            rows, worst, corner_failures = check_models(corner, models["frozen"], models["candidate"], budgets, report,
+                                                        arguments.name)
+            shift = ", ".join(f"{clock} {models['candidate']['arrivals'][clock] - arrival:+.1f}"
                               for clock, arrival in sorted(models["frozen"]["arrivals"].items())
-                              if clock in models["eco"]["arrivals"])
+                              if clock in models["candidate"]["arrivals"])
             print(f"{corner}: {rows} arcs; mean clock arrival moved {shift} ps")
-            for (kind, label), (slack, name) in sorted(worst.items()):
-                print(f"  worst {kind:24} {'frozen' if label == 'frozen' else 'late change':12} {slack:8.1f} ps at {name}")
+            for (kind, label), (slack, port) in sorted(worst.items()):
+                print(f"  worst {kind:24} {whose[label]:12} {slack:8.1f} ps at {port}")
             failures += corner_failures
 
         report.write(f"\n{len(failures)} failures\n")

@@ -58,3 +58,12 @@ reason = "no writable field lies above bit 5, and a write to a counter clears it
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY"
+
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/move_pin.py build/handoff/liq_1ghz/liq.lef 'alu_tag[0]' 0.384 0"
+command = "make handoff-check-grade"
+says = "pin alu_tag[0]: moved by"
+needs = ["build/handoff/liq/liq_slow.lib", "build/handoff/liq/liq_typical.lib", "build/handoff/liq/liq_fast.lib",
+         "build/handoff/liq_1ghz/liq_slow.lib", "build/handoff/liq_1ghz/liq_typical.lib",
+         "build/handoff/liq_1ghz/liq_fast.lib"]
