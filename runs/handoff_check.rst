@@ -152,3 +152,86 @@ the two blocks. It takes the clock pins at rest, which leaves out the clock slew
 judges the arcs against the budgets, not against the top's actual neighbours. The notch pins stand 0.096 um
 inside the notch edges under the abstract's blockage, and whether the top's router reaches them there has not
 been tried.
+
+Speed grade
+-----------
+
+The 1 GHz grade ``liq_1ghz`` gets its views from ``make handoff-liq_1ghz``, the same sessions as the released
+blocks on the database in ``build/grade/flow`` and the sign-off's parasitics from ``signoff/liq_1ghz.toml``, into
+``build/handoff/liq_1ghz``. Every session reads the constraints with ``LIQ_CLK_PERIOD`` set to the grade's period
+from the grade's make fragment (1000 ps). The released blocks' view commands are unchanged: ``make -n -B`` prints the
+same lines for both as before.
+
+The grade does not have to equal the frozen abstract, since it is routed again. ``make handoff-check-grade``
+holds it to the frozen outline (every layer's blockage covers the same area, and the six edges of the L are the
+same), to the edge of each signal pin (the nearest outline edge within 1 um of the pin's centre), to the order of
+the pins along each edge, and to the same pin layers, sizes and supply shapes. A pin whose shapes moved along its
+edge is listed with its move. It passes only where the integration notes hold a list-table with the columns pin,
+move (um) and reason, whose row gives that pin exactly that move. Any other move, and a row whose pin has not
+moved, fails. The grade's arcs are held to the grade's budgets from ``signoff/liq_1ghz.limits.toml`` and the
+frozen arcs to their own, with the same arc checks as for the late change.
+
+Both checks now also compare the clock periods of each folder's written ``liq_func.sdc`` with its limits. This
+is needed because the timing models do not show the period: the late change's views written at 1000 ps
+(``build/handoff_grade_dev/eco_at_1000``) have the same three Liberty files, clock arrivals and abstract, byte for
+byte, as those at 1176 ps. Only the constraints differ, with ``alu_tag`` at 451 ps against 530 ps.
+
+Tests of the check
+~~~~~~~~~~~~~~~~~~
+
+The grade's routed database did not exist yet, so the check was run at commit ``ad6c725`` on copies of the late
+change's views in ``build/handoff_grade_dev``. The abstract cases ran at the 850 MHz limits, so that only the
+abstract could fail (``cases/summary.txt``, with a log and a report for each case):
+
+================================================= ====== ==================================================
+Candidate abstract                                Exit   Result
+================================================= ====== ==================================================
+unchanged                                         0      PASS, 782 signal pins on five edges
+``alu_tag[0]`` +0.384 um along its notch edge     1      moved, with no reason in the integration notes
+same, with a row of +0.384, 0 and a reason        0      PASS, the pin listed with its move and reason
+same, with a row of +0.768, 0                     1      the notes give another move
+unchanged, with the row of +0.384, 0              1      listed as moved, but not moved
+``alu_tag[0]`` 0.2 um into the block              1      off the line of its edge
+``alu_tag[0]`` and ``alu_tag[1]`` swapped         1      both moved, order (2 of 36 places)
+same, with both moves listed                      1      order only
+``alu_tag[0]`` onto the other notch edge          1      moved from one edge to the other
+``alu_tag[0]`` on M4                              1      shapes changed
+``clk`` removed                                   1      missing
+one VDD strap removed                             1      supply shape gone
+M4 blockage 1.46 um short at the north            1      117.866 um2 of blockage only in the frozen
+notch filled on every layer                       1      97 failures: outline, blockages, 76 pins on no edge
+two tables of moved pins in the notes             1      cannot run
+================================================= ====== ==================================================
+
+``make handoff-check-grade`` with the late change's released views as the grade failed on the two clock periods
+(1176 and 2352 ps written, 1000 and 2000 ps in the limits) and on the budgets (``eco_1176_as_grade.log``). With
+the views written at 1000 ps it failed on the budgets alone, 104 failures at SS (``eco_at_1000_check.log``).
+That is a test of the code and not a result for the grade, since the late change was built for 850 MHz:
+
+====================== ============================ =============== ===============
+Arc                    SS                           TT              FF
+====================== ============================ =============== ===============
+input setup            -100.2 (``flush[0]``)        73.4            144.0
+input hold             97.3                         62.4            42.4
+output, late           65.0                         186.4           256.6
+output, early          127.5                        83.5            58.4
+clk minimum period     -123.5                       202.0           373.8
+====================== ============================ =============== ===============
+
+The SS failures are 103 input setup arcs (41 ``oc_data``, 35 ``alu_tag``, 14 ``dsp_data``, 9 ``flush``, 3
+``st_resolved`` and 1 ``rst_n``) and the minimum period. A copy of those views with ``alu_tag[0]`` moved as the
+fault ``moved_pin`` of ``signoff/liq_1ghz.toml`` moves it failed with 105, the one more being::
+
+    FAIL abstract: pin alu_tag[0]: moved by (+0.384, +0.000) um along the notch edge facing south at y 80.73,
+         from M5 RECT 76.704 80.826 76.728 80.922 to M5 RECT 77.088 80.826 77.112 80.922, with no reason in the
+         integration notes
+
+``make handoff-check`` of the late change against the frozen block still passes, with the same arcs and slacks
+as before.
+
+Not run
+~~~~~~~
+
+The integration notes have no table of moved pins yet, so any moved pin of the grade fails. The fault
+``moved_pin`` of the grade has not been run by the sign-off. Its clean copy passes only once the grade meets its
+budgets.
