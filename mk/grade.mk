@@ -10,13 +10,15 @@ GRADE_SYNTH := $(GRADE_OUT)/synth
 GRADE_FLOW := $(GRADE_OUT)/flow
 GRADE_CONFIG := signoff/liq_1ghz.toml
 GRADE_SETTINGS := grade/settings.tcl
-# clk period in ps; the constraints scale the port budgets with it, and axi_clk is twice as long
-GRADE_PERIOD := 1000
-GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("grade/design.json"))["files"]))')
-GRADE_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("grade/design.json"))["clocks"] if c["port"] == "clk"))')
+# clk period from the design description, in ns and in ps; the constraints scale the port budgets with it, and
+# axi_clk is twice as long
+GRADE_DESIGN := grade/design.json
+GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+GRADE_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(GRADE_DESIGN)"))["clocks"] if c["port"] == "clk"))')
+GRADE_PERIOD := $(shell python3 -c 'print(round($(GRADE_PERIOD_NS) * 1000))')
 
 # Synthesis of the patched sources at the grade's clock, with the released blocks' script and settings
-$(GRADE_SYNTH)/liq.v: $(GRADE_SRC)/.patched constraints/liq.sdc tools/synth.tcl tools/tools.mk mk/grade.mk
+$(GRADE_SYNTH)/liq.v: $(GRADE_SRC)/.patched constraints/liq.sdc tools/synth.tcl tools/tools.mk $(GRADE_DESIGN)
 	mkdir -p $(GRADE_SYNTH)
 	cd $(GRADE_SRC) && LIQ_CLK_PERIOD=$(GRADE_PERIOD) $(SYNTH_RUN) $(ROOT)/$(GRADE_SYNTH) $(GRADE_SYNTH_PARAMS) \
 	  > $(ROOT)/$(GRADE_SYNTH)/synth.log 2>&1 || { tail -n 30 $(ROOT)/$(GRADE_SYNTH)/synth.log; exit 1; }
@@ -27,7 +29,7 @@ grade-synth: $(GRADE_SYNTH)/liq.v
 
 # Layout: the common stages in the grade's folder. The period and the grade's settings are inputs of every stage.
 GRADE_FLOW_MAKE = LIQ_CLK_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_FLOW) \
-  FLOW_NETLIST=$(GRADE_SYNTH)/liq.v FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_EXTRA_INPUTS=mk/grade.mk
+  FLOW_NETLIST=$(GRADE_SYNTH)/liq.v FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_EXTRA_INPUTS=$(GRADE_DESIGN)
 
 grade-flow: $(GRADE_SYNTH)/liq.v
 	$(GRADE_FLOW_MAKE) flow
@@ -59,7 +61,7 @@ grade-reset-check: $(GRADE_SRC)/.patched
 
 # Issue rate of the workload at the grade's clock, in the simulator
 grade-throughput: $(GRADE_SRC)/.patched
-	THROUGHPUT_SIM="$(SIM_RUN)" THROUGHPUT_DESIGN=grade/design.json THROUGHPUT_LIMITS=signoff/liq_1ghz.limits.toml \
+	THROUGHPUT_SIM="$(SIM_RUN)" THROUGHPUT_DESIGN=$(GRADE_DESIGN) THROUGHPUT_LIMITS=signoff/liq_1ghz.limits.toml \
 	  OUT=$(GRADE_OUT)/throughput scripts/throughput.sh
 
 GRADE_CHECKS := grade-placed-check grade-flow-check grade-scan-shift grade-clock-report grade-reset-check grade-throughput
