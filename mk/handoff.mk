@@ -22,14 +22,14 @@ handoff-liq_eco:
 	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_ECO) HANDOFF_DIR=$(HANDOFF_OUT)/liq_eco \
 	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq_eco/parasitics
 
-# The grade's views read the constraints at its own period, in every session, and are made again when the period
-# changes.
+# The grade's views read the constraints at its own period, in every session, and are made again when the design
+# description that gives the period changes.
 handoff-liq_1ghz:
 	$(if $(GRADE_PERIOD),,$(error the speed grade's period GRADE_PERIOD is not set))
 	signoff run signoff/liq_1ghz.toml --only parasitics --out $(HANDOFF_OUT)/signoff_liq_1ghz -j $(JOBS)
 	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_GRADE) HANDOFF_DIR=$(HANDOFF_OUT)/liq_1ghz \
 	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq_1ghz/parasitics \
-	  HANDOFF_PERIOD=$(GRADE_PERIOD) HANDOFF_EXTRA_INPUTS=mk/grade.mk
+	  HANDOFF_PERIOD=$(GRADE_PERIOD) HANDOFF_EXTRA_INPUTS=$(GRADE_DESIGN)
 
 handoff: handoff-liq handoff-liq_eco handoff-liq_1ghz
 

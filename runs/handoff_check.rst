@@ -159,7 +159,7 @@ Speed grade
 The 1 GHz grade ``liq_1ghz`` gets its views from ``make handoff-liq_1ghz``, the same sessions as the released
 blocks on the database in ``build/grade/flow`` and the sign-off's parasitics from ``signoff/liq_1ghz.toml``, into
 ``build/handoff/liq_1ghz``. Every session reads the constraints with ``LIQ_CLK_PERIOD`` set to the grade's period
-from the grade's make fragment (1000 ps). The released blocks' view commands are unchanged: ``make -n -B`` prints the
+(1000 ps, from the grade's design description), and the views are made again when that description changes. The released blocks' view commands are unchanged: ``make -n -B`` prints the
 same lines for both as before.
 
 The grade does not have to equal the frozen abstract, since it is routed again. ``make handoff-check-grade``
