@@ -67,16 +67,3 @@ placed-check: $(PLACED_DEF)
 	  || { grep -v STA-1212 $(PLACED_REPORT) | tail -20; exit 1; }
 	@if grep -E "not found|Warning: There|^FAIL" $(PLACED_REPORT); then exit 1; fi
 	@tail -n 1 $(PLACED_REPORT)
-
-# Continuous integration: sources, synthesis, the flow through placement and its checks
-ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(JOBS)
-	$(MAKE) eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco -j $(JOBS)
-	$(MAKE) synth
-	$(MAKE) flow-detail_place
-	$(MAKE) placed-check
-	$(MAKE) flow-check
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/8_detail_place.v
-	signoff run $(CONFIG) --early $(BUILD)/flow/8_detail_place.def --out $(BUILD)/signoff/early -j $(JOBS)
-	$(MAKE) reset-check

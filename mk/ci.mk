@@ -1,0 +1,91 @@
+# Continuous integration
+
+# The steps run in three lanes side by side, and the machine's 15 cores are shared out between the lanes: 8 to the
+# layout lane (the layout tool's thread count), 5 to the frozen block's source groups, and 2 to the source groups
+# of the late change and the speed grade, which run one after the other. .WAIT keeps the steps of a lane in order
+# and needs GNU make 4.4.
+CI_LOGS := $(BUILD)/ci
+CI_SOURCE_GROUPS := lock,design,bench,coverage,mutants
+CI_DERIVED_GROUPS := lock,design,bench
+CI_SOURCE_JOBS := 5
+CI_DERIVED_JOBS := 2
+CI_EARLY_JOBS := 6
+CI_PLACED := $(BUILD)/flow/8_detail_place
+CI_STEPS := reset-check synth flow placed-check flow-check equiv early sources eco-src eco-groups grade-groups
+
+# One step, with its output in its own log. The log is printed whole when the step ends, under a lock so that two
+# lanes never mix their lines, and the step's result and time are kept for the table at the end.
+define ci_step
+@mkdir -p $(CI_LOGS); [ -f $(CI_LOGS)/start ] || date +%s > $(CI_LOGS)/start; \
+start=$$(date +%s); offset=$$(( start - $$(cat $(CI_LOGS)/start) )); \
+echo "ci: $(1) started at +$$offset s"; \
+( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+if [ $$status = 0 ]; then result=passed; else result=FAILED; fi; \
+echo "$$result $$offset $$seconds" > $(CI_LOGS)/$(1).status; \
+{ flock 9; cat $(CI_LOGS)/$(1).log; echo "ci: $(1) $$result after $$seconds s"; } 9>> $(CI_LOGS)/print.lock; \
+exit $$status
+endef
+
+# Layout lane
+ci-reset-check:
+	$(call ci_step,reset-check,$(MAKE) --no-print-directory reset-check)
+
+ci-synth:
+	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
+
+ci-flow: ci-synth
+	$(call ci_step,flow,$(MAKE) --no-print-directory flow-detail_place)
+
+ci-placed-check: ci-flow
+	$(call ci_step,placed-check,$(MAKE) --no-print-directory placed-check)
+
+ci-flow-check: ci-flow
+	$(call ci_step,flow-check,$(MAKE) --no-print-directory flow-check)
+
+ci-equiv: ci-flow
+	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(CI_PLACED).v)
+
+ci-early: ci-flow
+	$(call ci_step,early,signoff run $(CONFIG) --early $(CI_PLACED).def --out $(BUILD)/signoff/early -j $(CI_EARLY_JOBS))
+
+ci-layout-lane: ci-reset-check .WAIT ci-synth .WAIT ci-flow .WAIT ci-placed-check .WAIT ci-flow-check .WAIT ci-equiv \
+  .WAIT ci-early
+
+# Frozen block's source groups
+ci-sources:
+	$(call ci_step,sources,signoff run $(CONFIG) --only $(CI_SOURCE_GROUPS) --out $(BUILD)/signoff/ci -j $(CI_SOURCE_JOBS))
+
+ci-sources-lane: ci-sources
+
+# Late change and speed grade, both on the patched copy of the sources
+ci-eco-src:
+	$(call ci_step,eco-src,$(MAKE) --no-print-directory eco-src)
+
+ci-eco-groups: ci-eco-src
+	$(call ci_step,eco-groups,signoff run $(ECO_CONFIG) --only $(CI_DERIVED_GROUPS) --out $(BUILD)/signoff/ci_eco -j $(CI_DERIVED_JOBS))
+
+ci-grade-groups: ci-eco-src
+	$(call ci_step,grade-groups,signoff run $(GRADE_CONFIG) --only $(CI_DERIVED_GROUPS) --out $(BUILD)/signoff/ci_grade -j $(CI_DERIVED_JOBS))
+
+ci-derived-lane: ci-eco-groups .WAIT ci-grade-groups
+
+# All lanes, then the table of steps
+# The lanes keep going after a failed step (-k), so that every independent step still reports. A step that did
+# not run, because a step that it needs failed, fails CI as well.
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@date +%s > $(CI_LOGS)/start
+	@$(MAKE) --no-print-directory -k -j 3 ci-layout-lane ci-sources-lane ci-derived-lane; status=$$?; \
+	echo; printf '%-14s %-8s %8s %8s\n' step result start_s seconds; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_LOGS)/$$step.status ]; then read -r result offset seconds < $(CI_LOGS)/$$step.status; \
+	  else result="not run"; offset=-; seconds=-; fi; \
+	  [ "$$result" = passed ] || status=1; \
+	  printf '%-14s %-8s %8s %8s\n' $$step "$$result" $$offset $$seconds; \
+	done; \
+	echo "ci: $$( [ $$status = 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s"; \
+	exit $$status
+
+.PHONY: ci ci-layout-lane ci-sources-lane ci-derived-lane $(addprefix ci-,$(CI_STEPS))
