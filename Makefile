@@ -30,24 +30,35 @@ check:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(JOBS)
 
-# The whole sign-off: synthesis and the flow to GDS of the frozen block, then the late change on its database,
-# the hand-off views of both, our own checks of both, and the command on both configurations last. A failing
-# own check is reported and the rest still run. A run that is to renew runs/signoff.csv is started with
+# The whole sign-off: synthesis and the flow to GDS of the frozen block, then the late change on its database and
+# the speed grade from its patched sources, the hand-off views of all three, our own checks of all three, and the
+# command on the three configurations last, side by side, each with its share of the cores. A failing own check
+# is reported and the rest still run. A run that is to renew runs/signoff.csv is started with
 # SIGNOFF_ARGS=--record, and a release with SIGNOFF_ARGS=--release.
 FROZEN_CHECKS := placed-check flow-check scan-shift clock-report reset-check throughput
+SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG)
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow
 	$(MAKE) eco-synth
 	$(MAKE) eco-flow
-	$(MAKE) handoff
+	$(MAKE) grade-flow
+	$(MAKE) -j 3 handoff JOBS=4
 	@status=0; \
-	for check in $(FROZEN_CHECKS) $(ECO_CHECKS); do \
+	for check in $(FROZEN_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat $(BUILD)/signoff/$$(basename $$config .toml).log; done; \
 	exit $$status
 
 # Protocol models, outside CI (Debian package rumur)

@@ -64,7 +64,8 @@ grade-throughput: $(GRADE_SRC)/.patched
 	THROUGHPUT_SIM="$(SIM_RUN)" THROUGHPUT_DESIGN=$(GRADE_DESIGN) THROUGHPUT_LIMITS=signoff/liq_1ghz.limits.toml \
 	  OUT=$(GRADE_OUT)/throughput scripts/throughput.sh
 
-GRADE_CHECKS := grade-placed-check grade-flow-check grade-scan-shift grade-clock-report grade-reset-check grade-throughput
+GRADE_CHECKS := grade-placed-check grade-flow-check grade-scan-shift grade-clock-report grade-reset-check grade-throughput \
+  handoff-check-grade
 
 .PHONY: grade-synth grade-flow grade-stage grade-placed-check grade-flow-check grade-scan-shift grade-clock-report \
   grade-reset-check grade-throughput
