@@ -1,14 +1,14 @@
 # Continuous integration
 
-# The steps run in three lanes side by side, and the machine's 15 cores are shared out between the lanes: 8 to the
-# layout lane (the layout tool's thread count), 5 to the frozen block's source groups, and 2 to the source groups
-# of the late change and the speed grade, which run one after the other. .WAIT keeps the steps of a lane in order
-# and needs GNU make 4.4.
+# The steps run in four lanes side by side, and the machine's 15 cores are shared out between the lanes: 8 to the
+# layout lane (the layout tool's thread count), 5 to the frozen block's source groups, and 1 each to the source
+# groups of the late change and of the speed grade. Two such runs at one job each end sooner than the two one after
+# the other at two jobs. .WAIT keeps the steps of a lane in order and needs GNU make 4.4.
 CI_LOGS := $(BUILD)/ci
 CI_SOURCE_GROUPS := lock,design,bench,coverage,mutants
 CI_DERIVED_GROUPS := lock,design,bench
 CI_SOURCE_JOBS := 5
-CI_DERIVED_JOBS := 2
+CI_DERIVED_JOBS := 1
 CI_EARLY_JOBS := 6
 CI_PLACED := $(BUILD)/flow/8_detail_place
 CI_STEPS := reset-check synth flow placed-check flow-check equiv early sources eco-src eco-groups grade-groups
@@ -56,8 +56,6 @@ ci-layout-lane: ci-reset-check .WAIT ci-synth .WAIT ci-flow .WAIT ci-placed-chec
 ci-sources:
 	$(call ci_step,sources,signoff run $(CONFIG) --only $(CI_SOURCE_GROUPS) --out $(BUILD)/signoff/ci -j $(CI_SOURCE_JOBS))
 
-ci-sources-lane: ci-sources
-
 # Late change and speed grade, both on the patched copy of the sources
 ci-eco-src:
 	$(call ci_step,eco-src,$(MAKE) --no-print-directory eco-src)
@@ -68,8 +66,6 @@ ci-eco-groups: ci-eco-src
 ci-grade-groups: ci-eco-src
 	$(call ci_step,grade-groups,signoff run $(GRADE_CONFIG) --only $(CI_DERIVED_GROUPS) --out $(BUILD)/signoff/ci_grade -j $(CI_DERIVED_JOBS))
 
-ci-derived-lane: ci-eco-groups .WAIT ci-grade-groups
-
 # All lanes, then the table of steps
 # The lanes keep going after a failed step (-k), so that every independent step still reports. A step that did
 # not run, because a step that it needs failed, fails CI as well.
@@ -77,7 +73,7 @@ ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@date +%s > $(CI_LOGS)/start
-	@$(MAKE) --no-print-directory -k -j 3 ci-layout-lane ci-sources-lane ci-derived-lane; status=$$?; \
+	@$(MAKE) --no-print-directory -k -j 4 ci-layout-lane ci-sources ci-eco-groups ci-grade-groups; status=$$?; \
 	echo; printf '%-14s %-8s %8s %8s\n' step result start_s seconds; \
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_LOGS)/$$step.status ]; then read -r result offset seconds < $(CI_LOGS)/$$step.status; \
@@ -88,4 +84,4 @@ ci:
 	echo "ci: $$( [ $$status = 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s"; \
 	exit $$status
 
-.PHONY: ci ci-layout-lane ci-sources-lane ci-derived-lane $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci ci-layout-lane $(addprefix ci-,$(CI_STEPS))
