@@ -64,7 +64,11 @@ foreach {leg patterns} $bank_regions {
   if {[llength $members] == 0} {
     error "no instance matches $patterns"
   }
-  set needed [expr {[cell_area $members] / $bank_density}]
+  set density $bank_density
+  if {[info exists bank_leg_density] && [dict exists $bank_leg_density $leg]} {
+    set density [dict get $bank_leg_density $leg]
+  }
+  set needed [expr {[cell_area $members] / $density}]
   if {$leg eq "north"} {
     set x0 [expr {[tcl::mathfunc::max {*}[macro_edge $predictor_cell xMax]] + $halo}]
     set height [expr {int(ceil($needed / ($corner - $x0)))}]

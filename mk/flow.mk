@@ -55,7 +55,13 @@ $(eval $(call flow_stage,8_detail_place,detail_place,7_scan_stitch))
 $(eval $(call flow_stage,9_clock,clock,8_detail_place,tools/pnr.mk))
 $(eval $(call flow_stage,10_global_route,global_route,9_clock))
 $(eval $(call flow_stage,11_route,route,10_global_route))
+# A block whose routed timing still misses repairs it on extracted wires before fill (FLOW_ROUTE_REPAIR=1).
+ifeq ($(FLOW_ROUTE_REPAIR),1)
+$(eval $(call flow_stage,11_repair,route_repair,11_route))
+$(eval $(call flow_stage,12_finish,finish,11_repair))
+else
 $(eval $(call flow_stage,12_finish,finish,11_route))
+endif
 
 # Placed design checks
 # They read the placed DEF as it stands and never start the flow, so a damaged copy of it can be checked alone.

@@ -29,7 +29,8 @@ grade-synth: $(GRADE_SYNTH)/liq.v
 
 # Layout: the common stages in the grade's folder. The period and the grade's settings are inputs of every stage.
 GRADE_FLOW_MAKE = LIQ_CLK_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_FLOW) \
-  FLOW_NETLIST=$(GRADE_SYNTH)/liq.v FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_EXTRA_INPUTS=$(GRADE_DESIGN)
+  FLOW_NETLIST=$(GRADE_SYNTH)/liq.v FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_EXTRA_INPUTS=$(GRADE_DESIGN) \
+  FLOW_ROUTE_REPAIR=1
 
 grade-flow: $(GRADE_SYNTH)/liq.v
 	$(GRADE_FLOW_MAKE) flow
