@@ -7,7 +7,8 @@ concrete cases through it. Each row gives a case that the plan got wrong, how
 serious it was, the fix that the specification now carries (or why there is
 none), and the test or run that covers it. Rows R1 to R12 come from the review of
 the first plan, and rows S1 and S2 from a second review of the fixed plan. Rows
-E1 to E3 come from the review of the late change.
+E1 to E3 come from the review of the late change, and rows G1 to G3 from the
+review of the speed grade.
 
 Review of the plan
 ==================
@@ -283,3 +284,61 @@ carries the change.
        dispatch bank in one cycle, each to its own way, in every bank; the
        late change's sign-off goal on changed instances (869 before routing,
        893 at release 1.0, of at most 1,000)
+
+Speed grade
+===========
+
+The 1 GHz speed grade ``liq_1ghz`` was reviewed in the same way, against the
+requirements and the plan, by recomputing its budgets. The fixes are in the
+specification's section Speed grade, and the runs that cover them belong to the
+closure of the grade's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan took the port paths and the pick loop to set the grade, 45 to
+       80 ps short. The worst event counter has +63 ps at 850 MHz and loses
+       176 ps, so it is 113 ps short and the worst endpoint of all. Only a
+       resynthesis of the increment stood behind the claim that no RTL edit
+       was needed.
+     - serious
+     - The counters are closed first, in a trial synthesis and placement at
+       1.000 ns. A path that synthesis and layout cannot close is fixed by a
+       patch on the late change's sources, with the path as its reason and
+       the behaviour at the ports unchanged, so the locked testbench passes
+       as it is.
+     - the counter paths of the first 1.000 ns trial, and the worst path of
+       each class, in the run record "Speed grade closure"
+       (``scripts/path_classes.tcl``, ``scripts/path_classes.py``)
+   * - G2
+     - SLVT was to close every gap (pick loop 44 ps, ``alu_tag`` 65 ps,
+       ``flush`` 77 ps) with little room under the cap. The picker holds over
+       a third of the cells, so an SLVT picker alone would use up the 32%.
+     - serious
+     - The SLVT share is measured per unit from the first placement, and the
+       room under the cap is shared out by cone, most of it to the port cones
+       across the entries. The pick loop gets its 44 ps from placement and
+       sizing first.
+     - the Vt mix at every placement and at sign-off, where
+       ``make grade-flow-check`` reads the final routed database; the share
+       per unit and the pick-loop path before and after, in the run record
+       "Speed grade closure"
+   * - G3
+     - The losses were stated wrongly. A port class loses 81 to 114 ps, not
+       63 to 113 ps, ``axi_rst_n`` loses 176 ps and ``s_axi_*`` 194 ps, and
+       an ``axi_clk`` path loses 352 ps rather than 176 ps, so the endpoints
+       that fall short have to be counted per clock.
+     - minor
+     - The specification gives the loss of every class, 176 ps for a
+       ``clk`` path and a path between the clocks, 352 ps for an ``axi_clk``
+       path, and counts per clock. The ``axi_clk`` paths keep about 220 ps.
+     - the worst path of each class in the first 1.000 ns trial, counted per
+       clock, in the run record "Speed grade closure"
+       (``scripts/path_classes.tcl``, ``scripts/path_classes.py``)

@@ -181,3 +181,101 @@ added. The check writes every arc's value and slack in both models to
 The scan chains (8, with chain 7 on ``axi_clk`` only) end at ``scan_in`` and
 ``scan_out`` on the south edge, and ``scan_en`` also enables the block's clock
 gates in test.
+
+Speed grade
+===========
+
+The speed grade ``liq_1ghz`` is the late change's function built again for a
+core that runs the block at 1 GHz. It drops into the same core floorplan as the
+released blocks. The cell is ``liq``, the outline is the same L in the
+161.46 um square, and every pin is on the same edge and layer, in the same
+order along its edge. Its ports behave as the late change's do, cycle for
+cycle, so the sections above on resets, credits at start-up and what the
+neighbours guarantee hold as they stand. The sizes and margins behind the grade
+are derived in the specification (section Speed grade).
+
+Clocks and budgets
+------------------
+
+``clk`` is 1.000 ns and ``axi_clk`` 2.000 ns, still made by dividing ``clk`` by
+two in the core's clock unit with its rising edges on every other rising edge of
+``clk``. The clock pins must still arrive within 50 ps of each other, and scan
+shift runs at 100 MHz as before. The neighbours run on the same clock as the
+block, so every budget keeps its share of the cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - ports
+     - budget at 850 MHz
+     - budget at 1 GHz
+   * - ``dsp_data``, ``dsp_credit``
+     - 590 ps
+     - 502 ps
+   * - ``st_resolved``, ``flush``
+     - 420 ps
+     - 358 ps
+   * - ``iss_data``
+     - 470 ps
+     - 400 ps
+   * - ``oc_data``
+     - 640 ps
+     - 545 ps
+   * - ``alu_tag``, ``spec_tag``, ``spec_cancel``
+     - 530 ps
+     - 451 ps
+   * - ``s_axi_*``
+     - 1,058 ps (45% of 2,352 ps)
+     - 900 ps (45% of 2,000 ps)
+   * - ``rst_n``
+     - 588 ps
+     - 500 ps
+   * - ``axi_rst_n``
+     - 1,176 ps
+     - 1,000 ps
+
+The scan ports take half of their chain's clock period in each mode, as in the
+released blocks.
+
+Power
+-----
+
+The specification assumes 1.764 mW for each payload macro and 2.94 mW for each
+predictor macro, 40.0 mW in all, which are the released figures scaled with the
+clock. The static IR drop within the block is still at most 2% per rail from the
+M9 supply pins, all of it the block's own. No figure of the grade's own layout
+is given here. Its timing, power and drop come from its routed database and are
+kept in the run record "Speed grade closure".
+
+Views
+-----
+
+``make handoff`` also writes the grade's views, from its routed database in
+``build/grade/flow``, to ``build/handoff/liq_1ghz``, and
+``make handoff-liq_1ghz`` writes them alone. The folder holds the same files as
+the released blocks' folders (see Hand-off views) for the same cell ``liq``, so
+the top takes the grade by reading that folder. The constraints
+(``liq_func.sdc``, ``liq_shift.sdc``) are written at the grade's period, and the
+views are written again when the grade's design description changes.
+
+``make handoff-check-grade`` holds the grade's views to the frozen block's. The
+abstract need not equal the frozen one, because the grade is routed again, but
+it must have the same outline (the six edges of the L and the same blockage on
+every layer), every signal pin on the same edge with the same layer and size,
+the same order of pins along each edge, and the same supply shapes. The grade's
+arcs are held to the grade's budgets and the frozen arcs to their own, at SS, TT
+and FF, with the same arc checks as for the late change, and the clock periods
+written in each folder's ``liq_func.sdc`` must match its limits. The check
+writes every arc's value and slack to
+``build/handoff/liq_1ghz/handoff_check.txt``.
+
+Pin moves of the speed grade
+----------------------------
+
+No pin of the grade moves. Every pin keeps the position that it has in the
+frozen block, so the top needs no change at the block's edges. A pin that has
+to move along its edge would be listed here in a table with the columns pin,
+move (um) and reason, where the move gives the shift in x and in y. The drop-in
+check passes a moved pin only with its row and exactly that move, and it fails
+on a row whose pin has not moved, so with no table here every moved pin fails.

@@ -1125,3 +1125,206 @@ traffic with the predictor enabled, four loads a cycle and counts of its own.
      - four loads of one dispatch bank woken together and picked in one cycle,
        each mispredicting to a way of its own, in every dispatch bank and with
        two orders of the ways. Each entry must replay with its own way.
+
+Speed grade
+===========
+
+The speed grade ``liq_1ghz`` is the late change's function built again for a
+core that runs the block at 1 GHz. It is synthesized from the late change's
+patched sources with no RTL edit, so it has 14 entries per bank and the same
+20 macros, and its behaviour at the ports is that of the late change, cycle
+for cycle. It is placed and routed in the same L outline (161.46 um box,
+26,069 um2) with the same pin edges and pin order, so it drops into the same
+core floorplan. The grade has its own design description
+(``grade/design.json``), its own layout settings (``grade/settings.tcl``, read
+after the common ones), its own build folder (``build/grade``) and its own
+sign-off configuration (``signoff/liq_1ghz.toml``) with the specification's
+limits for the grade. The frozen block and the late change are not touched by
+it.
+
+Clocks and budgets
+------------------
+
+``clk`` runs at 1.000 ns at SS 0.63 V 100 C, with hold also signed off at FF,
+and ``axi_clk`` at 2.000 ns, still ``clk`` divided by two. Scan shift stays at
+100 MHz. The uncertainties, the 50 ps between the clock pins, the 5% derate,
+the SLVT cap of 32%, the 2% drop per rail and the signal layers M1 to M7 are
+unchanged.
+
+The neighbours move to the new clock with the block, so every ``clk`` port
+budget keeps its share of the cycle, rounded up to the next picosecond. For
+example, 590 ps of 1,176 ps is 501.7 ps of 1,000 ps, so dispatch takes 502 ps.
+The constraints compute the budgets from the period that they are given
+(``LIQ_CLK_PERIOD``, in ps). AXI4-Lite stays at 45% of its period, and the
+resets and scan ports at half of their clock's period.
+
+The table gives the room of each path at 1 GHz, derived as in Timing budgets,
+and the slack that the path loses against 850 MHz. A register-to-register path
+loses the whole shrink of its cycle, 176 ps in ``clk`` and 352 ps in
+``axi_clk``. A path between the clocks is timed over one ``clk`` period, so it
+loses 176 ps as well. A port path loses the shrink of the cycle less the shrink
+of its budget. For ``oc_data`` that is 176 - (640 - 545) = 81 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 36 13 13
+
+   * - path
+     - derivation (ps)
+     - room
+     - slack lost
+   * - pick loop, register to register
+     - (1000 - 35 - 70 - 30) / 1.05
+     - 824 ps
+     - 176 ps
+   * - ``oc_data`` to ready and issued bits of all 56 entries
+     - (1000 - 545 - 35 - 30) / 1.05
+     - 371 ps
+     - 81 ps
+   * - ``alu_tag`` to ready bits
+     - (1000 - 451 - 35 - 30) / 1.05
+     - 461 ps
+     - 97 ps
+   * - ``dsp_data`` to dispatch register
+     - (1000 - 502 - 35 - 30) / 1.05
+     - 412 ps
+     - 88 ps
+   * - issue register to ``iss_data``
+     - (1000 - 400 - 35 - 70) / 1.05
+     - 471 ps
+     - 106 ps
+   * - ``st_resolved``, ``flush`` to registers
+     - (1000 - 358 - 35 - 30) / 1.05
+     - 550 ps
+     - 114 ps
+   * - register to ``spec_tag``, ``spec_cancel``
+     - (1000 - 451 - 35 - 70) / 1.05
+     - 423 ps
+     - 97 ps
+   * - register to ``dsp_credit``
+     - (1000 - 502 - 35 - 70) / 1.05
+     - 374 ps
+     - 88 ps
+   * - ``dsp_data`` PC hash to predictor read address (estimate)
+     - (1000 - 502 - 35 - 55) / 1.05
+     - 389 ps
+     - 88 ps
+   * - predictor or payload read data to register (estimate)
+     - (1000 - 240 - 35 - 30) / 1.05
+     - 662 ps
+     - 176 ps
+   * - register to macro address or write data (estimate)
+     - (1000 - 70 - 35 - 55) / 1.05
+     - 800 ps
+     - 176 ps
+   * - ``clk`` to ``axi_clk`` and back, one ``clk`` period
+     - (1000 - 85 - 70 - 30) / 1.05
+     - 776 ps
+     - 176 ps
+   * - ``axi_clk`` register to register
+     - (2000 - 35 - 70 - 30) / 1.05
+     - 1,776 ps
+     - 352 ps
+   * - ``s_axi_*`` inputs, 45% of 2,000 ps
+     - (2000 - 900 - 35 - 30) / 1.05
+     - 986 ps
+     - 194 ps
+   * - ``s_axi_*`` outputs
+     - (2000 - 900 - 35 - 70) / 1.05
+     - 948 ps
+     - 194 ps
+   * - ``rst_n`` at 50% of its clock
+     - (1000 - 500 - 35 - 30) / 1.05
+     - 414 ps
+     - 88 ps
+   * - ``axi_rst_n`` at 50% of its clock
+     - (2000 - 1000 - 35 - 30) / 1.05
+     - 890 ps
+     - 176 ps
+
+Where the grade starts
+----------------------
+
+The released 850 MHz database, timed with parasitics estimated from its
+placement, shows how far the grade starts from closure. In ``clk``, 163
+endpoints have less slack than the 176 ps that they lose: 59 in the event
+counters, 54 in the picker, 42 in the entry banks, 6 in the issue unit and 2 in
+dispatch. The ``axi_clk`` paths have at least 572 ps, so they keep about 220 ps.
+Taking each class's loss from the worst slack of its class gives the gaps that
+the grade has to close:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - path
+     - slack at 850 MHz
+     - slack lost
+     - slack at 1 GHz
+   * - worst event counter
+     - +63 ps
+     - 176 ps
+     - -113 ps
+   * - ``flush`` to the credit backlog, a path of 17 cells
+     - +36.8 ps
+     - 114 ps
+     - -77 ps
+   * - ``alu_tag`` to the ready bits
+     - +31.7 ps
+     - 97 ps
+     - -65 ps
+   * - pick loop
+     - +132 ps
+     - 176 ps
+     - -44 ps
+
+These are estimates from another database. The grade's own slack for each
+class, counted per clock, comes from its layout and is kept in the run record
+"Speed grade closure".
+
+Closing the grade
+-----------------
+
+The event counters set the grade, so we close them first, in a trial synthesis
+and placement at 1.000 ns. Synthesis can restructure the increment, and placing
+the register block near the dispatch and issue units shortens the wires of the
+count events. No RTL edit is planned. If the trial leaves a path that synthesis
+and layout cannot close, the fix is a patch on the late change's sources, made
+as that change's patch was, with the path as its reason and the behaviour at the
+ports unchanged, so that the locked testbench passes as it is. A counter whose
+upper half takes a registered carry, and whose read adds a carry that is still
+pending, is an example of such a patch.
+
+SLVT is the means for the port cones and the entry banks, and there is little
+room for it. The routed frozen block has 10.04% SLVT cells (full pass, commit
+``9ba4d9b``) against the cap of 32%, and the picker holds about 40% of the
+cells (see Units), so an SLVT picker alone would break the cap. The SLVT share
+is therefore measured per unit from the first placement, and the room under
+the cap is shared out by cone, most of it to the ``alu_tag``, ``oc_data`` and
+``flush`` cones across the 56 entries. The pick loop gets its 44 ps from
+placement and sizing first. The pick rows, their entries and the issue
+registers are placed along the loop, and the wide fan-in of the loop is
+upsized. Each ALU tag is buffered from its pin with one branch per leg, rooted
+at the inner corner. Hold buffers are kept out of the
+wakeup and ready logic, and repair keeps a setup margin, because the delays
+that repair estimates grow once the design is routed. Since the clock tree and
+the repairs after placement add SLVT cells, the grade's Vt mix is checked on
+the final routed database.
+
+Issue rate and power
+--------------------
+
+The credit loop and the pick take the same number of cycles as before, so the
+grade issues four loads a cycle, 4.0 G loads/s at 1 GHz. Its goal of 3.998 G
+loads/s is the specification's 3.4 G loads/s scaled with the clock, and the
+workload run at the grade's clock measures it.
+
+The macro power assumption also scales with the clock, to 1.764 mW for each
+payload macro and 2.94 mW for each predictor macro, 40.0 mW in all, and the
+payload columns then run at about 17 W/mm2. Switching power, and with it the
+static drop, grows with the clock. VSS was the worse rail of the frozen block
+at 1.63% (full pass, commit ``9ba4d9b``), which scales to about 1.92% at 1 GHz
+before leakage and leaves almost none of the 2% limit. The straps over the
+payload columns and in the channels between them are therefore strengthened
+until the worst rail is below 1.8% (12.6 mV at TT). The grade's measured drop
+is kept in the run record "Speed grade closure".
