@@ -70,6 +70,13 @@ foreach {name selector} $classes {
   report_checks -path_delay max $direction $ports -digits 1 -fields {fanout cap} -format full >> $report_path
 }
 
+# Crossings between the two clocks, and axi_clk's own paths
+foreach {name launch capture} {crossing_clk_to_axi clk axi_clk crossing_axi_to_clk axi_clk clk axi_clk axi_clk axi_clk} {
+  append_line "\n=== class $name"
+  report_checks -path_delay max -from [get_clocks $launch] -to [get_clocks $capture] -digits 1 -fields {fanout cap} \
+    -format full >> $report_path
+}
+
 # Register-to-register classes by the endpoint's unit
 set units {
   counters  {u_regs.*count*}
