@@ -171,6 +171,8 @@ def main():
     for entry in args.runs:
         label, folder = entry.split("=", 1)
         places = window_places(folder, pitch)
+        if not places:
+            raise SystemExit("drc_windows: no drc/window*.gds in %s" % folder)
         placed = {p for p in places.values() if p}
         new = placed - covered
         covered |= placed
