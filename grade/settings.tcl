@@ -1,3 +1,21 @@
 # Bighorn-LIQ speed grade liq_1ghz: layout settings read after the common ones (flow/settings.tcl), by stage.
 # Only what differs from the released blocks stands here; each setting gives the path in the closure record
 # (runs/grade_closure.rst) that it answers.
+
+# Global placement
+# At 1 GHz repair upsizes and buffers the issue pipes, and the first trial left all 21 routing markers within
+# 4 um of the inner corner. A third of the overflow at the corner is on the issue unit's own nets, whose cells
+# fill the column between the north bank region and the picker array. The array moves 5.4 um further east,
+# which the quadrant leaves spare, and the placer spreads the unfenced logic more thinly.
+set picker_corner_sites 250
+set place_density 0.55
+
+# Repair after the tree and at global routing
+# The first trial's worst path (picker row to issue pipe) lost 28 ps between the repair's estimate and the
+# rerouted estimate at global routing, so repair keeps a margin.
+set setup_margin 10
+
+# Repair on the routed database
+# Rounds of repair on extracted wires, with routing between them, for the misses that the global routes hid
+set route_repair_rounds 6
+set route_setup_margin 5

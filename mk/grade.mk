@@ -28,7 +28,10 @@ $(GRADE_SYNTH)/liq.v: $(GRADE_SRC)/.patched constraints/liq.sdc tools/synth.tcl 
 grade-synth: $(GRADE_SYNTH)/liq.v
 
 # Layout: the common stages in the grade's folder. The period and the grade's settings are inputs of every stage.
+# The layout tool repeats a run exactly only at one thread count, and the grade's runs were made at 8.
+GRADE_PNR_THREADS := 8
 GRADE_FLOW_MAKE = LIQ_CLK_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_FLOW) \
+  PNR_THREADS=$(GRADE_PNR_THREADS) \
   FLOW_NETLIST=$(GRADE_SYNTH)/liq.v FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_EXTRA_INPUTS=$(GRADE_DESIGN) \
   FLOW_ROUTE_REPAIR=1
 
