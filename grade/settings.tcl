@@ -2,6 +2,12 @@
 # Only what differs from the released blocks stands here; each setting gives the path in the closure record
 # (runs/grade_closure.rst) that it answers.
 
+# Power grid
+# The first routed layouts at 1 GHz dropped 1.91% on VSS at sign-off, at a payload macro, against the 1.8% that
+# the grade aims at. The macros' part of the drop comes from the straps over them, so the payload group's M6 and
+# M7 straps go to half the pitch.
+set payload_strap_pitch 2.16
+
 # Global placement
 # At 1 GHz repair upsizes and buffers the issue pipes, and the first trial left all 21 routing markers within
 # 4 um of the inner corner. A third of the overflow at the corner is on the issue unit's own nets, whose cells
