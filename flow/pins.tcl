@@ -108,6 +108,51 @@ proc notch_pins {names layer_name edge} {
 notch_pins [port_names alu_tag*] $pin_layer_ver south
 notch_pins [concat [port_names spec_tag*] [port_names spec_cancel*]] $pin_layer_hor west
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance $pin_corner_avoid
+# Pins of a derivative
+# A derivative drops into the released block's place in the floorplan, so it takes every signal pin's layer,
+# size and place from the released block's pin stage instead of placing its pins for its own netlist.
+proc template_pins {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> scale]} {
+    error "pin template $path: no DEF units"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "pin template $path: no PINS section"
+  }
+  set placed {}
+  foreach entry [lrange [split [string map [list "\n    - " \x01] $section] \x01] 1 end] {
+    if {[string match {*+ SPECIAL*} $entry]} continue
+    if {![regexp {^(\S+) } $entry -> name]
+        || ![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orientation]} {
+      error "pin template $path: cannot read [string range $entry 0 60]"
+    }
+    if {$orientation ne "N" || $x0 != -$x1 || $y0 != -$y1} {
+      error "pin template $path: pin $name is not a centred shape in orientation N"
+    }
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin template $path: pin $name is not a port of this block"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $scale}] [expr {double($y1 - $y0) / $scale}]]
+    lappend placed $name
+  }
+  foreach bterm [$::block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $placed} {
+      error "pin template $path: port [$bterm getName] has no pin in the template"
+    }
+  }
+  puts "pin template: [llength $placed] pins from $path"
+}
+
+if {[info exists pin_template]} {
+  template_pins $pin_template
+} else {
+  place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance $pin_corner_avoid
+}
 
 save_stage 3_pins

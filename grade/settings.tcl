@@ -2,6 +2,11 @@
 # Only what differs from the released blocks stands here; each setting gives the path in the closure record
 # (runs/grade_closure.rst) that it answers.
 
+# Pins
+# The grade keeps the released block's pin edges, order and places, so its pins are copied from the released
+# block's pin stage. Placed for the grade's own netlist they had 549 pins out of the released order.
+set pin_template build/flow/3_pins.def
+
 # Power grid
 # The first routed layouts at 1 GHz dropped 1.91% on VSS at sign-off, at a payload macro, against the 1.8% that
 # the grade aims at. The macros' part of the drop comes from the straps over them, so the payload group's M6 and

@@ -30,16 +30,18 @@ grade-synth: $(GRADE_SYNTH)/liq.v
 # Layout: the common stages in the grade's folder. The period and the grade's settings are inputs of every stage.
 # The layout tool repeats a run exactly only at one thread count, and the grade's runs were made at 8.
 GRADE_PNR_THREADS := 8
+# The pins are copied from the released block's pin stage, whose DEF is one more input of every stage.
+GRADE_PIN_TEMPLATE := $(BUILD)/flow/3_pins
 GRADE_FLOW_MAKE = LIQ_CLK_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_FLOW) \
   PNR_THREADS=$(GRADE_PNR_THREADS) \
-  FLOW_NETLIST=$(GRADE_SYNTH)/liq.v FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_EXTRA_INPUTS=$(GRADE_DESIGN) \
-  FLOW_ROUTE_REPAIR=1
+  FLOW_NETLIST=$(GRADE_SYNTH)/liq.v FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) \
+  FLOW_EXTRA_INPUTS="$(GRADE_DESIGN) $(GRADE_PIN_TEMPLATE).def" FLOW_ROUTE_REPAIR=1
 
-grade-flow: $(GRADE_SYNTH)/liq.v
+grade-flow: $(GRADE_SYNTH)/liq.v $(GRADE_PIN_TEMPLATE).odb
 	$(GRADE_FLOW_MAKE) flow
 
 # one stage of the grade's layout, as grade-stage STAGE=detail_place
-grade-stage: $(GRADE_SYNTH)/liq.v
+grade-stage: $(GRADE_SYNTH)/liq.v $(GRADE_PIN_TEMPLATE).odb
 	$(GRADE_FLOW_MAKE) flow-$(STAGE)
 
 # Own checks of the grade, the same as the released blocks'
