@@ -70,3 +70,17 @@ is found, so a tree with a large skew passes it, and the sign-off's clocks check
 placed-design check also fails on an SDC object that matches nothing. That was seen by hand with a misspelt
 port pattern (``port 'oc_date*' not found``), but it is not one of the planted faults, because it would need a
 patch of the constraints.
+
+The speed grade's pin template
+------------------------------
+
+The pin stage of the speed grade takes every signal pin from the released block's pin stage (``pin_template`` in
+``grade/settings.tcl``) and stops where the template and the block's ports disagree. This is no planted fault of
+the sign-off: it was run by hand on commit ``ffaddb7``, in a scratch folder, as the pin stage on the frozen
+block's macro stage database with a settings file that named a damaged copy of the frozen ``3_pins.def``. Both
+copies made the stage stop with exit status 1::
+
+    pin entry of alu_tag[0] taken out:   pin template ...: port alu_tag[0] has no pin in the template
+    alu_tag[0] renamed no_such_port:     pin template ...: pin no_such_port is not a port of this block
+
+On the undamaged template the grade's pin stage printed ``pin template: 782 pins from build/flow/3_pins.def``.
