@@ -1,0 +1,76 @@
+CI time
+=======
+
+CI runs the README's test command, ``make ci``, from a fresh clone with an empty HOME (``.ci/run``). Release 1.0
+recorded 22.4 minutes (1,344 s) for it on commit ``295ac42``, measured while DRC runs of other seeds shared the
+machine, against the 20 minutes that CI aims at. Both measurements below were made on the same machine with
+nothing else running, one after the other, from fresh clones with empty build folders.
+
+Before: the release's CI, one step after the other
+--------------------------------------------------
+
+Commit ``295ac42`` ran its steps in one make recipe, one after the other, each sign-off group run at 8 jobs. The
+lock has since gained the speed grade's limits and the locked bench, so the lock group of that commit now fails
+against the lock, and a make recipe stops at its first failing line. The steps of its ``ci`` recipe were therefore
+run by a shell loop in the same order, each timed and each run whatever the one before it returned. Apart from the
+lock group (under a second), every group passed.
+
+================ =========== ======== ==============================================================
+step             start (s)   time (s) groups and their own times
+================ =========== ======== ==============================================================
+frozen sources   0           288      design 13, bench 167, mutants 245, coverage 286 (side by side)
+patched sources  288         1
+late change      289         142      design 13, bench 140
+synthesis        431         38
+flow to          469         67
+detail_place
+placed check     536         2
+floorplan, Vt    538         1
+mix
+equivalence      539         14
+early sign-off   553         207      placement 11, exceptions, constrained and sdc 204
+reset check      760         0        (under a second)
+all              0           760      12.7 minutes
+================ =========== ======== ==============================================================
+
+The 1,344 s of the release's record came from the same steps on a loaded machine. On a quiet machine they take
+760 s, of which the two source runs take 430 s and the layout steps 330 s, one after the other.
+
+After: four lanes side by side
+------------------------------
+
+``mk/ci.mk`` now runs the steps in four lanes side by side, within the machine's 15 cores: the layout lane (8
+threads of the layout tool, then the placed checks, equivalence and the early sign-off at 6 jobs), the frozen
+block's source groups at 5 jobs, and the late change's and the speed grade's lock, design and bench groups at one
+job each. Every step's log is printed whole when it ends, with a table of the step times. The speed grade's
+groups, which its issue adds to CI, are in. Nothing that the requirements put in CI was left out.
+
+Commit ``ffaddb7``, ``env -i ... HOME= CI=true bash .ci/run`` in a fresh clone, apt installing
+``python3-docutils`` first (6 s). It ended ``ci: PASS after 282 s``, 288 s with the install:
+
+============== ======== ======== ===================================================================
+step           start_s  seconds  groups and their own times
+============== ======== ======== ===================================================================
+reset-check    0        1
+synth          1        30
+flow           31       52
+placed-check   83       1
+flow-check     84       2
+equiv          86       13
+early          99       159      placement 8, exceptions, constrained and sdc 158
+sources        0        282      lock 0, design 11, bench 163, coverage 256, mutants 278
+eco-src        0        1
+eco-groups     1        275      lock 0, design 10, bench 272
+grade-groups   1        273      lock 0, design 11, bench 270
+all            0        282      4.7 minutes
+============== ======== ======== ===================================================================
+
+The frozen block's source groups are now the longest lane. The patched blocks' lanes at one job each end within
+7 s of it, and the layout lane ends 24 s before it, so each lane has about as much time as the longest, and a
+fourth source lane would find no core free.
+
+Not measured
+------------
+
+The time was measured once each. A run on a machine that other runs share takes longer, as the release's
+record shows.
