@@ -30,3 +30,10 @@ set setup_margin 10
 # Rounds of repair on extracted wires, with routing between them, for the misses that the global routes hid
 set route_repair_rounds 6
 set route_setup_margin 5
+# The first drop-in check of the grade's views with the released pins failed on 11 input arcs at SS, by up to
+# 10.2 ps (alu_tag[10] into a bank's ready register), while the layout tool read +6.1 ps at the routed database.
+# The check counts the budget's driver into the pin in full (36.4 ps at alu_tag[10]), the constraints' driving
+# cell only what the pin's load costs (3.9 ps), and the two take their reference arrival from different
+# registers, a few ps apart. The routed repair holds the inputs to their budgets plus that 32.5 ps and about 7 ps
+# for the reference.
+set route_input_allowance 40
