@@ -44,6 +44,11 @@ grade-flow: $(GRADE_SYNTH)/liq.v $(GRADE_PIN_TEMPLATE).odb
 grade-stage: $(GRADE_SYNTH)/liq.v $(GRADE_PIN_TEMPLATE).odb
 	$(GRADE_FLOW_MAKE) flow-$(STAGE)
 
+# Pictures of the grade's layout: placed, routed with its wires, and the routed cells by unit
+# (runs/grade_layout_units.png is a copy of the last)
+grade-picture: $(GRADE_SYNTH)/liq.v $(GRADE_PIN_TEMPLATE).odb
+	$(GRADE_FLOW_MAKE) flow-picture
+
 # Own checks of the grade, the same as the released blocks'
 grade-placed-check:
 	$(GRADE_FLOW_MAKE) placed-check PLACED_DEF=$(GRADE_FLOW)/8_detail_place.def \
@@ -73,5 +78,5 @@ grade-throughput: $(GRADE_SRC)/.patched
 GRADE_CHECKS := grade-placed-check grade-flow-check grade-scan-shift grade-clock-report grade-reset-check grade-throughput \
   handoff-check-grade
 
-.PHONY: grade-synth grade-flow grade-stage grade-placed-check grade-flow-check grade-scan-shift grade-clock-report \
+.PHONY: grade-synth grade-flow grade-stage grade-picture grade-placed-check grade-flow-check grade-scan-shift grade-clock-report \
   grade-reset-check grade-throughput
