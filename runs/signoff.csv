@@ -14,6 +14,21 @@ liq,setup_slack_ns,0.031736
 liq,synth_cells,51510
 liq,timed_endpoints,28226
 liq,wire_length_um,714404
+liq_1ghz,bench_gloads_per_s,4
+liq_1ghz,bench_window_end_ns,642
+liq_1ghz,bench_window_start_ns,242
+liq_1ghz,cell_area_um2,8051.78
+liq_1ghz,core_area_um2,25376.5
+liq_1ghz,die_area_um2,26069.3
+liq_1ghz,excepted_endpoints,0
+liq_1ghz,exceptions,2
+liq_1ghz,hold_slack_ns,0.018841
+liq_1ghz,period_ns,1
+liq_1ghz,power_mw,166.574
+liq_1ghz,setup_slack_ns,0.013429
+liq_1ghz,synth_cells,51346
+liq_1ghz,timed_endpoints,28274
+liq_1ghz,wire_length_um,716790
 liq_eco,bench_gloads_per_s,3.4014
 liq_eco,bench_window_end_ns,754.992
 liq_eco,bench_window_start_ns,284.592
