@@ -1,13 +1,14 @@
-Speed grade liq_1ghz: timing closure at 1 GHz
-=============================================
+Speed grade closure
+===================
 
 The speed grade is the late change's function, synthesized again from its patched sources at 1.000 ns and laid
 out with the common flow in a build folder of its own. Its own settings (``grade/settings.tcl``) are read after
 the common ones. No RTL patch was needed: the event counters, which the plan expected to be the worst endpoints,
 met at the first trial's global routing, and every later miss was closed by placement, the power grid and
-repair. These are the runs that decided the settings, all at 8 threads of the layout tool.
+repair, and the last misses of the drop-in check by the routed repair. These are the runs that decided the
+settings, all at 8 threads of the layout tool.
 
-Synthesis at 1.000 ns gave 51,366 cells with 6,196 registers and 20 macros, and met its own timing aim on its
+Synthesis at 1.000 ns gave 51,346 cells (50,935 without buffers and ties; the development build of ``4a712c3``) with 6,196 registers and 20 macros, and met its own timing aim on its
 estimate. The picker is 20,934 of those cells (41%).
 
 Trials
@@ -38,10 +39,16 @@ trial change                                           tree      global    overf
 5     4 with the payload group's M6 and M7 straps at   +8.2      -9.0      7,551    +1.6, 0      +8.0
       2.16 um (``f16b436``)                                                         markers
 5m    5 with a routed repair margin of 10 ps           +8.2      -9.0      7,551    +0.7         not run
+6     5 with the released block's pins                 +11.6     +3.2      3,107    +6.1, 0      +7.8
+      (``ffaddb7``)                                                                 markers
+7     6 with the inputs held to their budgets plus     +11.6     +3.2      3,107    -29.3 with   +13.4    
+      40 ps in the routed repair (``4a712c3``)                                      the 40 ps,
+                                                                                    0 markers
 ===== ================================================ ========= ========= ======== ============ ==============
 
-Trial 5 is the committed one. Its global route leaves 1,584 gcell edges over their adjusted capacity by 1,627
-tracks in all, every one with free tracks, and detailed routing ends with no marker.
+Trial 7 is the committed one. Its global route leaves 2,144 gcell edges over their adjusted capacity by 2,324
+tracks in all, every one with free tracks, and detailed routing ends with no marker. Trials 6 and 7 share every
+stage up to routing, which the layout tool repeats exactly at 8 threads.
 
 Trial 1: the first 1.000 ns layout
 ----------------------------------
@@ -92,62 +99,140 @@ changed placement: the tree met with +8.2 ps, global routing read -9.0 ps, and r
 on the layout tool's extraction, which sign-off read as +8.0 ps. A routed repair margin of 10 ps on the same
 layout (5m) ended at +0.7 ps on the layout tool's reading, no better, so the margin stays at 5 ps.
 
+Pins
+----
+
+The grade must keep the released block's pins, edge, order and place, so that it drops into the same floorplan.
+Trials 1 to 5 placed the edge pins for the grade's own netlist, as the released flow does for its own, and the
+first drop-in check of trial 5's views (``make handoff-check-grade``) failed on 575 differences::
+
+    pin order on the east edge: 252 of 296 places differ, the first holds iss_data[115] in the frozen abstract
+    and iss_data[111] in the speed grade's
+    pin order on the north edge: 218 of 283 places differ, ...
+    pin order on the south edge: 79 of 127 places differ, ...
+    handoff check: FAIL, 583 failures (build/handoff/liq_1ghz/handoff_check.txt)
+
+The pin stage now takes a template (``pin_template`` in the grade's settings): every signal pin gets the layer,
+size and place that the released block's pin stage gave it, and the stage stops if a port has no pin in the
+template or the template names a pin that the block lacks. The released block still places its own pins, and its
+pin stage's DEF came out bit for bit as before (SHA-256 ``a35abdaf605a...``). Trial 6 is trial 5 with the
+released pins.
+
+With the released pins the tree met with +11.6 ps and global routing with +3.2 ps, and the routed repair ended at
++6.1 ps on the layout tool's extraction, which sign-off read as +7.8 ps at SS (``alu_tag[22]`` into a bank's ready
+register) and hold +18.7 ps at FF. The abstract now equalled the frozen block's, but the timing models of trial 6
+broke 11 input budgets at SS in the drop-in check, by up to 10.2 ps.
+
+Room for the parent's driver
+----------------------------
+
+The drop-in check (run record "Hand-off views and their drop-in check") counts the budget's driver into each
+input pin in full: 36.4 ps at ``alu_tag[10]`` at SS. The constraints' driving cell adds only what the pin's load
+costs, 3.9 ps on the same pin, so a path that sign-off passes by 7.8 ps can break the check's budget. Trial 6's
+worst arcs were::
+
+    FAIL slow: arc setup_rising of alu_tag[10] on clk breaks its budget by 10.2 ps in the speed grade's model
+    (value 294.2 ps, input 451 on clk)
+    FAIL slow: arc setup_rising of alu_tag[22] on clk breaks its budget by 7.4 ps ...
+    FAIL slow: arc setup_rising of oc_data[9] on clk breaks its budget by 5.8 ps ...
+
+The path of ``alu_tag[10]`` runs through the input buffer, a 25 fF inverter tree into bank 2, and five gates of
+the wake-up logic, two of them LVT and RVT, into ``bank[2].u_entries.entry[1].ready_q``; the routed repair had no
+reason to touch it. Trial 7 has the routed repair hold every input to its budget plus 40 ps
+(``route_input_allowance``): 32.5 ps for the driver and about 7 ps for the reference register, which the layout
+tool picks before the wires are extracted. The constraints that sign-off and the views read are unchanged. The
+repair started from -62.9 ps on that stricter reading and ended at -29.3 ps, with the note that the wires are
+crowded, so each round changed few cells; SLVT went from 13.21% to 13.33% of the cells. The views of trial 7
+passed the drop-in check with 1.4 ps to spare at ``oc_data[57]`` (SS).
+
 Worst path of each class
 ------------------------
 
-Before is trial 1 at global routing (the layout tool's estimate). After is trial 5's routed database, timed by
-``scripts/path_classes.tcl`` at SS on sign-off's own extraction without OCV, so it reads about 6 ps better than
-sign-off's +8.0 ps at the worst path.
+Before is trial 1 at global routing (the layout tool's estimate). The two later columns are the routed databases
+of trials 5 and 7, timed by ``scripts/path_classes.tcl`` at SS on sign-off's own extraction without OCV. That
+script takes each port budget's reference register before it reads the wires, so its port paths differ from
+sign-off's by a few ps: on trial 5 it read the worst path 6 ps better than sign-off's +8.0 ps, on trial 7 4.0 ps
+worse than sign-off's +13.4 ps.
 
-=================== ========== ========== ============================================================
-class               before ps  after ps   worst endpoint after
-=================== ========== ========== ============================================================
-``alu_tag``         -17.6      +33.2      ``bank[0]`` entry 0 ready
-``flush``, stores   -4.9       +32.7      ``bank[2]`` entry 6 valid
-``oc_data``         -3.4       +14.7      pick row 30 issued
-``dsp_data``        +4.5       +41.5      dispatch credit pulse
-``rst_n``           +3.4       +88.8      register block read ready
-spec tags out       +142       +197.0     ``spec_cancel[2]``
-``iss_data`` out    +191       +113.6     ``iss_data[95]``
-``axi_rst_n``       +757       +717.0     register block read ready
-``s_axi`` in, out   +370, +782 +386, +807 read data register, ``s_axi_rdata[10]``
-counters            +2.7       +19.8      ``count[63]`` (from ``axi_clk``)
-pick loop, issue    -31.4      +26.2      ``u_issue.pipe[2].live2_q``
-picker              .          +50.4      pick row 18 issued
-entry banks         .          +70.8      ``bank[3]`` entry 10 woken
-=================== ========== ========== ============================================================
+=================== ========== ========== ========== =====================================================
+class               trial 1    trial 5    trial 7    worst endpoint of trial 7
+                    ps         ps         ps
+=================== ========== ========== ========== =====================================================
+``alu_tag``         -17.6      +33.2      +46.9      ``bank[1]`` entry 11 ready
+``flush``, stores   -4.9       +32.7      +31.5      dispatch bank 0 credit backlog
+``oc_data``         -3.4       +14.7      +9.4       pick row 43 issued
+``dsp_data``        +4.5       +41.5      +33.0      dispatch bank 0 credit backlog
+``rst_n``           +3.4       +88.8      +123.0     register block read ready
+spec tags out       +142       +197.0     +154.4     ``spec_tag[27]``
+``iss_data`` out    +191       +113.6     +127.8     ``iss_data[211]``
+``axi_rst_n``       +757       +717.0     +763.7     register block read ready
+``s_axi`` in, out   +370, +782 +386, +807 +396, +818 read data register, ``s_axi_rdata[29]``
+counters            +2.7       +19.8      +21.8      ``count[63]`` (from ``axi_clk``)
+pick loop, issue    -31.4      +26.2      +25.0      ``u_issue.pipe[2].live2_q``
+picker              .          +50.4      +38.8      pick row 7 issued
+entry banks         .          +70.8      +49.1      ``bank[2]`` entry 9 ready
+=================== ========== ========== ========== =====================================================
 
-Every class kept at least its share less its budget's shrink, and the crossings kept +19.8 ps (axi_clk into
-``clk``) and +88.8 ps (``clk`` into axi_clk). The dots mark figures that the first trial's report did not break
-out.
+Every class kept at least its share less its budget's shrink. On trial 7 the crossings kept +21.8 ps (axi_clk into
+``clk``) and +123.0 ps (``clk`` into axi_clk). The dots mark figures that the first trial's report did not break
+out. Trial 7's input allowance raised ``alu_tag`` by 13.7 ps against trial 5 and cost the picker and the banks
+some of their room, since the repair bought the inputs' time partly in shared cones.
 
 Threshold voltages
 ------------------
 
 SLVT is used where repair puts it. On trial 1, after the tree, it was 13.3% of 59,002 cells, and by unit at
 global routing 12.3% of the picker, 8.8% of the issue unit, 8 to 13% of the banks, 14.6% of dispatch and 27.7%
-of the top-level and added cells (port buffers, tree and repair). The committed layout reads 16.34% of all cells
-on its final database (``make grade-flow-check``), against the cap of 32%, so no cone had to be given a share of
-the headroom by hand. Repair put most of the new SLVT into the picker, on the outcome and pick paths.
+of the top-level and added cells (port buffers, tree and repair). Trial 5 read 16.34% of all cells on its final
+database and trial 7 reads 13.33% (``make grade-flow-check``), against the cap of 32%, so no cone had to be given
+a share of the headroom by hand. Repair put most of the SLVT into the picker and the port buffers, on the outcome
+and pick paths.
 
-============== ====== ====== ======= ============
-unit           cells  SLVT   share   of all SLVT
-============== ====== ====== ======= ============
-picker         19,849 3,100  15.6%   31.5%
-top and added  10,285 3,203  31.1%   32.5%
-issue          5,339  420    7.9%    4.3%
-banks 0 to 3   18,286 2,342  12.8%   23.8%
-dispatch       3,521  581    16.5%   5.9%
-registers      1,570  187    11.9%   1.9%
-payload, pred. 1,493  25     1.7%    0.3%
-all            60,343 9,858  16.34%
-============== ====== ====== ======= ============
+============== ====== ====== ======= ============ ======================
+unit           cells  SLVT   share   of all SLVT  trial 5: share, of all
+============== ====== ====== ======= ============ ======================
+picker         19,827 2,122  10.70%  26.71%       15.6%, 31.5%
+top and added  9,454  2,756  29.15%  34.69%       31.1%, 32.5%
+issue          5,336  383    7.18%   4.82%        7.9%, 4.3%
+banks 0 to 3   18,349 1,972  10.75%  24.82%       12.8%, 23.8%
+dispatch       3,577  514    14.37%  6.47%        16.5%, 5.9%
+registers      1,571  178    11.33%  2.24%        11.9%, 1.9%
+payload, pred. 1,474  19     1.29%   0.24%        1.7%, 0.3%
+all            59,588 7,944  13.33%               16.34%
+============== ====== ====== ======= ============ ======================
 
 Utilization and clocks
 ----------------------
 
-At detailed placement the cells fill 50.3% of the L (7,761 of 15,433 um2, 59,160 cells), 40.6% of the north-west
-quadrant, 59.0% of the north-east (the picker array) and 49.0% of the south-east. The tree reaches the ``clk``
-registers at 238.7 ps on average at SS (223.0 to 253.4 ps), the port registers within 13.8 ps of their mean, and
-the 40 macro clock pins at 201.5 to 244.8 ps; ``axi_clk`` arrives at 217.9 ps (``make grade-clock-report`` on the
-routed database with its own extraction).
+At detailed placement trial 7's cells fill 50.3% of the L (7,757 of 15,433 um2, 59,130 cells), 40.7% of the
+north-west quadrant, 59.0% of the north-east (the picker array) and 48.8% of the south-east (trial 5: 50.3%, 40.6%,
+59.0%, 49.0%). The tree reaches the ``clk`` registers at 240.8 ps on average at SS (230.5 to 251.0 ps), the port
+registers within 10.1 ps of their mean, and the 40 macro clock pins at 209.6 to 242.9 ps; ``axi_clk`` arrives at
+237.3 ps (``make grade-clock-report`` on the routed database with its own extraction). Sign-off's clocks check on
+its own extraction read a mean ``clk`` arrival of 228.9 ps at SS, port registers within 9.1 ps of it, and a
+clock-pin slew of 26.2 ps at TT.
+
+Sign-off of trial 7
+-------------------
+
+``signoff run signoff/liq_1ghz.toml --record -j 8`` at commit ``4a712c3`` on trial 7's database ended in
+``SIGNOFF PASS liq_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`` and wrote the
+grade's rows of ``runs/signoff.csv`` (commit ``243ea89``):
+
+========================= ===================================================================================
+figure                    trial 7
+========================= ===================================================================================
+setup, func               SS +13.4 ps (``oc_data[60]`` to pick row 43 issued), TT +117.0, FF +171.6
+setup, shift              SS +4.58 ns, TT +4.68, FF +4.72
+hold                      FF +18.8 ps (a scan input of bank 3), SS +41.7, TT +29.9
+outputs                   setup +118.0 ps at SS (``dsp_credit[3]``), hold +50.4 ps at FF (``iss_data[42]``)
+IR drop, static           VDD 1.07% (at a clock leaf buffer in the predictor corner), VSS 0.93% (payload macro)
+power, TT, workload       166.6 mW, 150.2 mW of it macros
+wire length, vias         716,790 um, 900,393
+router violations         0; 0 opens, 0 shorts
+DRC, default seed         0 judged markers, 88,528 in the 13 rules that stock blocks break
+LVS                       784 ports, 0 shorts, 0 opens
+coverage, mutants         100% of 435 lines and 120 branches; 28 of 30 and 19 of 20 caught
+issue rate                4.0 G loads/s (workload window 242 to 642 ns)
+cells                     51,346 synthesized (50,935 without buffers and ties), 6,196 registers
+========================= ===================================================================================

@@ -229,9 +229,41 @@ fault ``moved_pin`` of ``signoff/liq_1ghz.toml`` moves it failed with 105, the o
 ``make handoff-check`` of the late change against the frozen block still passes, with the same arcs and slacks
 as before.
 
+Results on the grade's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first views of the grade's own routed database (trial 5 of the run record "Speed grade
+closure") failed on 575 pin order differences, since its pins had been placed for its own netlist. From trial 6 on the pin
+stage copies the released block's pins, and the abstract then matched: 784 pins, 296 on the east edge, 283 on the
+north, 127 on the south, 36 and 40 on the two notch edges, no pin moved and no difference. Trial 6's models still
+failed on 11 input arcs at SS (``alu_tag[10]`` by 10.2 ps, ``alu_tag[22]`` by 7.4, eight ``oc_data`` pins by 2.7 to
+5.8, ``dsp_data[145]`` by 3.5), while sign-off read setup +7.8 ps at SS on the same database: the check counts the
+budget's driver into the pin in full (36.4 ps at ``alu_tag[10]``), where the constraints' driving cell adds only
+what the pin's load costs (3.9 ps). Trial 7's routed repair holds the inputs to their budgets plus 40 ps, and its
+views (commit ``4a712c3``, ``make handoff-liq_1ghz`` and ``make handoff-check-grade`` in the development build)
+passed::
+
+    abstract: outline of 6 edges in a 161.46 by 161.46 um box, 784 pins, ... 0 pins moved with a reason;
+    0 differences
+    constraints: frozen axi_clk 2352, clk 1176; speed grade axi_clk 2000, clk 1000 ps
+    handoff check: PASS (build/handoff/liq_1ghz/handoff_check.txt)
+
+====================== ============================ ============================ ============================
+Arc, worst slack ps    SS                           TT                           FF
+====================== ============================ ============================ ============================
+input setup            1.4 (``oc_data[57]``)        110.7 (``oc_data[60]``)      167.1 (``oc_data[58]``)
+input hold             93.0 (``oc_data[50]``)       60.2 (``rst_n``)             39.0 (``rst_n``)
+output, late           132.0 (``dsp_credit[3]``)    240.7 (``dsp_credit[3]``)    297.3 (``scan_out[0]``)
+output, early          119.3 (``iss_data[42]``)     76.3 (``iss_data[42]``)      51.2 (``iss_data[42]``)
+clk minimum period     24.6                         293.0                        418.7
+====================== ============================ ============================ ============================
+
+The frozen models, held to their own budgets in the same run, keep 10.7 ps at ``alu_tag[2]`` for input setup at
+SS. The grade's input setup at SS has 1.4 ps in hand, the least of any block so far.
+
 Not run
 ~~~~~~~
 
-The integration notes have no table of moved pins yet, so any moved pin of the grade fails. The fault
-``moved_pin`` of the grade has not been run by the sign-off. Its clean copy passes only once the grade meets its
-budgets.
+The fault ``moved_pin`` of the grade runs in the sign-off's faults group of ``signoff/liq_1ghz.toml``, whose
+result stands in the release record. Whether the top's router reaches the notch pins under the abstract's
+blockage has not been tried, as for the released blocks.
