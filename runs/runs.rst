@@ -30,6 +30,18 @@ release 1.0, frozen       2c3fabf  GDS, full sign-off with --release     +31.7  
                                    (SIGNOFF PASS)
 release 1.0, late change  2c3fabf  GDS, full sign-off with --release     +24.0    0        +16.4  828      0; router 0            10,890
                                    (SIGNOFF PASS)
+grade trial 1             39e6eab* detailed route (router stopped)        -31.4    .        .      10,183   router 21              .
+grade trial 2             39e6eab* global route                          -107.3   .        .      12,892   .                      .
+grade trial 3             39e6eab* global route                          -35.2    .        .      3,473    .                      .
+grade trial 3r            39e6eab  GDS, sign-off groups slack,            -0.1     -0.1     +18.1  3,473    router 0               .
+                                   electrical, ir, clocks (FAIL)
+grade trial 4             343bbfa  GDS, sign-off groups as 3r (FAIL)     -0.4     -0.4     .      3,473    router 0               .
+grade trial 5             f16b436  GDS, sign-off groups as 3r (pass);    +8.0     0        +17.0  7,551    router 0               .
+                                   drop-in check FAIL (pin order)
+grade trial 6             ffaddb7  GDS, sign-off slack and electrical    +7.8     0        +18.7  3,107    router 0               .
+                                   (pass); drop-in check FAIL (11 arcs)
+grade trial 7, record     4a712c3  GDS, full sign-off with --record      +13.4    0        +18.8  3,107    0; router 0            10,909
+                                   (SIGNOFF PASS); drop-in check pass
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
@@ -45,3 +57,6 @@ the frozen database of the full pass, is described in ``eco_trials.rst``; its ov
 figure at its incremental routing. Its record run took the views of the same database and the development build's
 repair stage, which commit ``2c3fabf`` holds. Release 1.0, from a clean checkout of ``2c3fabf``, is described in
 ``release_1_0.rst`` and the late change's database in ``late_change.rst``.
+The speed grade ``liq_1ghz``'s trials are described in ``grade_closure.rst``, with the figures that its rows leave
+out (a dot): the first three trials were judged at global routing on the layout tool's estimate, and their
+settings went in with ``39e6eab``. Its overflow is the global router's before its last reroute.
