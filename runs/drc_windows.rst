@@ -199,3 +199,13 @@ in the notch hold nothing and were not run. The tap-only windows are not counted
 The draw depends on where the cells are, so the same seeds may draw other windows on another GDS of the same
 die. The seeds above are the ones to repeat there, and the map script shows what they drew. The macros are black
 boxes in the GDS, as in every DRC run of this block.
+
+The late change
+---------------
+
+The late change's GDS has since run the same 16 seeds (run record "DRC over more windows, frozen block and late
+change"). Its seeds drew the same 205 windows in all, so the two GDS were judged on the same windows, with no
+judged marker on either. To compare the two sets, each of the frozen block's 16 seeds was started once more on
+the frozen GDS of a development build identical to the full pass's and stopped when its window files were
+written; ``scripts/drc_windows.py`` on those 16 folders printed the same 205 windows and the same region lines as
+above, and its ``--against`` option compared them with the late change's runs.

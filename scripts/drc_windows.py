@@ -155,6 +155,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER of a sign-off run")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--against", nargs="+", default=[],
+                        help="LABEL=FOLDER of runs on another GDS of the same die, whose windows are compared")
     args = parser.parse_args()
 
     outline, instances, pins = read_def(args.def_file)
@@ -187,6 +189,20 @@ def main():
     print()
     print("distinct windows: %d of %d (%.1f%%)" % (len(covered), count * count, 100.0 * len(covered) / (count * count)))
     print()
+
+    if args.against:
+        other = set()
+        for entry in args.against:
+            label, folder = entry.split("=", 1)
+            places = window_places(folder, pitch)
+            if not places:
+                raise SystemExit("drc_windows: no drc/window*.gds in %s" % folder)
+            other |= {p for p in places.values() if p}
+        both = covered & other
+        print("compared runs: %d distinct windows, %d of them also run here" % (len(other), len(both)))
+        print("only in the compared runs (%d): %s" % (len(other - covered), " ".join("%d,%d" % p for p in sorted(other - covered)) or "none"))
+        print("only here (%d): %s" % (len(covered - other), " ".join("%d,%d" % p for p in sorted(covered - other)) or "none"))
+        print()
 
     marks = {}
     for label, places in found.items():
