@@ -42,6 +42,12 @@ grade trial 6             ffaddb7  GDS, sign-off slack and electrical    +7.8   
                                    (pass); drop-in check FAIL (11 arcs)
 grade trial 7, record     4a712c3  GDS, full sign-off with --record      +13.4    0        +18.8  3,107    0; router 0            10,909
                                    (SIGNOFF PASS); drop-in check pass
+release 1.1, frozen       07949f8  GDS, full sign-off with --release     +31.7    0        +16.3  3,952    0; router 0            10,793
+                                   (SIGNOFF PASS)
+release 1.1, late change  07949f8  GDS, full sign-off with --release     +24.0    0        +16.4  828      0; router 0            10,890
+                                   (SIGNOFF PASS)
+release 1.1, speed grade  07949f8  GDS, full sign-off with --release     +13.4    0        +18.8  3,107    0; router 0            10,909
+                                   (SIGNOFF PASS)
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
@@ -60,3 +66,5 @@ repair stage, which commit ``2c3fabf`` holds. Release 1.0, from a clean checkout
 The speed grade ``liq_1ghz``'s trials are described in ``grade_closure.rst``, with the figures that its rows leave
 out (a dot): the first three trials were judged at global routing on the layout tool's estimate, and their
 settings went in with ``39e6eab``. Its overflow is the global router's before its last reroute.
+Release 1.1, from a clean checkout of ``07949f8``, is described in ``release_1_1.rst``; a first release run of
+``243ea89`` lost the late change's sign-off to the machine's out-of-memory killer and is described there too.
