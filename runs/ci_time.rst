@@ -69,8 +69,36 @@ The frozen block's source groups are now the longest lane. The patched blocks' l
 7 s of it, and the layout lane ends 24 s before it, so each lane has about as much time as the longest, and a
 fourth source lane would find no core free.
 
+After the release
+-----------------
+
+CI ran once more from a fresh clone of commit ``36f8483`` (the release record) with an empty HOME and build
+folder, with the DRC window map script of the speed grade running beside it for about its first minute. It ended
+``ci: PASS after 393 s``:
+
+============== ======== ========
+step           start_s  seconds
+============== ======== ========
+reset-check    1        1
+synth          2        43
+flow           45       82
+placed-check   127      2
+flow-check     129      2
+equiv          131      22
+early          153      233
+sources        1        392
+eco-src        1        1
+eco-groups     2        388
+grade-groups   2        388
+all            0        393
+============== ======== ========
+
+Every step took longer than in the quiet run of ``ffaddb7`` (the source lanes 388 to 392 s against 273 to 282 s),
+which the one-minute script beside it does not explain in full; the cause was not looked into. Both runs are
+within the 20 minutes.
+
 Not measured
 ------------
 
-The time was measured once each. A run on a machine that other runs share takes longer, as the release's
+The quiet time was measured once for each commit. A run on a machine that other runs share takes longer, as the release's
 record shows.

@@ -209,3 +209,68 @@ judged marker on either. To compare the two sets, each of the frozen block's 16 
 the frozen GDS of a development build identical to the full pass's and stopped when its window files were
 written; ``scripts/drc_windows.py`` on those 16 folders printed the same 205 windows and the same region lines as
 above, and its ``--against`` option compared them with the late change's runs.
+
+The speed grade
+---------------
+
+The speed grade's GDS ran the same 16 seeds: the default seed in its record run (``signoff run
+signoff/liq_1ghz.toml --record -j 8`` at ``4a712c3``) and the other 15 each alone, as ``signoff run
+signoff/liq_1ghz.toml --only drc --seed N --out build/drc_grade_seedN``, from the development build whose
+database the release rebuilt bit for bit. Seeds 1 to 4 ran at 2 jobs beside other runs, seeds 16 to 65 six at a
+time at 2 jobs, and seeds 66 to 81 five at a time at 3 jobs after the release. No window held a judged marker.
+
+==== ========== ===== ============ ======= ============= ========
+seed windows    new   cumulative   judged  stock markers time (s)
+==== ========== ===== ============ ======= ============= ========
+0    58         58    58           0       88,528        1,831
+1    58         39    97           0       83,992        2,240
+2    57 + 1     27    124          0       88,351        2,288
+3    56 + 2     17    141          0       87,930        2,266
+4    57 + 1     9     150          0       85,130        1,518
+16   58         10    160          0       92,416        1,341
+19   58         7     167          0       89,233        1,405
+20   57 + 1     5     172          0       85,211        1,318
+25   58         7     179          0       87,214        1,359
+33   58         8     187          0       83,678        1,350
+65   57 + 1     2     189          0       89,275        1,320
+66   58         2     191          0       91,207        1,358
+74   57 + 1     2     193          0       93,382        1,327
+75   58         3     196          0       84,874        1,337
+76   58         3     199          0       87,790        1,245
+81   57 + 1     2     201          0       86,888        1,349
+==== ========== ===== ============ ======= ============= ========
+
+The time of seed 0 is counted from the start of the record run. The grade's cells lie otherwise than the frozen
+block's, so the same seeds drew other windows: 201 of 289 (69.6%), 197 of them among the frozen block's 205.
+``scripts/drc_windows.py`` on the grade's DEF with ``--against`` the frozen block's 16 seeds printed::
+
+    distinct windows: 201 of 289 (69.6%)
+
+    compared runs: 205 distinct windows, 197 of them also run here
+    only in the compared runs (8): 2,9 2,10 2,12 2,14 2,16 11,5 15,6 15,7
+    only here (4): 8,0 16,12 16,13 16,16
+
+So eight windows that the frozen block ran were not run on the grade: (11, 5) in the channel of payload pipes 0
+and 1, (15, 6) and (15, 7) in the channel of pipes 2 and 3, and (2, 9), (2, 10), (2, 12), (2, 14) and (2, 16) in
+the predictor channel, where the grade ran 7 of 16 windows; the inner corner and the five notch pin windows were
+run. No further seeds were drawn for the grade to reach the eight. Its map (runs on the grade's GDS on the left,
+regions from the grade's DEF on the right)::
+
+   16  . 1 . . 1 3 6 2 4 2 9 6 4 6 6 4 6    . R R . . . . . . . . . . . . . .
+   15  . . 1 1 2 6 4 6 6 6 6 4 7 5 6 6 7    . R R . . . . . . . . . . . . . .
+   14  . . . . 4 5 2 6 6 8 + 9 + + 2 5 +    . R R . . . . . . . . . . . . . .
+   13  . 2 1 1 3 4 5 2 6 4 6 9 8 7 8 + 7    . R R . . . . . . . . . . . . . .
+   12  . 1 . 3 5 5 5 5 7 6 9 7 7 8 5 8 2    . R R . . . . . . . . . . . . . .
+   11  . 1 1 1 5 + 8 7 5 7 8 6 6 + 9 6 6    . R R . . . . . . . . . . . . . .
+   10  . . . 1 6 3 3 5 6 9 8 + 9 8 9 4 3    . R R . . . . . . . . . . . . . .
+    9  . . . 1 7 7 2 4 7 8 8 + 9 7 8 7 5    . R R . . . . . . . . . . . . . .
+    8  . . 1 3 2 1 6 2 7 5 5 4 4 3 4 5 3    . . . . . . N N C . . P P P P P P
+    7                  1 8 3 1 1 1 3 . 1                    N . . P P P P P P
+    6                  1 2 5 2 2 1 1 . 1                    N . . P P P P P P
+    5                  2 7 5 . 4 1 3 1 3                    . . . P P P P P P
+    4                  3 5 4 2 5 4 4 1 1                    . . . P P P P P P
+    3                  5 6 6 2 3 2 1 1 2                    . . . P P P P P P
+    2                  2 6 3 1 3 1 1 1 1                    . . . P P P P P P
+    1                  3 9 3 1 5 2 1 3 3                    . . . P P P P P P
+    0                  1 9 4 4 5 4 4 5 2                    . . . . . . . . .
+       0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6    0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6

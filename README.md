@@ -5,7 +5,9 @@ of 14), wakes them on ALU tags and on its own speculative load tags, and picks u
 pipes, at most one per data-cache bank, using a PC-indexed bank and way predictor. Dependents are woken when a load
 reads the cache and cancelled at tag compare if it fails. The block is taken from SystemVerilog RTL to GDS in the
 ASAP7 kit at 850 MHz (1.176 ns), flat, with 20 register-file macros and an L-shaped outline. After sign-off a late
-change to way-mispredict replay was made as an ECO on the frozen routed database.
+change to way-mispredict replay was made as an ECO on the frozen routed database. A speed grade, `liq_1ghz`, builds
+the late change's function again from its sources at 1 GHz (1.000 ns), in the same outline with the same pins, so
+that it drops into the same core floorplan.
 
 <img src="doc/layout.png" width="600" alt="Placed and routed layout with the cells coloured by unit">
 
@@ -14,61 +16,95 @@ hidden and the standard cells coloured by unit; the legend stands in the notch a
 the block. The four predictor macros are in the north-west corner and the picker rows fill the north-east
 quadrant. Entry banks 0 and 1 lie along the north leg's notch edge and banks 2 and 3 along the east leg's. The
 sixteen payload macros stand in four columns, one per load pipe, in the south-east quadrant, labelled by dispatch
-bank (B) and pipe (P). `runs/layout_routed.png` shows the same layout with its wires, and `runs/eco_changes.png`
-the cells that the late change added.
+bank (B) and pipe (P). `runs/layout_routed.png` shows the same layout with its wires, `runs/eco_changes.png`
+the cells that the late change added, and `runs/grade_layout_units.png` and `runs/grade_layout_routed.png` the
+speed grade's routed layout (`make grade-picture`, development build of `4a712c3`, the database that the release
+rebuilt bit for bit).
 
 ## Status
 
-**Release 1.0 is commit `2c3fabf` (tag `v1.0`).** From a clean checkout of that commit, with an empty build
+**Release 1.1 is commit `07949f8` (tag `v1.1`).** From a clean checkout of that commit, with an empty build
 folder, `make signoff SIGNOFF_ARGS=--release` rebuilt the frozen block from the RTL to GDS, applied the late change
-to its routed database, wrote the hand-off views of both databases, passed all our own checks on both, and ended in
-**SIGNOFF PASS for both configurations**, `liq` (the frozen block) and `liq_eco` (the late change), with an empty
-pending list (147 minutes; `runs/release_1_0.rst`, `runs/release_1_0_signoff.txt`). A release compares its figures with
-`runs/signoff.csv`, whose `liq` rows come from the full pass of `9ba4d9b` and whose `liq_eco` rows from the late
-change's development build on the same frozen database (`runs/late_change.rst`). The frozen database of the release
-is bit for bit that of the full pass, and the late change's database bit for bit that of its development build.
+to its routed database, built the speed grade from its synthesis to GDS, wrote the hand-off views of all three,
+passed all our own checks on all three, and ended in **SIGNOFF PASS for all three configurations**, `liq` (the frozen block), `liq_eco`
+(the late change) and `liq_1ghz` (the speed grade), with an empty pending list (60 minutes; `runs/release_1_1.rst`,
+`runs/release_1_1_signoff.txt`). A release compares its main figures with `runs/signoff.csv`, whose `liq` rows come
+from the full pass of `9ba4d9b`, its `liq_eco` rows from the late change's development build, and its `liq_1ghz`
+rows from the grade's record run at `4a712c3` (`runs/grade_closure.rst`). The speed grade `liq_1ghz` is signed off
+at 1 GHz; its closure took seven layouts, recorded with the worst path of each class in `runs/grade_closure.rst`.
+
+Release 1.0 was commit `2c3fabf` (tag `v1.0`), which signed off `liq` and `liq_eco` (`runs/release_1_0.rst`).
 
 RTL freeze is at `9ba4d9b` (RTL last changed in `2248881`), with the outline of an L in a 161.46 um square. The
 late change's RTL, reference model and testbench changes are one patch, `eco/way_replay.patch`, which make applies
 to a copy of the sources; the frozen RTL, model, testbench and layout scripts are unchanged, so `make` rebuilds
-the frozen database exactly.
+the frozen database exactly. The testbench, reference model, test cases and the patch are locked. The speed grade
+has no RTL patch of its own: it is synthesized from the late change's patched copy at 1.000 ns and laid out with
+the common flow and its own settings (`grade/settings.tcl`).
 
-Every figure below is from the release run at `2c3fabf` unless another source is named. The figures through
-the register-file macros rest on their typical-only timing views, and power and IR drop count each macro at its
-Liberty power plus the specification's 1.5 or 2.5 mW, so those figures are estimates, and power and drop are bounds
-from above.
+Every figure below is from the release 1.1 run at `07949f8` unless another source is named; the two released
+blocks' figures equal those of release 1.0, since their databases are the same bit for bit. The figures through the register-file macros rest on their typical-only timing views, and power and IR
+drop count each macro at its Liberty power plus the specification's macro power (1.5 and 2.5 mW at 850 MHz, 1.764
+and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bounds from above.
 
-| target (specification) | frozen block `liq` | late change `liq_eco` |
-|---|---|---|
-| setup at SS, 1.176 ns | +31.7 ps (func), +4.48 ns (shift) | +24.0 ps (func), +4.48 ns (shift) |
-| hold at FF, both modes | +16.3 ps (SS +45.3, TT +28.8) | +16.4 ps (SS +45.4, TT +28.8) |
-| issue rate at least 3.4 G loads/s | 3.4014 (four loads in every cycle) | 3.4014 |
-| same rate over 12 to 24 entries per bank | 3.4014 at 12, 14, 16 and 24 with spread banks; 3.3778, 3.4001, 3.4007, 3.4009 with random banks (`make throughput`, simulator) | not run |
-| about 50,000 cells | 51,510 synthesized (51,169 without buffers and ties), 59,677 placed with tree and repair | patched RTL 50,897 synthesized (the equivalence reference) |
-| at most 1,000 changed instances | | 893: 874 added (583 patch gates, 12 registers, 279 buffers and mending gates), 19 removed, 0 resized, 0 moved |
-| outline fixed at RTL freeze (26,060 to 26,080 um2) | 26,069 um2 | 26,069 um2; ports, pins, pin order, outline and placement held (`[frozen]`) |
-| SLVT at most 32% of cells | 4.45% placed, 10.04% routed | 9.94% at the change's placement |
-| utilization 47% at start | 49.8% placed (NW 42.2%, NE 56.0%, SE 49.7%) | 52.7% at the change's placement, tree and repair included (NW 46.1%, NE 57.7%, SE 53.1%) |
-| pick to issue port at most 4 cycles | 3 cycles (bench) | 3 cycles (patched bench) |
-| clock latency and skew | clk 201 ps at SS, port registers within 10.6 ps of the mean; axi_clk 196 ps; clock-pin slew 31.4 ps at TT | clk 202 ps, port registers within 11.1 ps; axi_clk 196 ps; clock-pin slew 37.6 ps |
-| IR drop at most 2% per rail | VDD 1.21%, VSS 1.63% | VDD 1.21%, VSS 1.63% |
-| power | 141.7 mW on the workload at TT (128.1 mW of it macros) | 141.9 mW |
-| DRC and LVS clean | DRC 0 judged markers; LVS 0 shorts, 0 opens, 784 ports on their nets | DRC 0 judged markers; LVS 0 shorts, 0 opens, 784 ports |
-| router violations none | 0 | 0 |
-| line and branch coverage 90% | 100% and 100% | 100% (435 lines) and 100% (120 branches) of the patched RTL |
-| mutants 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20) | 93.3% and 95.0% |
-| drop into the core top unchanged | | abstracts equal; every arc of the frozen models present and within its budget at SS, TT and FF (worst: `alu_tag[2]` setup at SS, 1.2 ps to spare; frozen 10.7 ps) |
+| target (specification) | frozen block `liq` | late change `liq_eco` | speed grade `liq_1ghz` |
+|---|---|---|---|
+| clock | 1.176 ns | 1.176 ns | 1.000 ns |
+| setup at SS | +31.7 ps (func), +4.48 ns (shift) | +24.0 ps (func), +4.48 ns (shift) | +13.4 ps (func, `oc_data[60]` to a pick row), +4.58 ns (shift); TT +117.0, FF +171.6; TNS 0 |
+| hold at FF, both modes | +16.3 ps (SS +45.3, TT +28.8) | +16.4 ps (SS +45.4, TT +28.8) | +18.8 ps (SS +41.7, TT +29.9) |
+| issue rate (3.4 G loads/s; grade 3.998) | 3.4014 (four loads in every cycle) | 3.4014 | 4.0 (four loads in every cycle) |
+| same rate over 12 to 24 entries per bank | 3.4014 at 12, 14, 16 and 24 with spread banks; 3.3778, 3.4001, 3.4007, 3.4009 with random banks (`make throughput`, simulator) | not run | 4.0000 at 12, 14, 16 and 24 with spread banks; 3.9722, 3.9985, 3.9992, 3.9995 with random banks (`make grade-throughput`) |
+| about 50,000 cells (grade at most 100,000) | 51,510 synthesized (51,169 without buffers and ties), 59,677 placed with tree and repair | patched RTL 50,897 synthesized (the equivalence reference) | 51,346 synthesized (50,935 without buffers and ties), 59,130 at detailed placement, 59,588 routed |
+| at most 1,000 changed instances | | 893: 874 added (583 patch gates, 12 registers, 279 buffers and mending gates), 19 removed, 0 resized, 0 moved | |
+| outline fixed at RTL freeze (26,060 to 26,080 um2) | 26,069 um2 | 26,069 um2; ports, pins, pin order, outline and placement held (`[frozen]`) | 26,069 um2; pins copied from the frozen block's pin stage |
+| SLVT at most 32% of cells | 4.45% placed, 10.04% routed | 9.94% at the change's placement | 13.33% routed (picker 10.7%, port buffers and tree 29.2%) |
+| utilization 47% at start | 49.8% placed (NW 42.2%, NE 56.0%, SE 49.7%) | 52.7% at the change's placement, tree and repair included (NW 46.1%, NE 57.7%, SE 53.1%) | 50.3% placed (NW 40.7%, NE 59.0%, SE 48.8%) |
+| pick to issue port at most 4 cycles | 3 cycles (bench) | 3 cycles (patched bench) | 3 cycles (patched bench) |
+| clock latency and skew | clk 201 ps at SS, port registers within 10.6 ps of the mean; axi_clk 196 ps; clock-pin slew 31.4 ps at TT | clk 202 ps, port registers within 11.1 ps; axi_clk 196 ps; clock-pin slew 37.6 ps | clk 229 ps at SS, port registers within 9.1 ps of the mean; axi_clk 224 ps; clock-pin slew 26.2 ps at TT |
+| IR drop at most 2% per rail | VDD 1.21%, VSS 1.63% | VDD 1.21%, VSS 1.63% | VDD 1.07%, VSS 0.93% |
+| power | 141.7 mW on the workload at TT (128.1 mW of it macros) | 141.9 mW | 166.6 mW (150.2 mW of it macros) |
+| DRC and LVS clean | DRC 0 judged markers; LVS 0 shorts, 0 opens, 784 ports on their nets | DRC 0 judged markers; LVS 0 shorts, 0 opens, 784 ports | DRC 0 judged markers; LVS 0 shorts, 0 opens, 784 ports |
+| router violations none | 0 | 0 | 0 |
+| line and branch coverage 90% | 100% and 100% | 100% (435 lines) and 100% (120 branches) of the patched RTL | 100% and 100% of the patched RTL |
+| mutants 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20) | 93.3% and 95.0% | 93.3% and 95.0% |
+| drop into the core top unchanged | | abstracts equal; every arc of the frozen models present and within its budget at SS, TT and FF (worst: `alu_tag[2]` setup at SS, 1.2 ps to spare; frozen 10.7 ps) | outline, pin edges, pin order and pin places equal to the frozen abstract, no pin moved; every arc within the grade's budgets (worst: `oc_data[57]` setup at SS, 1.4 ps to spare) |
+| DRC windows (58 of 289 per seed) | 16 seeds, 205 windows (70.9%) | 16 seeds, the same 205 windows as the frozen block (`runs/drc_eco.rst`), 0 judged markers | the same 16 seeds, 201 windows (69.6%), 197 of them among the frozen block's; 0 judged markers |
 
-Open and not run: the DRC deck runs on the windows that the sign-off command draws, 58 of the die's 289 for each
-seed. On the frozen block 16 seeds covered 205 windows (70.9%) with no judged marker, among them the inner corner,
-the notch pin edges and the payload channels, and 12 of the 16 windows of the predictor channel, whose other four
-never came up in 85 draws (`runs/drc_windows.rst`). The late change's GDS ran the default seed and seeds 1 to
-4, 151 windows (52.2%), with no judged marker (`runs/drc_eco.rst`), not the other eleven seeds.
-The macros are black boxes in the GDS. No ATPG was run. The inverted bank clock-gate mutant survives the sign-off's mutation run, since the sign-off's bench
-may not reach inside the design; our own `make bench` binds a checker into the gate cells that catches it
-(`runs/mutants.rst`). CI (`make ci`, now with the late change's lock, design and bench groups) passed in 22.4 minutes (1,344 s) on
-commit `295ac42` in a fresh clone with an empty HOME, while DRC runs shared the machine, against the 20 minutes
-that it aims at.
+The frozen and late change databases of release 1.1 are bit for bit those of release 1.0: SHA-256 of
+`12_finish.odb` `ea1a1219a927a4ad...` (frozen) and `9ebc7473ef01f49a...` (late change), of `final.v`
+`9d837a632532afe9...` and `47ef27b4eb1e546c...`, and the GDS digests without header dates (`scripts/gds_digest.py`)
+`43923d1d6b090678...` and `b370741c1527a5f1...`. The grade's `12_finish.odb` (`f21229e94f60ae75...`) is that of
+its record run.
+
+### Open and not run
+
+- **DRC windows.** The DRC deck runs on the windows that the sign-off command draws, 58 of the die's 289 for
+  each seed. On the frozen block 16 seeds covered 205 windows (70.9%) with no judged marker, among them the inner
+  corner, the notch pin edges and the payload channels, and 12 of the 16 windows of the predictor channel, whose
+  other four never came up in 85 draws (`runs/drc_windows.rst`). The late change's GDS ran the same 16 seeds and
+  drew the same 205 windows, with no judged marker (`runs/drc_eco.rst`). The speed grade's GDS ran the same 16 seeds, which drew 201 windows, 197 of the frozen block's
+  205, with no judged marker; eight windows that the frozen block ran were not run on it, three in the payload
+  channels and five in the predictor channel, and no further seeds were drawn to reach them
+  (`runs/drc_windows.rst`, section The speed grade).
+- **The speed grade's input budgets.** The grade's views pass the drop-in check with 1.4 ps to spare on input
+  setup at SS (`oc_data[57]`), the least of the three blocks, under the check's rule that the budget's driver
+  counts in full. The layout tool and sign-off take a port budget's reference from different registers near the
+  mean clock arrival, so their port slacks differ by a few picoseconds; the grade's routed repair holds the inputs
+  to their budgets plus 40 ps for both reasons (`runs/grade_closure.rst`, section Room for the parent's driver).
+- The macros are black boxes in the GDS, and figures through them rest on typical-only timing views. No ATPG was
+  run. The notch pins stand 0.096 um inside the notch edges under the abstract's blockage, and whether the top's
+  router reaches them there has not been tried. The drop-in checks compare functional-mode models only.
+- Three mutants survive the sign-off's mutation run in all three blocks (`runs/mutants.rst`). The inverted bank
+  clock-gate mutant shows only inside the design; our own `make bench` binds a checker into the gate cells that
+  catches it, and the sign-off's bench may not reach inside.
+- The late change's throughput over 12 to 24 entries per bank was not run; the grade's was (`make grade-throughput`).
+- CI's time varies with the machine: 282 s on a quiet machine at `ffaddb7`, 393 s at `36f8483` with a short
+  script beside it for a minute (the rest of the difference was not explained), and release 1.0's record of
+  1,344 s came from its older steps with DRC runs beside it.
+- The first clean-checkout release run of 1.1 (commit `243ea89`) passed `liq` and `liq_1ghz` but lost the
+  sign-off process of `liq_eco` to the machine's out-of-memory killer, with DRC runs of other seeds beside it, so
+  `make signoff` failed; the release was run again with no DRC runs beside its sign-off (`runs/release_1_1.rst`).
+
 
 ## Layout of the repository
 
@@ -76,13 +112,14 @@ that it aims at.
 |---|---|
 | `rtl/` | the RTL, one module per file; macros and the clock gate behind wrappers |
 | `macros/` | our simulation models of the two register-file macros and the kit clock gate |
-| `model/`, `tb/`, `tests/` | reference model, self-checking testbench, directed cases and planted faults |
+| `model/`, `tb/`, `tests/` | reference model, self-checking testbench, directed cases and planted faults (the bench, model and cases are locked) |
 | `murphi/` | protocol models of replay, cancel and flush (`make model`) |
-| `constraints/` | the SDC for modes `func` and `shift` |
+| `constraints/` | the SDC for modes `func` and `shift`, with the clock period as a parameter |
 | `flow/`, `mk/` | the layout flow in Tcl, one file per stage (the late change's stages are `eco_*.tcl`), and the make targets |
 | `eco/` | the late change: the patch of the sources, its design description, and the patch module of the layout |
-| `scripts/` | our own checks and views: floorplan, placed design, Vt mix, scan shift, clock report, GDS merge, hand-off views and their check, the late change's netlist splice, pictures |
-| `signoff/` | the specification's limits, the sign-off configurations of both levels and the pending list |
+| `grade/` | the speed grade: its design description and its layout settings, read after the common ones |
+| `scripts/` | our own checks and views: floorplan, placed design, Vt mix, scan shift, clock report, GDS merge and digest, hand-off views and their check, path classes, DRC window map, the late change's netlist splice, pictures |
+| `signoff/` | the specification's limits, the sign-off configurations of the three blocks and the pending list |
 | `doc/` | specification, interface, design review, integration notes, model check |
 | `runs/` | the run table, the recorded sign-off figures and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools (see `tools/README.rst`) |
@@ -93,20 +130,26 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It runs the sign-off groups that need only the sources (lock, design, bench, coverage, mutants) for the frozen
-block, and lock, design and bench for the late change on its patched copy of the sources, then synthesis, the
-layout flow through placement and scan stitching, the placed-design and floorplan checks, equivalence of the placed
-netlist with the RTL, the early sign-off on the placed DEF, and the four-state reset simulation.
+It runs, in four lanes side by side within 15 cores, the sign-off groups that need only the sources (lock, design,
+bench, coverage, mutants) for the frozen block; lock, design and bench for the late change and for the speed grade
+on the patched copy of the sources; and synthesis, the layout flow through placement and scan stitching, the
+placed-design and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off on the
+placed DEF, and the four-state reset simulation. It prints a table of step times and fails on any failed or
+skipped step. From a fresh clone with an empty HOME it passed in 282 s on a quiet machine (commit `ffaddb7`;
+`runs/ci_time.rst`), where the steps of release 1.0 one after the other took 760 s, and in 393 s on commit
+`36f8483`, after the release, with a short script beside it.
 
 `make signoff` rebuilds everything from the sources: the frozen block to GDS, the late change on its routed
-database (`make eco-flow`), the hand-off views of both (`make handoff`, into `build/handoff/liq` and
-`build/handoff/liq_eco`), our own checks of both (placed design, floorplan and Vt mix, scan shift through all eight
-chains, clock report, reset simulation, throughput at 12 to 24 entries, and the drop-in check of the late change's
-views against the frozen block's, `make handoff-check`), and then the sign-off command on `signoff/liq.toml` and
-`signoff/liq_eco.toml`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` runs the
-release bars. Other targets: `make synth`, `make flow` (to GDS), `make eco-src`, `make eco-synth`, `make eco-place`,
-`make bench`, `make scan-shift`, `make clock-report`, `make throughput`, `make model` (needs the Debian package
-rumur), `make lint`.
+database (`make eco-flow`), the speed grade from its synthesis to GDS (`make grade-flow`), the hand-off views of
+all three (`make handoff`, into `build/handoff/liq`, `build/handoff/liq_eco` and `build/handoff/liq_1ghz`), our
+own checks of all three (placed design, floorplan and Vt mix, scan shift through all eight chains, clock report,
+reset simulation, throughput at 12 to 24 entries, and the drop-in checks of the late change's and the grade's
+views against the frozen block's, `make handoff-check` and `make handoff-check-grade`), and then the sign-off
+command on `signoff/liq.toml`, `signoff/liq_eco.toml` and `signoff/liq_1ghz.toml` side by side.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` runs the release bars. Other
+targets: `make synth`, `make flow` (to GDS), `make eco-src`, `make eco-synth`, `make eco-place`, `make grade-synth`,
+`make grade-stage STAGE=...`, `make grade-picture`, `make bench`, `make scan-shift`, `make clock-report`,
+`make throughput`, `make model` (needs the Debian package rumur), `make lint`.
 
 The project needs the `signoff` command, which is the sign-off, and the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator and the ASAP7 platform of
