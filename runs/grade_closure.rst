@@ -120,7 +120,8 @@ released pins.
 
 With the released pins the tree met with +11.6 ps and global routing with +3.2 ps, and the routed repair ended at
 +6.1 ps on the layout tool's extraction, which sign-off read as +7.8 ps at SS (``alu_tag[22]`` into a bank's ready
-register) and hold +18.7 ps at FF. The abstract now equalled the frozen block's, but the timing models of trial 6
+register) and hold +18.7 ps at FF. That sign-off run was stopped after its slack and electrical groups, which both
+passed, when trial 7's layout began to overwrite the database, so trial 6 has no drop or clock figures of its own. The abstract now equalled the frozen block's, but the timing models of trial 6
 broke 11 input budgets at SS in the drop-in check, by up to 10.2 ps.
 
 Room for the parent's driver
