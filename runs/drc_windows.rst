@@ -238,6 +238,12 @@ seed windows    new   cumulative   judged  stock markers time (s)
 75   58         3     196          0       84,874        1,337
 76   58         3     199          0       87,790        1,245
 81   57 + 1     2     201          0       86,888        1,349
+7    58         2     203          0       91,156        1,428
+13   58         1     204          0       90,324        1,425
+38   58         1     205          0       87,468        1,500
+43   58         1     206          0       84,926        1,523
+44   57 + 1     1     207          0       87,021        1,481
+63   58         1     208          0       86,287        1,536
 ==== ========== ===== ============ ======= ============= ========
 
 The time of seed 0 is counted from the start of the record run. The grade's cells lie otherwise than the frozen
@@ -250,11 +256,25 @@ block's, so the same seeds drew other windows: 201 of 289 (69.6%), 197 of them a
     only in the compared runs (8): 2,9 2,10 2,12 2,14 2,16 11,5 15,6 15,7
     only here (4): 8,0 16,12 16,13 16,16
 
-So eight windows that the frozen block ran were not run on the grade: (11, 5) in the channel of payload pipes 0
-and 1, (15, 6) and (15, 7) in the channel of pipes 2 and 3, and (2, 9), (2, 10), (2, 12), (2, 14) and (2, 16) in
-the predictor channel, where the grade ran 7 of 16 windows; the inner corner and the five notch pin windows were
-run. No further seeds were drawn for the grade to reach the eight. Its map (runs on the grade's GDS on the left,
-regions from the grade's DEF on the right)::
+So after the 16 seeds eight windows that the frozen block ran were not run on the grade: (11, 5) in the channel of
+payload pipes 0 and 1, (15, 6) and (15, 7) in the channel of pipes 2 and 3, and (2, 9), (2, 10), (2, 12), (2, 14)
+and (2, 16) in the predictor channel; the inner corner and the five notch pin windows were run. To reach the
+eight, the 69 seeds from 5 to 84 that had not run were started on the grade's GDS, 14 at a time at one job, and
+stopped as soon as their window files were written; these stopped runs judged nothing. Seven of the eight came up:
+(2, 9) in seed 43, (2, 12) in seeds 7, 13, 38, 46, 53, 69, 70 and 79, (2, 14) in 13 and 78, (2, 16) in 44,
+(11, 5) in 15 seeds, (15, 6) in 63 and 82, and (15, 7) in 6, 7, 39, 48, 55 and 56. Window (2, 10) came up in
+none. Seeds 7, 13, 38, 43, 44 and 63, which hold all seven, then ran to the end, six at a time at 2 jobs (the last
+six rows above). Over the 22 seeds the map script printed::
+
+    distinct windows: 208 of 289 (72.0%)
+
+    compared runs: 205 distinct windows, 204 of them also run here
+    only in the compared runs (1): 2,10
+    only here (4): 8,0 16,12 16,13 16,16
+
+So the grade's GDS was judged on every window of the frozen block's 205 but (2, 10), a predictor channel window,
+and on four more, with no judged marker. The map below is of the first 16
+seeds only (runs on the grade's GDS on the left, regions from the grade's DEF on the right)::
 
    16  . 1 . . 1 3 6 2 4 2 9 6 4 6 6 4 6    . R R . . . . . . . . . . . . . .
    15  . . 1 1 2 6 4 6 6 6 6 4 7 5 6 6 7    . R R . . . . . . . . . . . . . .

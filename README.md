@@ -68,7 +68,7 @@ and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bo
 | line and branch coverage 90% | 100% and 100% | 100% (435 lines) and 100% (120 branches) of the patched RTL | 100% and 100% of the patched RTL |
 | mutants 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20) | 93.3% and 95.0% | 93.3% and 95.0% |
 | drop into the core top unchanged | | abstracts equal; every arc of the frozen models present and within its budget at SS, TT and FF (worst: `alu_tag[2]` setup at SS, 1.2 ps to spare; frozen 10.7 ps) | outline, pin edges, pin order and pin places equal to the frozen abstract, no pin moved; every arc within the grade's budgets (worst: `oc_data[57]` setup at SS, 1.4 ps to spare) |
-| DRC windows (58 of 289 per seed) | 16 seeds, 205 windows (70.9%) | 16 seeds, the same 205 windows as the frozen block (`runs/drc_eco.rst`), 0 judged markers | the same 16 seeds, 201 windows (69.6%), 197 of them among the frozen block's; 0 judged markers |
+| DRC windows (58 of 289 per seed) | 16 seeds, 205 windows (70.9%) | 16 seeds, the same 205 windows as the frozen block (`runs/drc_eco.rst`), 0 judged markers | the same 16 seeds and 6 more, 208 windows (72.0%), all of the frozen block's 205 but one; 0 judged markers |
 
 The frozen and late change databases of release 1.1 are bit for bit those of release 1.0: SHA-256 of
 `12_finish.odb` `ea1a1219a927a4ad...` (frozen) and `9ebc7473ef01f49a...` (late change), of `final.v`
@@ -82,9 +82,9 @@ its record run.
   each seed. On the frozen block 16 seeds covered 205 windows (70.9%) with no judged marker, among them the inner
   corner, the notch pin edges and the payload channels, and 12 of the 16 windows of the predictor channel, whose
   other four never came up in 85 draws (`runs/drc_windows.rst`). The late change's GDS ran the same 16 seeds and
-  drew the same 205 windows, with no judged marker (`runs/drc_eco.rst`). The speed grade's GDS ran the same 16 seeds, which drew 201 windows, 197 of the frozen block's
-  205, with no judged marker; eight windows that the frozen block ran were not run on it, three in the payload
-  channels and five in the predictor channel, and no further seeds were drawn to reach them
+  drew the same 205 windows, with no judged marker (`runs/drc_eco.rst`). The speed grade's GDS ran the same 16 seeds, which drew 197 of the frozen block's 205 windows,
+  and six more seeds chosen to reach seven of the other eight: 208 windows in all, with no judged marker. Window
+  (2, 10) in the predictor channel, which the frozen block ran, came up in none of the grade's 85 draws
   (`runs/drc_windows.rst`, section The speed grade).
 - **The speed grade's input budgets.** The grade's views pass the drop-in check with 1.4 ps to spare on input
   setup at SS (`oc_data[57]`), the least of the three blocks, under the check's rule that the budget's driver
