@@ -119,9 +119,15 @@ eco-clock-report: $(ECO_FLOW)/12_finish.odb
 eco-reset-check: $(ECO_SRC)/.patched
 	$(MAKE) reset-check SIM_RTL="$(ECO_RTL)" SIM_DIR=$(ECO_OUT)/bench/sim
 
-ECO_CHECKS := eco-placed-check eco-flow-check eco-scan-shift eco-clock-report eco-reset-check handoff-check
+# Issue rate of the patched workload over the accepted entry counts, in the simulator
+eco-throughput: $(ECO_SRC)/.patched
+	THROUGHPUT_SIM="$(SIM_RUN)" THROUGHPUT_DESIGN=eco/design.json THROUGHPUT_LIMITS=signoff/liq_eco.limits.toml \
+	  OUT=$(ECO_OUT)/throughput scripts/throughput.sh
 
-.PHONY: eco-placed-check eco-flow-check eco-scan-shift eco-clock-report eco-reset-check
+ECO_CHECKS := eco-placed-check eco-flow-check eco-scan-shift eco-clock-report eco-reset-check eco-throughput \
+  handoff-check
+
+.PHONY: eco-placed-check eco-flow-check eco-scan-shift eco-clock-report eco-reset-check eco-throughput
 
 # Changed cells on the late change's routed layout, with the removed ones where the frozen layout had them.
 # runs/eco_changes.png is a copy of it.
