@@ -97,6 +97,50 @@ Every step took longer than in the quiet run of ``ffaddb7`` (the source lanes 38
 which the one-minute script beside it does not explain in full; the cause was not looked into. Both runs are
 within the 20 minutes.
 
+A landing on a full disk
+------------------------
+
+CI of commit ``4f51b6a`` failed after 71 s. Synthesis and the sign-off groups stopped on a full disk:
+
+.. code-block:: text
+
+    OSError: [Errno 28] No space left on device: '.../build/signoff/ci_grade/design/bench'
+    ERROR mutants      0 of 1 items passed, 43 s
+    ERROR bench        0 of 1 items passed, 66 s
+    ci: FAIL after 71 s
+
+The disk that CI's checkout shares with the development build had 171 MB free. The development build held 250
+folders of DRC runs on single seeds and of their window files (``runs/drc_eco.rst``, ``runs/drc_windows.rst``),
+98 GB in all, and two clean-checkout builds of the release another 21 GB. Their findings are recorded in runs/,
+so the folders were removed, which left 107 GB free. Nothing in the project changed for it.
+
+CI then ran again from a fresh clone of ``4f51b6a`` with an empty HOME and build folder, on a quiet machine
+(``env -i PATH=... FLOW_HOME=... PDK_ROOT=... HOME= CI=true bash .ci/run``). It ended ``ci: PASS after 279 s``,
+and its build folder took 2.3 GB:
+
+============== ======== ========
+step           start_s  seconds
+============== ======== ========
+reset-check    0        1
+synth          1        30
+flow           31       50
+placed-check   81       1
+flow-check     82       1
+equiv          83       11
+early          94       167
+sources        0        278
+eco-src        0        1
+eco-groups     1        278
+grade-groups   1        272
+all            0        279
+============== ======== ========
+
+A first try of that run stripped the layout kit's path (``FLOW_HOME``) from the environment with the rest, and
+synthesis stopped at once on it; the machine and CI set it. The lock group reads the specification's limits from
+the folder next to the checkout, which a clone elsewhere does not have, so that run reported the lock group as not
+applicable. The lock group was run on its own in the development checkout for all three configurations, and
+passed.
+
 Not measured
 ------------
 

@@ -53,7 +53,7 @@ and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bo
 | setup at SS | +31.7 ps (func), +4.48 ns (shift) | +24.0 ps (func), +4.48 ns (shift) | +13.4 ps (func, `oc_data[60]` to a pick row), +4.58 ns (shift); TT +117.0, FF +171.6; TNS 0 |
 | hold at FF, both modes | +16.3 ps (SS +45.3, TT +28.8) | +16.4 ps (SS +45.4, TT +28.8) | +18.8 ps (SS +41.7, TT +29.9) |
 | issue rate (3.4 G loads/s; grade 3.998) | 3.4014 (four loads in every cycle) | 3.4014 | 4.0 (four loads in every cycle) |
-| same rate over 12 to 24 entries per bank | 3.4014 at 12, 14, 16 and 24 with spread banks; 3.3778, 3.4001, 3.4007, 3.4009 with random banks (`make throughput`, simulator) | not run | 4.0000 at 12, 14, 16 and 24 with spread banks; 3.9722, 3.9985, 3.9992, 3.9995 with random banks (`make grade-throughput`) |
+| same rate over 12 to 24 entries per bank | 3.4014 at 12, 14, 16 and 24 with spread banks; 3.3778, 3.4001, 3.4007, 3.4009 with random banks (`make throughput`, simulator) | 3.4014 at 12, 14, 16 and 24 with spread banks; 3.3778, 3.4001, 3.4007, 3.4009 with random banks (`make eco-throughput` at `fc45706`, after the release) | 4.0000 at 12, 14, 16 and 24 with spread banks; 3.9722, 3.9985, 3.9992, 3.9995 with random banks (`make grade-throughput`) |
 | about 50,000 cells (grade at most 100,000) | 51,510 synthesized (51,169 without buffers and ties), 59,677 placed with tree and repair | patched RTL 50,897 synthesized (the equivalence reference) | 51,346 synthesized (50,935 without buffers and ties), 59,130 at detailed placement, 59,588 routed |
 | at most 1,000 changed instances | | 893: 874 added (583 patch gates, 12 registers, 279 buffers and mending gates), 19 removed, 0 resized, 0 moved | |
 | outline fixed at RTL freeze (26,060 to 26,080 um2) | 26,069 um2 | 26,069 um2; ports, pins, pin order, outline and placement held (`[frozen]`) | 26,069 um2; pins copied from the frozen block's pin stage |
@@ -97,10 +97,10 @@ its record run.
 - Three mutants survive the sign-off's mutation run in all three blocks (`runs/mutants.rst`). The inverted bank
   clock-gate mutant shows only inside the design; our own `make bench` binds a checker into the gate cells that
   catches it, and the sign-off's bench may not reach inside.
-- The late change's throughput over 12 to 24 entries per bank was not run; the grade's was (`make grade-throughput`).
 - CI's time varies with the machine: 282 s on a quiet machine at `ffaddb7`, 393 s at `36f8483` with a short
-  script beside it for a minute (the rest of the difference was not explained), and release 1.0's record of
-  1,344 s came from its older steps with DRC runs beside it.
+  script beside it for a minute (the rest of the difference was not explained), 279 s at `4f51b6a` on a quiet
+  machine, and release 1.0's record of 1,344 s came from its older steps with DRC runs beside it. CI of `4f51b6a`
+  first failed after 71 s on a disk that the development build's DRC folders had filled (`runs/ci_time.rst`).
 - The first clean-checkout release run of 1.1 (commit `243ea89`) passed `liq` and `liq_1ghz` but lost the
   sign-off process of `liq_eco` to the machine's out-of-memory killer, with DRC runs of other seeds beside it, so
   `make signoff` failed; the release was run again with no DRC runs beside its sign-off (`runs/release_1_1.rst`).
@@ -136,20 +136,21 @@ on the patched copy of the sources; and synthesis, the layout flow through place
 placed-design and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, and the four-state reset simulation. It prints a table of step times and fails on any failed or
 skipped step. From a fresh clone with an empty HOME it passed in 282 s on a quiet machine (commit `ffaddb7`;
-`runs/ci_time.rst`), where the steps of release 1.0 one after the other took 760 s, and in 393 s on commit
-`36f8483`, after the release, with a short script beside it.
+`runs/ci_time.rst`), where the steps of release 1.0 one after the other took 760 s, in 393 s on commit
+`36f8483`, after the release, with a short script beside it, and in 279 s on commit `4f51b6a`. Its build
+folder takes about 2.3 GB.
 
 `make signoff` rebuilds everything from the sources: the frozen block to GDS, the late change on its routed
 database (`make eco-flow`), the speed grade from its synthesis to GDS (`make grade-flow`), the hand-off views of
 all three (`make handoff`, into `build/handoff/liq`, `build/handoff/liq_eco` and `build/handoff/liq_1ghz`), our
 own checks of all three (placed design, floorplan and Vt mix, scan shift through all eight chains, clock report,
-reset simulation, throughput at 12 to 24 entries, and the drop-in checks of the late change's and the grade's
+reset simulation, throughput at 12 to 24 entries (the late change's since `fc45706`), and the drop-in checks of the late change's and the grade's
 views against the frozen block's, `make handoff-check` and `make handoff-check-grade`), and then the sign-off
 command on `signoff/liq.toml`, `signoff/liq_eco.toml` and `signoff/liq_1ghz.toml` side by side.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` runs the release bars. Other
 targets: `make synth`, `make flow` (to GDS), `make eco-src`, `make eco-synth`, `make eco-place`, `make grade-synth`,
 `make grade-stage STAGE=...`, `make grade-picture`, `make bench`, `make scan-shift`, `make clock-report`,
-`make throughput`, `make model` (needs the Debian package rumur), `make lint`.
+`make throughput`, `make eco-throughput`, `make model` (needs the Debian package rumur), `make lint`.
 
 The project needs the `signoff` command, which is the sign-off, and the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator and the ASAP7 platform of
