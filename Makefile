@@ -35,7 +35,7 @@ mutants:
 # command on the three configurations last, side by side, each with its share of the cores. A failing own check
 # is reported and the rest still run. A run that is to renew runs/signoff.csv is started with
 # SIGNOFF_ARGS=--record, and a release with SIGNOFF_ARGS=--release.
-FROZEN_CHECKS := placed-check flow-check scan-shift clock-report reset-check throughput
+FROZEN_CHECKS := placed-check flow-check scan-shift clock-report reset-check throughput pin-access-liq
 SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG)
 SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=

@@ -76,7 +76,7 @@ grade-throughput: $(GRADE_SRC)/.patched
 	  OUT=$(GRADE_OUT)/throughput scripts/throughput.sh
 
 GRADE_CHECKS := grade-placed-check grade-flow-check grade-scan-shift grade-clock-report grade-reset-check grade-throughput \
-  handoff-check-grade
+  handoff-check-grade pin-access-liq_1ghz
 
 .PHONY: grade-synth grade-flow grade-stage grade-picture grade-placed-check grade-flow-check grade-scan-shift grade-clock-report \
   grade-reset-check grade-throughput

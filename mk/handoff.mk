@@ -7,8 +7,8 @@ HANDOFF_GRADE ?= $(GRADE_FLOW)
 
 # Each database's views are made by a make that reads no layout rules, so they take the database as it stands
 # and never start a layout stage.
-HANDOFF_MAKE = $(MAKE) --no-print-directory -f tools/tools.mk -f mk/handoff.mk handoff-views \
-  FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC)
+HANDOFF_MAKE_VIEWS = $(MAKE) --no-print-directory -f tools/tools.mk -f mk/handoff.mk FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC)
+HANDOFF_MAKE = $(HANDOFF_MAKE_VIEWS) handoff-views
 
 # The timing views rest on the sign-off's own extraction of each database, which a sign-off run of that group
 # alone writes for every corner; the layout tool's extraction gives the nets 8% more capacitance.
@@ -32,6 +32,10 @@ handoff-liq_1ghz:
 	  HANDOFF_PERIOD=$(GRADE_PERIOD) HANDOFF_EXTRA_INPUTS=$(GRADE_DESIGN)
 
 handoff: handoff-liq handoff-liq_eco handoff-liq_1ghz
+
+# The frozen block's abstract alone, which needs no extraction
+handoff-abstract-liq:
+	$(HANDOFF_MAKE_VIEWS) HANDOFF_DB_DIR=$(HANDOFF_FROZEN) HANDOFF_DIR=$(HANDOFF_OUT)/liq $(HANDOFF_OUT)/liq/liq.lef
 
 # Views of one database
 # Every corner's timing model and parasitics, and every mode's constraints, come from a session of their own, so
@@ -111,4 +115,20 @@ handoff-check-grade:
 	  --floorplan --pin-reasons $(HANDOFF_PIN_REASONS) \
 	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_GRADE_REPORT)
 
-.PHONY: handoff handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-views handoff-check handoff-check-grade
+# Routes to every signal pin of a block's abstract
+# A top of the abstract's own and a buffer in front of each pin, routed by the layout tool, which must leave no
+# marker. It reads the abstract as it stands and never makes it.
+PIN_ACCESS_BLOCKS := liq liq_eco liq_1ghz
+PIN_ACCESS_TARGETS := $(addprefix pin-access-,$(PIN_ACCESS_BLOCKS))
+
+$(PIN_ACCESS_TARGETS): pin-access-%:
+	@mkdir -p $(HANDOFF_OUT)/$*/pin_access
+	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl PIN_ACCESS_LEF=$(HANDOFF_OUT)/$*/liq.lef \
+	  PIN_ACCESS_OUT=$(HANDOFF_OUT)/$*/pin_access $(PNR_RUN) scripts/pin_access.tcl \
+	  > $(HANDOFF_OUT)/$*/pin_access/pin_access.log 2>&1 \
+	  || { grep -E '^pin access|PIN ACCESS|rror' $(HANDOFF_OUT)/$*/pin_access/pin_access.log | tail -n 12; exit 1; }
+	grep -E '^pin access: [0-9]+ pins|PIN ACCESS' $(HANDOFF_OUT)/$*/pin_access/pin_access.log
+
+.PHONY: handoff handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-abstract-liq handoff-views handoff-check \
+  handoff-check-grade \
+  $(PIN_ACCESS_TARGETS)

@@ -125,7 +125,7 @@ eco-throughput: $(ECO_SRC)/.patched
 	  OUT=$(ECO_OUT)/throughput scripts/throughput.sh
 
 ECO_CHECKS := eco-placed-check eco-flow-check eco-scan-shift eco-clock-report eco-reset-check eco-throughput \
-  handoff-check
+  handoff-check pin-access-liq_eco
 
 .PHONY: eco-placed-check eco-flow-check eco-scan-shift eco-clock-report eco-reset-check eco-throughput
 

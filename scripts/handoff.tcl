@@ -59,39 +59,242 @@ if {$step eq "abstract"} {
     }
   }
 
+  # Notch pin access
+  # The notch pins stand inside the notch edges, so a blockage over the whole L hides them from the top's router.
+  # On each notch pin's layer, a channel from the edge to the pin, one spacing wider than the pin on its three
+  # inner sides, is left open. The router takes a plain blockage for wide metal, which asks three times the
+  # spacing, so the channel's walls, as thick as that spacing, are blockage of the layer's least width. The
+  # database is searched to show that only the pin's own net has metal in the channel, along the pin's track,
+  # and that no wide metal stands in the walls.
+  set corner_x [lindex $xs 1]
+  set corner_y [lindex $ys 1]
+
+  # Outline edge nearest to a point, as its two ends
+  proc nearest_edge {x y} {
+    set best {}
+    set best_distance Inf
+    foreach start $::outline end [concat [lrange $::outline 1 end] [lrange $::outline 0 0]] {
+      lassign $start ax ay
+      lassign $end bx by
+      set nx [expr {min(max($x, min($ax, $bx)), max($ax, $bx))}]
+      set ny [expr {min(max($y, min($ay, $by)), max($ay, $by))}]
+      set distance [expr {hypot($x - $nx, $y - $ny)}]
+      if {$distance < $best_distance} {
+        set best [list $start $end]
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+
+  # A rectangle less the given rectangles, as rectangles
+  proc cut_rectangles {pieces cuts} {
+    foreach cut $cuts {
+      lassign $cut cx0 cy0 cx1 cy1
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if {$px1 <= $cx0 || $cx1 <= $px0 || $py1 <= $cy0 || $cy1 <= $py0} {
+          lappend kept $piece
+          continue
+        }
+        set mx0 [expr {max($px0, $cx0)}]
+        set mx1 [expr {min($px1, $cx1)}]
+        if {$px0 < $cx0} { lappend kept [list $px0 $py0 $cx0 $py1] }
+        if {$cx1 < $px1} { lappend kept [list $cx1 $py0 $px1 $py1] }
+        if {$py0 < $cy0} { lappend kept [list $mx0 $py0 $mx1 $cy0] }
+        if {$cy1 < $py1} { lappend kept [list $mx0 $cy1 $mx1 $py1] }
+      }
+      set pieces $kept
+    }
+    return $pieces
+  }
+
+  # Channels and walls
+  # Each entry of channel_boxes holds the layer, the pin's net, the channel, the walls' outer box and the pin's
+  # track, as boxes in um.
+  set channel_boxes {}
+  set wall_cuts [dict create]
+  set walls [dict create]
+  set least_width [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [[$bterm getNet] getName]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x0 [expr {double([$box xMin]) / $scale}]
+        set y0 [expr {double([$box yMin]) / $scale}]
+        set x1 [expr {double([$box xMax]) / $scale}]
+        set y1 [expr {double([$box yMax]) / $scale}]
+        set edge [nearest_edge [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        if {[list $corner_x $corner_y] ni $edge} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        set layer_name [$layer getName]
+        set spacing [expr {double([$layer getSpacing]) / $scale}]
+        set wide [expr {double([$layer getSpacing [[$block getDieArea] dx] 0]) / $scale}]
+        dict set least_width $layer_name [expr {double([$layer getWidth]) / $scale}]
+        if {[lindex $edge 0 1] == [lindex $edge 1 1]} {
+          set channel [list [expr {$x0 - $spacing}] $corner_y [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+          lassign $channel cx0 cy0 cx1 cy1
+          set outer [list [expr {$cx0 - $wide}] $cy0 [expr {$cx1 + $wide}] [expr {$cy1 + $wide}]]
+          set track [list $x0 $cy0 $x1 $cy1]
+        } else {
+          set channel [list $corner_x [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+          lassign $channel cx0 cy0 cx1 cy1
+          set outer [list $cx0 [expr {$cy0 - $wide}] [expr {$cx1 + $wide}] [expr {$cy1 + $wide}]]
+          set track [list $cx0 $y0 $cx1 $y1]
+        }
+        dict lappend wall_cuts $layer_name $outer
+        foreach piece [cut_rectangles [list $outer] [list $channel]] {
+          dict lappend walls $layer_name $piece
+        }
+        lappend channel_boxes [list $layer_name $name $channel $outer $track]
+      }
+    }
+  }
+  puts "abstract: [llength $channel_boxes] notch pin channels"
+  if {![llength $channel_boxes]} {
+    error "abstract: no pin stands on a notch edge"
+  }
+  set reach [list [tcl::mathfunc::min {*}[lmap channel $channel_boxes { lindex $channel 3 0 }]] \
+    [tcl::mathfunc::min {*}[lmap channel $channel_boxes { lindex $channel 3 1 }]] \
+    [tcl::mathfunc::max {*}[lmap channel $channel_boxes { lindex $channel 3 2 }]] \
+    [tcl::mathfunc::max {*}[lmap channel $channel_boxes { lindex $channel 3 3 }]]]
+
+  # Metal at the channels, from the routed wires, the supply wires and the cells
+  # Shapes that only touch do not overlap, within the database's rounding.
+  proc overlaps {box x0 y0 x1 y1} {
+    lassign $box bx0 by0 bx1 by1
+    expr {$x0 < $bx1 - 1e-6 && $bx0 < $x1 - 1e-6 && $y0 < $by1 - 1e-6 && $by0 < $y1 - 1e-6}
+  }
+  proc inside {box x0 y0 x1 y1} {
+    lassign $box bx0 by0 bx1 by1
+    expr {$x0 >= $bx0 - 1e-6 && $y0 >= $by0 - 1e-6 && $x1 <= $bx1 + 1e-6 && $y1 <= $by1 + 1e-6}
+  }
+  proc channel_metal {net_name layer_name x0 y0 x1 y1} {
+    set x0 [expr {double($x0) / $::scale}]
+    set y0 [expr {double($y0) / $::scale}]
+    set x1 [expr {double($x1) / $::scale}]
+    set y1 [expr {double($y1) / $::scale}]
+    if {![overlaps $::reach $x0 $y0 $x1 $y1]} {
+      return
+    }
+    set where "$net_name on $layer_name at [format {%.3f %.3f %.3f %.3f} $x0 $y0 $x1 $y1]"
+    foreach entry $::channel_boxes {
+      lassign $entry channel_layer pin_net channel outer track
+      if {$channel_layer ne $layer_name || ![overlaps $outer $x0 $y0 $x1 $y1]} {
+        continue
+      }
+      if {$pin_net eq $net_name} {
+        lassign $channel cx0 cy0 cx1 cy1
+        set piece [list [expr {max($x0, $cx0)}] [expr {max($y0, $cy0)}] [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}]]
+        if {[overlaps $channel $x0 $y0 $x1 $y1] && ![inside $track {*}$piece]} {
+          lappend ::channel_faults "$where, off the track of its pin in its channel"
+        }
+      } elseif {[overlaps $channel $x0 $y0 $x1 $y1]} {
+        lappend ::channel_faults "$where, in the channel of $pin_net"
+      } elseif {min($x1 - $x0, $y1 - $y0) > [dict get $::least_width $layer_name] + 1e-6} {
+        lappend ::channel_faults "$where, wide metal in the walls of the channel of $pin_net"
+      }
+    }
+  }
+  proc via_metal {net_name via via_x via_y} {
+    foreach box [$via getBoxes] {
+      channel_metal $net_name [[$box getTechLayer] getName] [expr {[$box xMin] + $via_x}] \
+        [expr {[$box yMin] + $via_y}] [expr {[$box xMax] + $via_x}] [expr {[$box yMax] + $via_y}]
+    }
+  }
+  set channel_faults {}
+  set iterator [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  foreach net [$block getNets] {
+    set net_name [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          via_metal $net_name $via {*}[$shape getViaXY]
+        } else {
+          set box [$shape getBox]
+          channel_metal $net_name [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          via_metal $net_name $via {*}[$box getViaXY]
+        } else {
+          channel_metal $net_name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] {
+      expr {double($value) / $scale}
+    }]
+    foreach entry $channel_boxes {
+      if {[overlaps [lindex $entry 3] {*}$box]} {
+        lappend channel_faults "cell [$inst getName] at the channel of [lindex $entry 1]"
+      }
+    }
+  }
+  if {[llength $channel_faults]} {
+    error "abstract: [llength $channel_faults] shapes at the notch pin channels: [lrange $channel_faults 0 9]"
+  }
+
+  # Walls of a layer's channels, written after the layer's other blockages
+  proc write_walls {target indent layer_name} {
+    if {![dict exists $::walls $layer_name]} {
+      return
+    }
+    puts $target "${indent}LAYER $layer_name DESIGNRULEWIDTH [dict get $::least_width $layer_name] ;"
+    foreach piece [dict get $::walls $layer_name] {
+      set values [lmap value $piece { regsub {\.?0+$} [format %.3f $value] {} }]
+      puts $target "${indent} RECT  [join $values] ;"
+    }
+    dict unset ::walls $layer_name
+  }
+
   set source [open $out/liq_square.lef]
   set lines [split [read $source] \n]
   close $source
   set target [open $out/liq.lef w]
   set in_obstruction 0
+  set layer ""
+  set layer_indent ""
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      write_walls $target $layer_indent $layer
       set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*)LAYER\s+(\S+)} $line -> indent name]} {
+      write_walls $target $layer_indent $layer
+      set layer $name
+      set layer_indent $indent
     } elseif {$in_obstruction && [regexp {^\s*POLYGON} $line]} {
       error "abstract: a polygon blockage, which the notch cut does not handle"
     } elseif {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-      set pieces [list [list $x0 $y0 $x1 $y1]]
-      foreach notch $outside {
-        lassign $notch nx0 ny0 nx1 ny1
-        set kept {}
-        foreach piece $pieces {
-          lassign $piece px0 py0 px1 py1
-          if {$px1 <= $nx0 || $nx1 <= $px0 || $py1 <= $ny0 || $ny1 <= $py0} {
-            lappend kept $piece
-            continue
-          }
-          set mx0 [expr {max($px0, $nx0)}]
-          set mx1 [expr {min($px1, $nx1)}]
-          if {$px0 < $nx0} { lappend kept [list $px0 $py0 $nx0 $py1] }
-          if {$nx1 < $px1} { lappend kept [list $nx1 $py0 $px1 $py1] }
-          if {$py0 < $ny0} { lappend kept [list $mx0 $py0 $mx1 $ny0] }
-          if {$ny1 < $py1} { lappend kept [list $mx0 $ny1 $mx1 $py1] }
-        }
-        set pieces $kept
+      set cuts $outside
+      if {[dict exists $wall_cuts $layer]} {
+        lappend cuts {*}[dict get $wall_cuts $layer]
       }
-      foreach piece $pieces {
+      foreach piece [cut_rectangles [list [list $x0 $y0 $x1 $y1]] $cuts] {
         set values [lmap value $piece { regsub {\.?0+$} [format %.3f $value] {} }]
         puts $target "${indent}RECT  [join $values] ;"
       }
@@ -100,6 +303,9 @@ if {$step eq "abstract"} {
     puts $target $line
   }
   close $target
+  if {[dict size $walls]} {
+    error "abstract: no blockage on [dict keys $walls], where notch pins stand"
+  }
   file delete $out/liq_square.lef
   exit
 }

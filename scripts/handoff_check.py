@@ -204,8 +204,10 @@ def parse_lef(path):
         while tokens[position] not in end_words:
             word = tokens[position]
             if word == "LAYER":
-                layer = tokens[position + 1]
-                position += 2
+                # a layer with its rule, such as the least width that the walls of the notch pin channels take
+                stop = tokens.index(";", position)
+                layer = " ".join(tokens[position + 1:stop])
+                position = stop
             elif word in ("RECT", "POLYGON"):
                 stop = tokens.index(";", position)
                 values = tuple(round(float(value), 4) for value in tokens[position + 1:stop])

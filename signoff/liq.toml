@@ -105,3 +105,17 @@ name = "slow_clock"
 patch = "tests/faults/slow_clock.patch"
 command = "make throughput"
 says = "is below the goal of 3.4"
+
+[[fault]]
+name = "plain_walls"
+build = "python3 tests/faults/damage.py plain_walls build/handoff/liq/liq.lef"
+command = "make pin-access-liq"
+says = "PIN ACCESS FAIL"
+needs = ["build/handoff/liq/liq.lef"]
+
+[[fault]]
+name = "channel_metal"
+build = "make pnr-script PNR_SCRIPT=tests/faults/channel_metal.tcl"
+command = "make handoff-abstract-liq"
+says = "shapes at the notch pin channels"
+needs = ["build/flow/12_finish.odb"]

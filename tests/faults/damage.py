@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Damages a built DEF or netlist in place, as a deliberate test bug for the faults of our own checks."""
+"""Damages a built DEF, netlist or abstract in place, as a deliberate test bug for the faults of our own checks."""
 
 import os
 import re
@@ -37,11 +37,17 @@ def cut_chain(text):
     return re.subn(r"\.(\w+)\(scan_in\[3\]\)", r".\1(1'b0)", text, count=1)
 
 
+def plain_walls(text):
+    """Takes the least-width rule off the walls of the notch pin channels in an abstract."""
+    return re.subn(r"^(\s*LAYER \S+) DESIGNRULEWIDTH \S+ ;$", r"\1 ;", text, flags=re.M)
+
+
 DAMAGES = {
     "rotate_macro": rotate_macro,
     "unclock_flop": unclock_flop,
     "slvt_picker": slvt_picker,
     "cut_chain": cut_chain,
+    "plain_walls": plain_walls,
 }
 
 
