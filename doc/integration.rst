@@ -17,8 +17,20 @@ the integer scheduler and its routing. Its size is still the bounding square,
 because the kit's technology LEF has no overlap layer for an L, so the top must
 let the scheduler overlap that square in the notch. The block routes signals on
 M1 to M7 and carries the core grid on M8 and M9. The notch pins stand 0.096 um
-inside the notch edges, so a wire from the scheduler crosses that strip of the
-block's blockage to reach them.
+inside the notch edges. On each notch pin's layer the abstract leaves a channel
+open from the edge to the pin, 0.024 um wider than the pin on each side and
+0.024 um deeper, so the scheduler's wire runs straight in on the pin's track.
+The channel's walls, 0.072 um thick, are blockage with a design-rule width of
+0.024 um, because the block's metal there is at most that wide, and the router
+would otherwise keep the 0.072 um spacing of wide metal from them. The rest of
+the L is plain blockage.
+
+A top of the abstract's own, with a buffer in front of every signal pin, routes
+all 782 pins with no marker from the router (``make pin-access-liq`` and the
+same for ``liq_eco`` and ``liq_1ghz``). Before the channels were cut, every
+notch pin net shorted to the blockage. The run is recorded with the block's
+runs. It has no neighbour's logic or supply grid, so the top's own routing and
+DRC near the inner corner are still to be run.
 
 .. list-table::
    :header-rows: 1

@@ -739,7 +739,9 @@ Pins
 The east pins stay north of the payload macros, which block M1 to M4 along the
 east edge of the south-east quadrant. The notch is an obstruction on every
 routing layer, and metal that touches it is a short to the router, so the notch
-pins stand 0.096 um (two M5 pitches) inside the edge.
+pins stand 0.096 um (two M5 pitches) inside the edge. The abstract therefore
+opens a channel from the edge to each notch pin, on the pin's layer, and the
+integration notes give its size.
 
 Macros
 ------

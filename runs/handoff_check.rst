@@ -149,9 +149,9 @@ Not covered
 
 The check compares the functional-mode models only, and neither the SDC, the netlist, the SPEF nor the GDS of
 the two blocks. It takes the clock pins at rest, which leaves out the clock slew of the top's tree, and it
-judges the arcs against the budgets, not against the top's actual neighbours. The notch pins stand 0.096 um
-inside the notch edges under the abstract's blockage, and whether the top's router reaches them there has not
-been tried.
+judges the arcs against the budgets, not against the top's actual neighbours. Whether the top's router reaches
+the pins is a run of its own (``pin_access.rst``): it showed that the abstracts of release 1.1 hid the notch
+pins under their blockage, and the abstracts now open a channel to each.
 
 Speed grade
 -----------
@@ -265,5 +265,5 @@ Not run
 ~~~~~~~
 
 The fault ``moved_pin`` of the grade runs in the sign-off's faults group of ``signoff/liq_1ghz.toml``, whose
-result stands in the release record. Whether the top's router reaches the notch pins under the abstract's
-blockage has not been tried, as for the released blocks.
+result stands in the release record. The top's router reaches every pin of the grade's abstract since the
+channels to the notch pins were cut (``pin_access.rst``).

@@ -84,3 +84,34 @@ copies made the stage stop with exit status 1::
     alu_tag[0] renamed no_such_port:     pin template ...: pin no_such_port is not a port of this block
 
 On the undamaged template the grade's pin stage printed ``pin template: 782 pins from build/flow/3_pins.def``.
+
+Pin access and the abstract's channels
+--------------------------------------
+
+Two faults were added to ``signoff/liq.toml`` with the pin access run and the channels to the notch pins
+(``pin_access.rst``), which makes nine. The run ``signoff run signoff/liq.toml --only faults -j 4`` on the
+development build (databases of release 1.1, views with the channels) ended ``PASS faults 9 of 9 items
+passed, 26 s``:
+
+================ ========================= ===================================================================
+Check            Target                    Fault
+================ ========================= ===================================================================
+Pin access       ``pin-access-liq``        The walls of the notch pin channels in the frozen abstract lose their
+                                           design-rule width
+Abstract         ``handoff-abstract-liq``  Another net's wire in the channel of ``alu_tag[0]``, a wide wire in
+                                           its walls, a piece of ``alu_tag[3]`` off its pin's track and a tap
+                                           cell over the walls, in the routed frozen database
+================ ========================= ===================================================================
+
+On the planted copies::
+
+    pin access   pin access: 782 pins, 0 nets without wire, 230 markers
+                 PIN ACCESS FAIL
+    abstract     Error: handoff.tcl, 311 abstract: 4 shapes at the notch pin channels: {_0554_ on M5 at 76.704
+                 80.740 76.728 80.800, in the channel of alu_tag[0]} ... {cell TAP_TAPCELL_ROW_0_2714 at the
+                 channel of alu_tag[0]}
+
+On the clean copies the pin access run printed ``PIN ACCESS PASS`` with 0 markers and the abstract step
+``abstract: 76 notch pin channels``. The first try of the tap cell put it beside the walls, touching them, and
+the abstract step rightly did not name it; the fault now places it across them. The pin access run also failed,
+with 188 markers, on the abstract of release 1.1, which is the fault that it was written for.

@@ -67,4 +67,6 @@ The speed grade ``liq_1ghz``'s trials are described in ``grade_closure.rst``, wi
 out (a dot): the first three trials were judged at global routing on the layout tool's estimate, and their
 settings went in with ``39e6eab``. Its overflow is the global router's before its last reroute.
 Release 1.1, from a clean checkout of ``07949f8``, is described in ``release_1_1.rst``; a first release run of
-``243ea89`` lost the late change's sign-off to the machine's out-of-memory killer and is described there too.
+``243ea89`` lost the late change's sign-off to the machine's out-of-memory killer and is described there too. The
+routing from a top of each abstract's own to every pin, which found the notch pins hidden in release 1.1's
+abstracts, is described in ``pin_access.rst``.

@@ -68,6 +68,7 @@ and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bo
 | line and branch coverage 90% | 100% and 100% | 100% (435 lines) and 100% (120 branches) of the patched RTL | 100% and 100% of the patched RTL |
 | mutants 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20) | 93.3% and 95.0% | 93.3% and 95.0% |
 | drop into the core top unchanged | | abstracts equal; every arc of the frozen models present and within its budget at SS, TT and FF (worst: `alu_tag[2]` setup at SS, 1.2 ps to spare; frozen 10.7 ps) | outline, pin edges, pin order and pin places equal to the frozen abstract, no pin moved; every arc within the grade's budgets (worst: `oc_data[57]` setup at SS, 1.4 ps to spare) |
+| top's router reaches every pin | 782 of 782 pins routed from a top of the abstract's own, 0 markers (after release 1.1, `3641789`; release 1.1's abstract: 188 shorts at the notch pins) | the same, on its own abstract | the same, on its own abstract |
 | DRC windows (58 of 289 per seed) | 16 seeds, 205 windows (70.9%) | 16 seeds, the same 205 windows as the frozen block (`runs/drc_eco.rst`), 0 judged markers | the same 16 seeds and 6 more, 208 windows (72.0%), all of the frozen block's 205 but one; 0 judged markers |
 
 The frozen and late change databases of release 1.1 are bit for bit those of release 1.0: SHA-256 of
@@ -91,9 +92,15 @@ its record run.
   counts in full. The layout tool and sign-off take a port budget's reference from different registers near the
   mean clock arrival, so their port slacks differ by a few picoseconds; the grade's routed repair holds the inputs
   to their budgets plus 40 ps for both reasons (`runs/grade_closure.rst`, section Room for the parent's driver).
+- **Notch pins in release 1.1's abstracts.** The notch pins stand 0.096 um inside the notch edges, and release
+  1.1's abstracts blocked the whole L, so they hid the 76 notch pins from the top's router: routed from a top of
+  the abstract's own, every notch pin net shorted to the blockage (188 markers). The abstracts now open a channel
+  from the edge to each notch pin, walled by blockage of the least design-rule width, and the top's router
+  reaches all 782 pins of each block with no marker (`make pin-access-liq`, `runs/pin_access.rst`, commit
+  `3641789`). Only the abstract changed; the databases and the other views are those of release 1.1. The run
+  has no neighbour's logic or supply grid.
 - The macros are black boxes in the GDS, and figures through them rest on typical-only timing views. No ATPG was
-  run. The notch pins stand 0.096 um inside the notch edges under the abstract's blockage, and whether the top's
-  router reaches them there has not been tried. The drop-in checks compare functional-mode models only.
+  run. The drop-in checks compare functional-mode models only.
 - Three mutants survive the sign-off's mutation run in all three blocks (`runs/mutants.rst`). The inverted bank
   clock-gate mutant shows only inside the design; our own `make bench` binds a checker into the gate cells that
   catches it, and the sign-off's bench may not reach inside.
@@ -144,8 +151,9 @@ folder takes about 2.3 GB.
 database (`make eco-flow`), the speed grade from its synthesis to GDS (`make grade-flow`), the hand-off views of
 all three (`make handoff`, into `build/handoff/liq`, `build/handoff/liq_eco` and `build/handoff/liq_1ghz`), our
 own checks of all three (placed design, floorplan and Vt mix, scan shift through all eight chains, clock report,
-reset simulation, throughput at 12 to 24 entries (the late change's since `fc45706`), and the drop-in checks of the late change's and the grade's
-views against the frozen block's, `make handoff-check` and `make handoff-check-grade`), and then the sign-off
+reset simulation, throughput at 12 to 24 entries (the late change's since `fc45706`), the drop-in checks of the late change's and the grade's
+views against the frozen block's, `make handoff-check` and `make handoff-check-grade`, and the pin access run on
+each abstract, `make pin-access-liq` and the same for the other two), and then the sign-off
 command on `signoff/liq.toml`, `signoff/liq_eco.toml` and `signoff/liq_1ghz.toml` side by side.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` runs the release bars. Other
 targets: `make synth`, `make flow` (to GDS), `make eco-src`, `make eco-synth`, `make eco-place`, `make grade-synth`,
