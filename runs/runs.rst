@@ -48,6 +48,12 @@ release 1.1, late change  07949f8  GDS, full sign-off with --release     +24.0  
                                    (SIGNOFF PASS)
 release 1.1, speed grade  07949f8  GDS, full sign-off with --release     +13.4    0        +18.8  3,107    0; router 0            10,909
                                    (SIGNOFF PASS)
+release 1.2, frozen       5bc4a6a  GDS, full sign-off with --release     +31.7    0        +16.3  3,952    0; router 0            10,793
+                                   (SIGNOFF PASS)
+release 1.2, late change  5bc4a6a  GDS, full sign-off with --release     +24.0    0        +16.4  828      0; router 0            10,890
+                                   (SIGNOFF PASS)
+release 1.2, speed grade  5bc4a6a  GDS, full sign-off with --release     +13.4    0        +18.8  3,107    0; router 0            10,909
+                                   (SIGNOFF PASS)
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
@@ -69,4 +75,5 @@ settings went in with ``39e6eab``. Its overflow is the global router's before it
 Release 1.1, from a clean checkout of ``07949f8``, is described in ``release_1_1.rst``; a first release run of
 ``243ea89`` lost the late change's sign-off to the machine's out-of-memory killer and is described there too. The
 routing from a top of each abstract's own to every pin, which found the notch pins hidden in release 1.1's
-abstracts, is described in ``pin_access.rst``.
+abstracts, is described in ``pin_access.rst``. Release 1.2, from a clean checkout of ``5bc4a6a``, carries the
+abstracts with channels to the notch pins and is described in ``release_1_2.rst``.

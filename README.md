@@ -23,16 +23,20 @@ rebuilt bit for bit).
 
 ## Status
 
-**Release 1.1 is commit `07949f8` (tag `v1.1`).** From a clean checkout of that commit, with an empty build
+**Release 1.2 is commit `5bc4a6a` (tag `v1.2`).** From a clean checkout of that commit, with an empty build
 folder, `make signoff SIGNOFF_ARGS=--release` rebuilt the frozen block from the RTL to GDS, applied the late change
 to its routed database, built the speed grade from its synthesis to GDS, wrote the hand-off views of all three,
-passed all our own checks on all three, and ended in **SIGNOFF PASS for all three configurations**, `liq` (the frozen block), `liq_eco`
-(the late change) and `liq_1ghz` (the speed grade), with an empty pending list (60 minutes; `runs/release_1_1.rst`,
-`runs/release_1_1_signoff.txt`). A release compares its main figures with `runs/signoff.csv`, whose `liq` rows come
-from the full pass of `9ba4d9b`, its `liq_eco` rows from the late change's development build, and its `liq_1ghz`
-rows from the grade's record run at `4a712c3` (`runs/grade_closure.rst`). The speed grade `liq_1ghz` is signed off
-at 1 GHz; its closure took seven layouts, recorded with the worst path of each class in `runs/grade_closure.rst`.
+passed all our own checks on all three, and ended in **SIGNOFF PASS for all three configurations**, `liq` (the
+frozen block), `liq_eco` (the late change) and `liq_1ghz` (the speed grade), with the limits compared and an
+empty pending list (56 minutes; `runs/release_1_2.rst`, `runs/release_1_2_signoff.txt`). A release compares its
+main figures with `runs/signoff.csv`, whose `liq` rows come from the full pass of `9ba4d9b`, its `liq_eco` rows
+from the late change's development build, and its `liq_1ghz` rows from the grade's record run at `4a712c3`
+(`runs/grade_closure.rst`). The speed grade `liq_1ghz` is signed off at 1 GHz; its closure took seven layouts,
+recorded with the worst path of each class in `runs/grade_closure.rst`.
 
+Release 1.2 changes no database. It carries new abstracts, which open a channel from the notch edge to each of the
+76 notch pins, since release 1.1's abstracts hid those pins from the top's router (`runs/pin_access.rst`).
+Release 1.1 was commit `07949f8` (tag `v1.1`, `runs/release_1_1.rst`), the first with the speed grade.
 Release 1.0 was commit `2c3fabf` (tag `v1.0`), which signed off `liq` and `liq_eco` (`runs/release_1_0.rst`).
 
 RTL freeze is at `9ba4d9b` (RTL last changed in `2248881`), with the outline of an L in a 161.46 um square. The
@@ -42,8 +46,9 @@ the frozen database exactly. The testbench, reference model, test cases and the 
 has no RTL patch of its own: it is synthesized from the late change's patched copy at 1.000 ns and laid out with
 the common flow and its own settings (`grade/settings.tcl`).
 
-Every figure below is from the release 1.1 run at `07949f8` unless another source is named; the two released
-blocks' figures equal those of release 1.0, since their databases are the same bit for bit. The figures through the register-file macros rest on their typical-only timing views, and power and IR
+Every figure below is from the release 1.2 run at `5bc4a6a` unless another source is named; they equal those of
+release 1.1 in every sign-off line, and the frozen and late change blocks' those of release 1.0, since the
+databases are the same bit for bit. The figures through the register-file macros rest on their typical-only timing views, and power and IR
 drop count each macro at its Liberty power plus the specification's macro power (1.5 and 2.5 mW at 850 MHz, 1.764
 and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bounds from above.
 
@@ -53,7 +58,7 @@ and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bo
 | setup at SS | +31.7 ps (func), +4.48 ns (shift) | +24.0 ps (func), +4.48 ns (shift) | +13.4 ps (func, `oc_data[60]` to a pick row), +4.58 ns (shift); TT +117.0, FF +171.6; TNS 0 |
 | hold at FF, both modes | +16.3 ps (SS +45.3, TT +28.8) | +16.4 ps (SS +45.4, TT +28.8) | +18.8 ps (SS +41.7, TT +29.9) |
 | issue rate (3.4 G loads/s; grade 3.998) | 3.4014 (four loads in every cycle) | 3.4014 | 4.0 (four loads in every cycle) |
-| same rate over 12 to 24 entries per bank | 3.4014 at 12, 14, 16 and 24 with spread banks; 3.3778, 3.4001, 3.4007, 3.4009 with random banks (`make throughput`, simulator) | 3.4014 at 12, 14, 16 and 24 with spread banks; 3.3778, 3.4001, 3.4007, 3.4009 with random banks (`make eco-throughput` at `fc45706`, after the release) | 4.0000 at 12, 14, 16 and 24 with spread banks; 3.9722, 3.9985, 3.9992, 3.9995 with random banks (`make grade-throughput`) |
+| same rate over 12 to 24 entries per bank | 3.4014 at 12, 14, 16 and 24 with spread banks; 3.3778, 3.4001, 3.4007, 3.4009 with random banks (`make throughput`, simulator) | 3.4014 at 12, 14, 16 and 24 with spread banks; 3.3778, 3.4001, 3.4007, 3.4009 with random banks (`make eco-throughput`) | 4.0000 at 12, 14, 16 and 24 with spread banks; 3.9722, 3.9985, 3.9992, 3.9995 with random banks (`make grade-throughput`) |
 | about 50,000 cells (grade at most 100,000) | 51,510 synthesized (51,169 without buffers and ties), 59,677 placed with tree and repair | patched RTL 50,897 synthesized (the equivalence reference) | 51,346 synthesized (50,935 without buffers and ties), 59,130 at detailed placement, 59,588 routed |
 | at most 1,000 changed instances | | 893: 874 added (583 patch gates, 12 registers, 279 buffers and mending gates), 19 removed, 0 resized, 0 moved | |
 | outline fixed at RTL freeze (26,060 to 26,080 um2) | 26,069 um2 | 26,069 um2; ports, pins, pin order, outline and placement held (`[frozen]`) | 26,069 um2; pins copied from the frozen block's pin stage |
@@ -68,14 +73,14 @@ and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bo
 | line and branch coverage 90% | 100% and 100% | 100% (435 lines) and 100% (120 branches) of the patched RTL | 100% and 100% of the patched RTL |
 | mutants 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20) | 93.3% and 95.0% | 93.3% and 95.0% |
 | drop into the core top unchanged | | abstracts equal; every arc of the frozen models present and within its budget at SS, TT and FF (worst: `alu_tag[2]` setup at SS, 1.2 ps to spare; frozen 10.7 ps) | outline, pin edges, pin order and pin places equal to the frozen abstract, no pin moved; every arc within the grade's budgets (worst: `oc_data[57]` setup at SS, 1.4 ps to spare) |
-| top's router reaches every pin | 782 of 782 pins routed from a top of the abstract's own, 0 markers (after release 1.1, `3641789`; release 1.1's abstract: 188 shorts at the notch pins) | the same, on its own abstract | the same, on its own abstract |
+| top's router reaches every pin | 782 of 782 pins routed from a top of the abstract's own, 0 markers (release 1.1's abstract: 188 shorts at the notch pins) | the same, on its own abstract | the same, on its own abstract |
 | DRC windows (58 of 289 per seed) | 16 seeds, 205 windows (70.9%) | 16 seeds, the same 205 windows as the frozen block (`runs/drc_eco.rst`), 0 judged markers | the same 16 seeds and 6 more, 208 windows (72.0%), all of the frozen block's 205 but one; 0 judged markers |
 
-The frozen and late change databases of release 1.1 are bit for bit those of release 1.0: SHA-256 of
+The frozen and late change databases of release 1.2 are bit for bit those of release 1.0: SHA-256 of
 `12_finish.odb` `ea1a1219a927a4ad...` (frozen) and `9ebc7473ef01f49a...` (late change), of `final.v`
 `9d837a632532afe9...` and `47ef27b4eb1e546c...`, and the GDS digests without header dates (`scripts/gds_digest.py`)
 `43923d1d6b090678...` and `b370741c1527a5f1...`. The grade's `12_finish.odb` (`f21229e94f60ae75...`) is that of
-its record run.
+its record run and of release 1.1. The three abstracts are equal (`f73ca29fca632...`).
 
 ### Open and not run
 
@@ -94,11 +99,11 @@ its record run.
   to their budgets plus 40 ps for both reasons (`runs/grade_closure.rst`, section Room for the parent's driver).
 - **Notch pins in release 1.1's abstracts.** The notch pins stand 0.096 um inside the notch edges, and release
   1.1's abstracts blocked the whole L, so they hid the 76 notch pins from the top's router: routed from a top of
-  the abstract's own, every notch pin net shorted to the blockage (188 markers). The abstracts now open a channel
-  from the edge to each notch pin, walled by blockage of the least design-rule width, and the top's router
-  reaches all 782 pins of each block with no marker (`make pin-access-liq`, `runs/pin_access.rst`, commit
-  `3641789`). Only the abstract changed; the databases and the other views are those of release 1.1. The run
-  has no neighbour's logic or supply grid.
+  the abstract's own, every notch pin net shorted to the blockage (188 markers). Release 1.2's abstracts open a
+  channel from the edge to each notch pin, walled by blockage of the least design-rule width, and the top's
+  router reaches all 782 pins of each block with no marker (`make pin-access-liq`, `runs/pin_access.rst`). The
+  pin access run has no neighbour's logic or supply grid, so the core top's own routing and DRC at the inner
+  corner are still to be seen. A top that took release 1.1's abstracts needs release 1.2's.
 - The macros are black boxes in the GDS, and figures through them rest on typical-only timing views. No ATPG was
   run. The drop-in checks compare functional-mode models only.
 - Three mutants survive the sign-off's mutation run in all three blocks (`runs/mutants.rst`). The inverted bank
@@ -108,6 +113,9 @@ its record run.
   script beside it for a minute (the rest of the difference was not explained), 279 s at `4f51b6a` on a quiet
   machine, and release 1.0's record of 1,344 s came from its older steps with DRC runs beside it. CI of `4f51b6a`
   first failed after 71 s on a disk that the development build's DRC folders had filled (`runs/ci_time.rst`).
+- A first clean-checkout run of release 1.2's commit passed everything but stood in a folder with no limits
+  beside it, so its lock group was not applicable; the release was run again from a clone beside the limits
+  (`runs/release_1_2.rst`).
 - The first clean-checkout release run of 1.1 (commit `243ea89`) passed `liq` and `liq_1ghz` but lost the
   sign-off process of `liq_eco` to the machine's out-of-memory killer, with DRC runs of other seeds beside it, so
   `make signoff` failed; the release was run again with no DRC runs beside its sign-off (`runs/release_1_1.rst`).
