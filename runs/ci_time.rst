@@ -141,6 +141,30 @@ the folder next to the checkout, which a clone elsewhere does not have, so that 
 applicable. The lock group was run on its own in the development checkout for all three configurations, and
 passed.
 
+After release 1.2
+-----------------
+
+CI ran from a fresh clone of ``3b4693e`` (the release 1.2 record), standing beside the specification's limits so
+that the lock group compared them, with an empty HOME and build folder and nothing else running. It ended
+``ci: PASS after 288 s``, the lock group passing for all three blocks:
+
+============== ======== ========
+step           start_s  seconds
+============== ======== ========
+reset-check    1        1
+synth          2        32
+flow           34       58
+placed-check   92       1
+flow-check     93       2
+equiv          95       14
+early          109      158
+sources        1        287
+eco-src        1        1
+eco-groups     2        276
+grade-groups   2        279
+all            0        288
+============== ======== ========
+
 Not measured
 ------------
 
