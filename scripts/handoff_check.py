@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import gzip
+import itertools
 import math
 import re
 import sys
@@ -783,6 +784,50 @@ def check_models(corner, frozen, candidate, budgets, report, name):
     return rows, worst, failures
 
 
+def check_corner_order(models, report, whose):
+    """Each view's clock-to-output and insertion delays rise from the fast corner to the slow one at every point of
+    the slow table. A view written with several corners loaded takes another corner's delays, which this finds."""
+    failures = []
+    counts = {}
+    for label, corners in models.items():
+        compared = 0
+        slow = corners["slow"]["pins"]
+        for port, pin in sorted(slow.items()):
+            for key, tables in sorted(pin["arcs"].items()):
+                if pin["direction"] != "output" and not key[0].endswith("clock_tree_path"):
+                    continue
+                for kind, (table, unit) in sorted(tables.items()):
+                    views = {}
+                    for corner in CORNERS:
+                        arc = corners[corner]["pins"].get(port, {}).get("arcs", {}).get(key)
+                        if arc is None or kind not in arc:
+                            failures.append(f"order: {kind} of {key[0]} at {port} missing from the {whose[label]} "
+                                            f"{corner} view")
+                            break
+                        views[corner] = arc[kind]
+                    else:
+                        names = [variable for variable, _ in table.axes]
+                        for point in itertools.product(*[index for _, index in table.axes]):
+                            at = dict(zip(names, point))
+                            values = [views[corner][0].at(**at) * views[corner][1] for corner in ("fast", "typical", "slow")]
+                            compared += 1
+                            if not values[0] < values[1] < values[2]:
+                                failures.append(f"order: {kind} of {key[0]} at {port} is {values[0]:.1f}, {values[1]:.1f} "
+                                                f"and {values[2]:.1f} ps at fast, typical and slow in the {whose[label]} "
+                                                f"views ({', '.join(f'{name} {value:g}' for name, value in at.items())})")
+        for clock, arrival in sorted(corners["slow"]["arrivals"].items()):
+            values = [corners[corner]["arrivals"].get(clock, math.nan) for corner in ("fast", "typical", "slow")]
+            compared += 1
+            if not values[0] < values[1] < values[2]:
+                failures.append(f"order: mean arrival of {clock} is {values[0]}, {values[1]} and {values[2]} ps at "
+                                f"fast, typical and slow in the {whose[label]} views")
+        if compared == 0:
+            failures.append(f"order: no arc of the {whose[label]} views to compare")
+        counts[label] = compared
+        report.write(f"  {whose[label]:12} {compared} points\n")
+    return counts, failures
+
+
 def clock_periods(sdc_path):
     """Period of each clock in written constraints, ps."""
     pattern = re.compile(r"^create_clock -name (\S+) -period (\S+) ")
@@ -866,6 +911,7 @@ def main():
         report.write("\nArcs at the budget's driver and load, clock pins at rest; values and slacks in ps\n")
         report.write(f"{'corner':8} {'pin':22} {'arc':22} {'clock':8} {'frozen':>9} {'slack':>9} "
                      f"{arguments.candidate.name[:9]:>9} {'slack':>9}  budget\n")
+        views = {label: {} for label in folders}
         for corner in CORNERS:
             if corner not in driver_libs:
                 raise ValueError(f"no --driver-lib for corner {corner}")
@@ -878,6 +924,8 @@ def main():
                                  "arrivals": mean_arrivals(folder / f"liq_{corner}_clocks.txt")}
                 budgets[label] = Budget(clocks, ports, port_clocks(folder / "liq_func.sdc"), driver, driver_limit,
                                         load, arguments.clock_offset)
+            for label in folders:
+                views[label][corner] = models[label]
             rows, worst, corner_failures = check_models(corner, models["frozen"], models["candidate"], budgets, report,
                                                         arguments.name)
             shift = ", ".join(f"{clock} {models['candidate']['arrivals'][clock] - arrival:+.1f}"
@@ -887,6 +935,12 @@ def main():
             for (kind, label), (slack, port) in sorted(worst.items()):
                 print(f"  worst {kind:24} {whose[label]:12} {slack:8.1f} ps at {port}")
             failures += corner_failures
+
+        report.write("\nDelays that rise from the fast corner to the slow one\n")
+        counts, order_failures = check_corner_order(views, report, whose)
+        print("corner order: " + "; ".join(f"{whose[label]} {count} points" for label, count in counts.items())
+              + f", {len(order_failures)} out of order")
+        failures += order_failures
 
         report.write(f"\n{len(failures)} failures\n")
         for line in failures:

@@ -81,3 +81,11 @@ command = "make handoff-check"
 says = "pin alu_tag[0]: moved by"
 needs = ["build/handoff/liq/liq_slow.lib", "build/handoff/liq/liq_typical.lib", "build/handoff/liq/liq_fast.lib",
          "build/handoff/liq_eco/liq_slow.lib", "build/handoff/liq_eco/liq_typical.lib", "build/handoff/liq_eco/liq_fast.lib"]
+
+[[fault]]
+name = "slow_fast_view"
+build = "python3 tests/faults/damage.py slow_delays build/handoff/liq_eco/liq_fast.lib"
+command = "make handoff-check"
+says = "at fast, typical and slow in the late change views"
+needs = ["build/handoff/liq/liq_slow.lib", "build/handoff/liq/liq_typical.lib", "build/handoff/liq/liq_fast.lib",
+         "build/handoff/liq_eco/liq_slow.lib", "build/handoff/liq_eco/liq_typical.lib", "build/handoff/liq_eco/liq_fast.lib"]

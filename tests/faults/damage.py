@@ -42,12 +42,29 @@ def plain_walls(text):
     return re.subn(r"^(\s*LAYER \S+) DESIGNRULEWIDTH \S+ ;$", r"\1 ;", text, flags=re.M)
 
 
+def slow_delays(text, path):
+    """Gives a fast-corner timing model the tables of the slow one beside it, as a model written with both corners
+    loaded would have."""
+    slow_path = re.sub(r"_fast\.lib$", "_slow.lib", path)
+    if slow_path == path:
+        return text, 0
+    with open(slow_path) as handle:
+        slow = handle.read()
+    return re.subn(r"^library \(liq_slow\)", "library (liq_fast)", slow, count=1, flags=re.M)
+
+
+# Damages that also read a file beside the one they change
+BESIDE = {
+    "slow_delays": slow_delays,
+}
+
 DAMAGES = {
     "rotate_macro": rotate_macro,
     "unclock_flop": unclock_flop,
     "slvt_picker": slvt_picker,
     "cut_chain": cut_chain,
     "plain_walls": plain_walls,
+    **BESIDE,
 }
 
 
@@ -57,7 +74,10 @@ def main():
     name, path = sys.argv[1:]
     with open(path) as handle:
         text = handle.read()
-    text, count = DAMAGES[name](text)
+    if name in BESIDE:
+        text, count = BESIDE[name](text, path)
+    else:
+        text, count = DAMAGES[name](text)
     if count == 0:
         sys.exit(f"damage.py: {name} found nothing to change in {path}")
 
