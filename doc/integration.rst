@@ -159,8 +159,9 @@ own, so that no view takes another corner's delays.
      - each clock's mean arrival at the block's registers at that corner, with
        the clock pin at rest. The port budgets count from it.
    * - SPEF (``liq_slow.spef`` and so on)
-     - the layout tool's extraction with the kit's rules. ASAP7 has one set of
-       rules, so the three files carry the same parasitics.
+     - sign-off's own extraction of the routed block, from which the timing
+       models are written. ASAP7 has one set of extraction rules, so the three
+       files carry the same parasitics.
    * - netlist (``liq.v``)
      - the final Verilog netlist with the scan chains
    * - SDC (``liq_func.sdc``, ``liq_shift.sdc``)
@@ -168,14 +169,14 @@ own, so that no view takes another corner's delays.
        loads, and the port budgets tied to the register nearest the mean clock
        arrival at SS
 
-Sign-off extracts its own parasitics with the same rules in another extractor.
-On the frozen block our extraction gives the nets 8.1% more capacitance than
-sign-off's (155.1 pF against 143.5 pF). Timing models written from sign-off's
-parasitics instead moved the budget slack of single arcs by up to 20 ps at SS
-and 10 ps at FF, and left the hold side (hold checks and the early clock to
-output) at most 15 ps lower at SS and 7.3 ps lower at FF (run record "Hand-off
-views and their drop-in check", section Parasitics, views of commit
-``9143fd4``). The top should keep that much hold margin at the block's ports.
+The layout tool's extraction with the same rules gives the nets of the frozen
+block 8.1% more capacitance than sign-off's (155.1 pF against 143.5 pF). Timing
+models written from it differed from those written from sign-off's parasitics
+by up to 20 ps of budget slack on single arcs at SS and 10 ps at FF, and on the
+hold side (hold checks and the early clock to output) by up to 15 ps at SS and
+7.3 ps at FF (run record "Hand-off views and their drop-in check", section
+Parasitics, views of commit ``9143fd4``). The top should keep that much hold
+margin at the block's ports for the difference between extractors.
 
 ``make handoff-check`` holds the late change's views to the frozen block's. It
 fails on any difference between the two abstracts, on an arc of a frozen timing
@@ -187,8 +188,10 @@ period less the setup uncertainty, an output's clock to output and output delay
 likewise, and the hold side must clear the hold uncertainty with the budgets'
 minimum delays of 0. Where an arc's register is on the other clock than the
 port's budget (``rst_n`` into the register block), the 50 ps clock offset is
-added. The check writes every arc's value and slack in both models to
-``build/handoff/liq_eco/handoff_check.txt``.
+added. The check also fails where a clock to output, an output transition or a
+clock pin's insertion delay does not rise from FF to TT to SS, which a model
+written with another corner's delays would show. It writes every arc's value
+and slack in both models to ``build/handoff/liq_eco/handoff_check.txt``.
 
 The scan chains (8, with chain 7 on ``axi_clk`` only) end at ``scan_in`` and
 ``scan_out`` on the south edge, and ``scan_en`` also enables the block's clock

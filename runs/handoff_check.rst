@@ -128,7 +128,7 @@ not exercised.
 Parasitics
 ----------
 
-The views rest on the layout tool's extraction. Sign-off extracts its own with the same rules in another
+The views above rest on the layout tool's extraction. Sign-off extracts its own with the same rules in another
 extractor, and on the frozen block ours gives 8.1% more net capacitance (155.1 pF against 143.5 pF). We wrote the
 three models again from sign-off's SPEF of the full pass and ran the check against them. It passed, and the
 budget slack of single arcs moved as follows (sign-off's parasitics less ours, in ps):
@@ -142,7 +142,37 @@ output, late           -1.6 to +15.5    -2.5 to +10.3    -2.8 to +7.3
 output, early          -15.0 to +1.0    -10.0 to +1.9    -7.3 to +2.4
 ====================== ================ ================ ================
 
-Our views are thus a little pessimistic on the setup side and up to 7.3 ps optimistic on the hold side at FF.
+The layout tool's views were thus a little pessimistic on the setup side and up to 7.3 ps optimistic on the
+hold side at FF. Since release 1.0 the views rest on sign-off's own extraction instead: ``make handoff`` runs the
+sign-off's parasitics group of each block alone and copies its SPEF of each corner into the views, and the models
+are written from it, so that they carry the timing that was signed off.
+
+Corner order
+------------
+
+A view written with several corners loaded takes another corner's delays, and a fast model that carries the
+slow clock to output hides hold misses at the top. Our views come from one session per corner, and since commit
+``31e946b`` the check also holds that every output's clock to output and transition, and every clock pin's
+insertion delay, rises from FF to TT to SS at each point of the slow table, and that the mean clock arrivals do
+too. On the views of the development build, which are those of release 1.2 (same databases and sessions), the
+three blocks passed with no point out of order::
+
+    make handoff-check         corner order: frozen 45885 points; late change 45554 points, 0 out of order
+    make handoff-check-grade   corner order: frozen 45885 points; speed grade 47864 points, 0 out of order
+
+The fault ``slow_fast_view`` of ``signoff/liq_eco.toml`` gives the late change's fast model the slow model's
+tables (``tests/faults/damage.py slow_delays``). ``signoff run signoff/liq_eco.toml --only faults -j 4`` then
+passed 2 of 2 items, the new one with::
+
+    pass slow_fast_view: the command exited with 2 and printed 'at fast, typical and slow in the late change views'
+
+Run by hand on a copy of the same damage, the check failed on 45,552 of the late change's 45,554 points, for
+example::
+
+    FAIL order: cell_rise of max_clock_tree_path at axi_clk is 199.4, 154.3 and 199.4 ps at fast, typical and
+         slow in the late change views (input_net_transition 20)
+
+The two points left in order are the mean clock arrivals, which the damage leaves in their own file.
 
 Not covered
 -----------

@@ -115,3 +115,15 @@ On the clean copies the pin access run printed ``PIN ACCESS PASS`` with 0 marker
 ``abstract: 76 notch pin channels``. The first try of the tap cell put it beside the walls, touching them, and
 the abstract step rightly did not name it; the fault now places it across them. The pin access run also failed,
 with 188 markers, on the abstract of release 1.1, which is the fault that it was written for.
+
+Corner order of the timing models
+---------------------------------
+
+The drop-in check holds the delays of each block's three timing models in corner order since commit
+``31e946b`` (``handoff_check.rst``, section Corner order). Its fault ``slow_fast_view`` stands in
+``signoff/liq_eco.toml`` beside ``moved_pin`` and gives the late change's fast model the slow model's tables.
+``signoff run signoff/liq_eco.toml --only faults -j 4`` on the development build (views of release 1.2) ended
+``PASS faults 2 of 2 items passed, 9 s``::
+
+    pass moved_pin: the command exited with 2 and printed 'pin alu_tag[0]: moved by'
+    pass slow_fast_view: the command exited with 2 and printed 'at fast, typical and slow in the late change views'

@@ -36,6 +36,11 @@ recorded with the worst path of each class in `runs/grade_closure.rst`.
 
 Release 1.2 changes no database. It carries new abstracts, which open a channel from the notch edge to each of the
 76 notch pins, since release 1.1's abstracts hid those pins from the top's router (`runs/pin_access.rst`).
+Since commit `31e946b` the drop-in checks also hold each block's three timing models in corner order: every
+clock to output, output transition, clock insertion delay and mean clock arrival rises from FF to TT to SS, as a
+model written with another corner's delays would not. The views of release 1.2 pass it with no point out of
+order (`runs/handoff_check.rst`, section Corner order); a release run has not yet included it.
+
 Release 1.1 was commit `07949f8` (tag `v1.1`, `runs/release_1_1.rst`), the first with the speed grade.
 Release 1.0 was commit `2c3fabf` (tag `v1.0`), which signed off `liq` and `liq_eco` (`runs/release_1_0.rst`).
 
