@@ -165,6 +165,30 @@ grade-groups   2        279
 all            0        288
 ============== ======== ========
 
+With the corner order check
+---------------------------
+
+CI ran from a fresh clone of ``fed396c`` (the drop-in check's corner order and its record), beside the
+specification's limits, with an empty HOME and build folder and nothing else running. It ended ``ci: PASS after
+255 s``, the lock group passing for all three blocks:
+
+============== ======== ========
+step           start_s  seconds
+============== ======== ========
+reset-check    0        1
+synth          1        31
+flow           32       43
+placed-check   75       1
+flow-check     76       1
+equiv          77       12
+early          89       161
+sources        0        253
+eco-src        0        1
+eco-groups     1        254
+grade-groups   1        253
+all            0        255
+============== ======== ========
+
 Not measured
 ------------
 

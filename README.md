@@ -116,9 +116,9 @@ its record run and of release 1.1. The three abstracts are equal (`f73ca29fca632
   catches it, and the sign-off's bench may not reach inside.
 - CI's time varies with the machine: 282 s on a quiet machine at `ffaddb7`, 393 s at `36f8483` with a short
   script beside it for a minute (the rest of the difference was not explained), 279 s at `4f51b6a` on a quiet
-  machine, 288 s at `3b4693e`, and release 1.0's record of 1,344 s came from its older steps with DRC runs beside
-  it. CI of `4f51b6a`
-  first failed after 71 s on a disk that the development build's DRC folders had filled (`runs/ci_time.rst`).
+  machine, 288 s at `3b4693e`, 255 s at `fed396c`, and release 1.0's record of 1,344 s came from its older
+  steps with DRC runs beside it. CI of `4f51b6a` first failed after 71 s on a disk that the development build's
+  DRC folders had filled (`runs/ci_time.rst`).
 - A first clean-checkout run of release 1.2's commit passed everything but stood in a folder with no limits
   beside it, so its lock group was not applicable; the release was run again from a clone beside the limits
   (`runs/release_1_2.rst`).
@@ -158,8 +158,8 @@ placed-design and floorplan checks, equivalence of the placed netlist with the R
 placed DEF, and the four-state reset simulation. It prints a table of step times and fails on any failed or
 skipped step. From a fresh clone with an empty HOME it passed in 282 s on a quiet machine (commit `ffaddb7`;
 `runs/ci_time.rst`), where the steps of release 1.0 one after the other took 760 s, in 393 s on commit
-`36f8483`, after the release, with a short script beside it, in 279 s on commit `4f51b6a`, and in 288 s on
-commit `3b4693e`, after release 1.2. Its build folder takes about 2.3 GB.
+`36f8483`, after the release, with a short script beside it, in 279 s on commit `4f51b6a`, in 288 s on
+commit `3b4693e`, after release 1.2, and in 255 s on commit `fed396c`. Its build folder takes about 2.3 GB.
 
 `make signoff` rebuilds everything from the sources: the frozen block to GDS, the late change on its routed
 database (`make eco-flow`), the speed grade from its synthesis to GDS (`make grade-flow`), the hand-off views of
