@@ -54,6 +54,12 @@ release 1.2, late change  5bc4a6a  GDS, full sign-off with --release     +24.0  
                                    (SIGNOFF PASS)
 release 1.2, speed grade  5bc4a6a  GDS, full sign-off with --release     +13.4    0        +18.8  3,107    0; router 0            10,909
                                    (SIGNOFF PASS)
+release 1.3, frozen       fed396c  GDS, full sign-off with --release     +31.7    0        +16.3  3,952    0; router 0            10,793
+                                   (SIGNOFF PASS)
+release 1.3, late change  fed396c  GDS, full sign-off with --release     +24.0    0        +16.4  828      0; router 0            10,890
+                                   (SIGNOFF PASS)
+release 1.3, speed grade  fed396c  GDS, full sign-off with --release     +13.4    0        +18.8  3,107    0; router 0            10,909
+                                   (SIGNOFF PASS)
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
@@ -76,4 +82,6 @@ Release 1.1, from a clean checkout of ``07949f8``, is described in ``release_1_1
 ``243ea89`` lost the late change's sign-off to the machine's out-of-memory killer and is described there too. The
 routing from a top of each abstract's own to every pin, which found the notch pins hidden in release 1.1's
 abstracts, is described in ``pin_access.rst``. Release 1.2, from a clean checkout of ``5bc4a6a``, carries the
-abstracts with channels to the notch pins and is described in ``release_1_2.rst``.
+abstracts with channels to the notch pins and is described in ``release_1_2.rst``. Release 1.3, from a clean checkout of
+``fed396c``, adds the corner order of the timing models to the drop-in checks and is described in
+``release_1_3.rst``.

@@ -23,24 +23,23 @@ rebuilt bit for bit).
 
 ## Status
 
-**Release 1.2 is commit `5bc4a6a` (tag `v1.2`).** From a clean checkout of that commit, with an empty build
+**Release 1.3 is commit `fed396c` (tag `v1.3`).** From a clean checkout of that commit, with an empty build
 folder, `make signoff SIGNOFF_ARGS=--release` rebuilt the frozen block from the RTL to GDS, applied the late change
 to its routed database, built the speed grade from its synthesis to GDS, wrote the hand-off views of all three,
 passed all our own checks on all three, and ended in **SIGNOFF PASS for all three configurations**, `liq` (the
 frozen block), `liq_eco` (the late change) and `liq_1ghz` (the speed grade), with the limits compared and an
-empty pending list (56 minutes; `runs/release_1_2.rst`, `runs/release_1_2_signoff.txt`). A release compares its
+empty pending list (44 minutes; `runs/release_1_3.rst`, `runs/release_1_3_signoff.txt`). A release compares its
 main figures with `runs/signoff.csv`, whose `liq` rows come from the full pass of `9ba4d9b`, its `liq_eco` rows
 from the late change's development build, and its `liq_1ghz` rows from the grade's record run at `4a712c3`
 (`runs/grade_closure.rst`). The speed grade `liq_1ghz` is signed off at 1 GHz; its closure took seven layouts,
 recorded with the worst path of each class in `runs/grade_closure.rst`.
 
-Release 1.2 changes no database. It carries new abstracts, which open a channel from the notch edge to each of the
-76 notch pins, since release 1.1's abstracts hid those pins from the top's router (`runs/pin_access.rst`).
-Since commit `31e946b` the drop-in checks also hold each block's three timing models in corner order: every
-clock to output, output transition, clock insertion delay and mean clock arrival rises from FF to TT to SS, as a
-model written with another corner's delays would not. The views of release 1.2 pass it with no point out of
-order (`runs/handoff_check.rst`, section Corner order); a release run has not yet included it.
-
+Release 1.3 changes no database and no view. Its drop-in checks also hold each block's three timing models in
+corner order: every clock to output, output transition, clock insertion delay and mean clock arrival rises from
+FF to TT to SS, as a model written with another corner's delays would not, and no point of the three blocks'
+models is out of order (`runs/handoff_check.rst`, section Corner order). Release 1.2 was commit `5bc4a6a` (tag
+`v1.2`, `runs/release_1_2.rst`), whose abstracts open a channel from the notch edge to each of the 76 notch
+pins, since release 1.1's abstracts hid those pins from the top's router (`runs/pin_access.rst`).
 Release 1.1 was commit `07949f8` (tag `v1.1`, `runs/release_1_1.rst`), the first with the speed grade.
 Release 1.0 was commit `2c3fabf` (tag `v1.0`), which signed off `liq` and `liq_eco` (`runs/release_1_0.rst`).
 
@@ -51,8 +50,8 @@ the frozen database exactly. The testbench, reference model, test cases and the 
 has no RTL patch of its own: it is synthesized from the late change's patched copy at 1.000 ns and laid out with
 the common flow and its own settings (`grade/settings.tcl`).
 
-Every figure below is from the release 1.2 run at `5bc4a6a` unless another source is named; they equal those of
-release 1.1 in every sign-off line, and the frozen and late change blocks' those of release 1.0, since the
+Every figure below is from the release 1.3 run at `fed396c` unless another source is named; they equal those of
+releases 1.1 and 1.2 in every sign-off line, and the frozen and late change blocks' those of release 1.0, since the
 databases are the same bit for bit. The figures through the register-file macros rest on their typical-only timing views, and power and IR
 drop count each macro at its Liberty power plus the specification's macro power (1.5 and 2.5 mW at 850 MHz, 1.764
 and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bounds from above.
@@ -77,11 +76,11 @@ and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bo
 | router violations none | 0 | 0 | 0 |
 | line and branch coverage 90% | 100% and 100% | 100% (435 lines) and 100% (120 branches) of the patched RTL | 100% and 100% of the patched RTL |
 | mutants 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20) | 93.3% and 95.0% | 93.3% and 95.0% |
-| drop into the core top unchanged | | abstracts equal; every arc of the frozen models present and within its budget at SS, TT and FF (worst: `alu_tag[2]` setup at SS, 1.2 ps to spare; frozen 10.7 ps) | outline, pin edges, pin order and pin places equal to the frozen abstract, no pin moved; every arc within the grade's budgets (worst: `oc_data[57]` setup at SS, 1.4 ps to spare) |
+| drop into the core top unchanged | | abstracts equal; every arc of the frozen models present and within its budget at SS, TT and FF (worst: `alu_tag[2]` setup at SS, 1.2 ps to spare; frozen 10.7 ps); models in corner order | outline, pin edges, pin order and pin places equal to the frozen abstract, no pin moved; every arc within the grade's budgets (worst: `oc_data[57]` setup at SS, 1.4 ps to spare); models in corner order |
 | top's router reaches every pin | 782 of 782 pins routed from a top of the abstract's own, 0 markers (release 1.1's abstract: 188 shorts at the notch pins) | the same, on its own abstract | the same, on its own abstract |
 | DRC windows (58 of 289 per seed) | 16 seeds, 205 windows (70.9%) | 16 seeds, the same 205 windows as the frozen block (`runs/drc_eco.rst`), 0 judged markers | the same 16 seeds and 6 more, 208 windows (72.0%), all of the frozen block's 205 but one; 0 judged markers |
 
-The frozen and late change databases of release 1.2 are bit for bit those of release 1.0: SHA-256 of
+The frozen and late change databases of release 1.3 are bit for bit those of release 1.0: SHA-256 of
 `12_finish.odb` `ea1a1219a927a4ad...` (frozen) and `9ebc7473ef01f49a...` (late change), of `final.v`
 `9d837a632532afe9...` and `47ef27b4eb1e546c...`, and the GDS digests without header dates (`scripts/gds_digest.py`)
 `43923d1d6b090678...` and `b370741c1527a5f1...`. The grade's `12_finish.odb` (`f21229e94f60ae75...`) is that of
