@@ -88,7 +88,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
+# Input allowance
+# A flow stage may set LIQ_INPUT_ALLOWANCE (ps) to add room to the late budget of every input, resets and scan
+# included. It is 0 unless set, as in synthesis, sign-off and the views. The speed grade's routed repair sets it to
+# the grade's route_input_allowance, so that the repaired inputs keep room for the parent's driver.
 proc port_budget {direction reference late ports} {
+    if {$direction eq "input" && [info exists ::LIQ_INPUT_ALLOWANCE]} {
+        set late [expr {$late + $::LIQ_INPUT_ALLOWANCE}]
+    }
     set_${direction}_delay {*}$reference -max $late $ports
     set_${direction}_delay {*}$reference -min 0 $ports
 }

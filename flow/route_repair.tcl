@@ -5,15 +5,14 @@ set ::clock_tree_built 1
 # Room for the parent's driver
 # The drop-in check of the hand-off views (integration notes, section Speed grade) counts the budget's driver
 # into every input arc in full, where the constraints' driving cell adds only what the pin's load costs. A block
-# may have its routed repair hold every input to its budget plus route_input_allowance ps, so that the repaired
-# inputs keep that room. The constraints themselves and the later stages are unchanged.
-rename set_input_delay flow_set_input_delay
-proc set_input_delay {args} {
-  set at [lsearch -exact $args -max]
-  if {[info exists ::route_input_allowance] && $at >= 0} {
-    lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] + $::route_input_allowance}]
-  }
-  uplevel 1 [list flow_set_input_delay {*}$args]
+# may set route_input_allowance, and this repair then holds every input to its budget plus that many ps through
+# the constraints' LIQ_INPUT_ALLOWANCE. Later stages, sign-off and the views keep the plain budgets. setup.tcl
+# reads the constraints straight after the settings, so the block's own settings are read once here first.
+if {[info exists ::env(FLOW_EXTRA_SETTINGS)] && $::env(FLOW_EXTRA_SETTINGS) ne ""} {
+  source $::env(FLOW_EXTRA_SETTINGS)
+}
+if {[info exists ::route_input_allowance]} {
+  set ::LIQ_INPUT_ALLOWANCE $::route_input_allowance
 }
 
 source [file join [file dirname [info script]] setup.tcl]

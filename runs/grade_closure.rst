@@ -146,6 +146,38 @@ repair started from -62.9 ps on that stricter reading and ended at -29.3 ps, wit
 crowded, so each round changed few cells; SLVT went from 13.21% to 13.33% of the cells. The views of trial 7
 passed the drop-in check with 1.4 ps to spare at ``oc_data[57]`` (SS).
 
+The allowance in the constraints
+--------------------------------
+
+Trial 7's routed repair took the allowance by renaming the constraint command ``set_input_delay`` for its stage,
+so a reader of the constraints could not see it. The constraints now carry it as ``LIQ_INPUT_ALLOWANCE``, in ps
+and 0 unless a stage sets it, which ``port_budget`` adds to the late budget of every input. These are the same 16
+late budgets that the renamed command widened: dispatch, stores and flush, outcome, ALU tags, the AXI inputs,
+both resets, ``scan_en`` and the eight scan inputs. The routed repair reads the block's settings before
+``setup.tcl`` reads the constraints and sets the variable from ``route_input_allowance``. Synthesis, the other
+stages, the views and sign-off leave it unset.
+
+Before the rebuild, both versions of the constraints were read in a bare Tcl shell, after the routed repair's own
+lines, with each constraint command printed. The two printed the same commands in all 24 cases (three modes, both
+periods, before and after the tree, with and without the grade's settings). A copy that also raised the early
+budgets differed in the 12 cases with the grade's settings, as did a routed repair that left the variable unset.
+
+The rebuild started from a clone of ``e57e941`` with the change to ``constraints/liq.sdc`` and
+``flow/route_repair.tcl`` not yet committed, with an empty build folder, and ran ``make synth flow eco-synth
+eco-flow grade-flow`` at the makefiles' thread counts. It took 18.5 minutes, from 00:46 to 01:05 UTC on
+22 December 2026. The grade's repair log printed ``route repair: inputs held to their budgets plus 40 ps`` and
+started from ``Routed: setup slack -62.942``, as in trial 7. Every digest equals release 1.3's (first 16 digits):
+
+=========================== ================ ================ ================ ================
+file                        frozen           late change      speed grade      release 1.3
+=========================== ================ ================ ================ ================
+``12_finish.odb``           ea1a1219a927a4ad 9ebc7473ef01f49a f21229e94f60ae75 same, all three
+``final.v``                 9d837a632532afe9 47ef27b4eb1e546c 2a87d4dfc20868bf same, all three
+GDS without header dates    43923d1d6b090678 b370741c1527a5f1 22161227d269439b same, all three
+=========================== ================ ================ ================ ================
+
+The hand-off views, our own checks and the sign-off command were not run on this build, and CI was not run.
+
 Worst path of each class
 ------------------------
 
