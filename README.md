@@ -21,38 +21,8 @@ the cells that the late change added, and `runs/grade_layout_units.png` and `run
 speed grade's routed layout (`make grade-picture`, development build of `4a712c3`, the database that the release
 rebuilt bit for bit).
 
-## Status
-
-**Release 1.3 is commit `fed396c` (tag `v1.3`).** From a clean checkout of that commit, with an empty build
-folder, `make signoff SIGNOFF_ARGS=--release` rebuilt the frozen block from the RTL to GDS, applied the late change
-to its routed database, built the speed grade from its synthesis to GDS, wrote the hand-off views of all three,
-passed all our own checks on all three, and ended in **SIGNOFF PASS for all three configurations**, `liq` (the
-frozen block), `liq_eco` (the late change) and `liq_1ghz` (the speed grade), with the limits compared and an
-empty pending list (44 minutes; `runs/release_1_3.rst`, `runs/release_1_3_signoff.txt`). A release compares its
-main figures with `runs/signoff.csv`, whose `liq` rows come from the full pass of `9ba4d9b`, its `liq_eco` rows
-from the late change's development build, and its `liq_1ghz` rows from the grade's record run at `4a712c3`
-(`runs/grade_closure.rst`). The speed grade `liq_1ghz` is signed off at 1 GHz; its closure took seven layouts,
-recorded with the worst path of each class in `runs/grade_closure.rst`.
-
-Release 1.3 changes no database and no view. Its drop-in checks also hold each block's three timing models in
-corner order: every clock to output, output transition, clock insertion delay and mean clock arrival rises from
-FF to TT to SS, as a model written with another corner's delays would not, and no point of the three blocks'
-models is out of order (`runs/handoff_check.rst`, section Corner order). Release 1.2 was commit `5bc4a6a` (tag
-`v1.2`, `runs/release_1_2.rst`), whose abstracts open a channel from the notch edge to each of the 76 notch
-pins, since release 1.1's abstracts hid those pins from the top's router (`runs/pin_access.rst`).
-Release 1.1 was commit `07949f8` (tag `v1.1`, `runs/release_1_1.rst`), the first with the speed grade.
-Release 1.0 was commit `2c3fabf` (tag `v1.0`), which signed off `liq` and `liq_eco` (`runs/release_1_0.rst`).
-
-RTL freeze is at `9ba4d9b` (RTL last changed in `2248881`), with the outline of an L in a 161.46 um square. The
-late change's RTL, reference model and testbench changes are one patch, `eco/way_replay.patch`, which make applies
-to a copy of the sources; the frozen RTL, model, testbench and layout scripts are unchanged, so `make` rebuilds
-the frozen database exactly. The testbench, reference model, test cases and the patch are locked. The speed grade
-has no RTL patch of its own: it is synthesized from the late change's patched copy at 1.000 ns and laid out with
-the common flow and its own settings (`grade/settings.tcl`).
-
-Every figure below is from the release 1.3 run at `fed396c` unless another source is named; they equal those of
-releases 1.1 and 1.2 in every sign-off line, and the frozen and late change blocks' those of release 1.0, since the
-databases are the same bit for bit. The figures through the register-file macros rest on their typical-only timing views, and power and IR
+Every figure in the table is from the release 1.3 run at `fed396c` (`runs/release_1_3.rst`) unless another source
+is named. The figures through the register-file macros rest on their typical-only timing views, and power and IR
 drop count each macro at its Liberty power plus the specification's macro power (1.5 and 2.5 mW at 850 MHz, 1.764
 and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bounds from above.
 
@@ -80,11 +50,34 @@ and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bo
 | top's router reaches every pin | 782 of 782 pins routed from a top of the abstract's own, 0 markers (release 1.1's abstract: 188 shorts at the notch pins) | the same, on its own abstract | the same, on its own abstract |
 | DRC windows (58 of 289 per seed) | 16 seeds, 205 windows (70.9%) | 16 seeds, the same 205 windows as the frozen block (`runs/drc_eco.rst`), 0 judged markers | the same 16 seeds and 6 more, 208 windows (72.0%), all of the frozen block's 205 but one; 0 judged markers |
 
-The frozen and late change databases of release 1.3 are bit for bit those of release 1.0: SHA-256 of
-`12_finish.odb` `ea1a1219a927a4ad...` (frozen) and `9ebc7473ef01f49a...` (late change), of `final.v`
-`9d837a632532afe9...` and `47ef27b4eb1e546c...`, and the GDS digests without header dates (`scripts/gds_digest.py`)
-`43923d1d6b090678...` and `b370741c1527a5f1...`. The grade's `12_finish.odb` (`f21229e94f60ae75...`) is that of
-its record run and of release 1.1. The three abstracts are equal (`f73ca29fca632...`).
+## Status
+
+**Release 1.3 is commit `fed396c` (tag `v1.3`).** From a clean checkout of that commit, with an empty build
+folder, `make signoff SIGNOFF_ARGS=--release` built all three configurations to GDS with their hand-off views,
+passed all our own checks on all three, and ended in **SIGNOFF PASS for all three configurations**, `liq` (the
+frozen block), `liq_eco` (the late change) and `liq_1ghz` (the speed grade), with the limits compared and an
+empty pending list (44 minutes; `runs/release_1_3.rst`). The speed grade is signed off at 1 GHz; its closure took
+seven layouts, recorded with the worst path of each class in `runs/grade_closure.rst`. The frozen and late change
+databases are bit for bit those of release 1.0, and the grade's that of release 1.1.
+
+RTL freeze is at `9ba4d9b` (RTL last changed in `2248881`), with the outline of an L in a 161.46 um square. The
+late change's RTL, reference model and testbench changes are one patch, `eco/way_replay.patch`, which make applies
+to a copy of the sources; the frozen RTL, model, testbench and layout scripts are unchanged, so `make` rebuilds
+the frozen database exactly. The testbench, reference model, test cases and the patch are locked. The speed grade
+has no RTL patch of its own: it is synthesized from the late change's patched copy at 1.000 ns and laid out with
+the common flow and its own settings (`grade/settings.tcl`).
+
+### Releases
+
+Every release was rebuilt from a clean checkout and signed off with the release bars. Its runs, databases and
+the CI times after it are in `runs/releases.rst`.
+
+| release | commit | what it brought |
+|---|---|---|
+| 1.3 | `fed396c` (tag `v1.3`) | the drop-in checks hold each block's timing models in corner order |
+| 1.2 | `5bc4a6a` (tag `v1.2`) | abstracts with a channel to each notch pin, which release 1.1's hid from the top's router |
+| 1.1 | `07949f8` (tag `v1.1`) | the speed grade `liq_1ghz` |
+| 1.0 | `2c3fabf` (tag `v1.0`) | the frozen block `liq` and the late change `liq_eco` |
 
 ### Open and not run
 
@@ -101,30 +94,46 @@ its record run and of release 1.1. The three abstracts are equal (`f73ca29fca632
   counts in full. The layout tool and sign-off take a port budget's reference from different registers near the
   mean clock arrival, so their port slacks differ by a few picoseconds; the grade's routed repair holds the inputs
   to their budgets plus 40 ps for both reasons (`runs/grade_closure.rst`, section Room for the parent's driver).
-- **Notch pins in release 1.1's abstracts.** The notch pins stand 0.096 um inside the notch edges, and release
-  1.1's abstracts blocked the whole L, so they hid the 76 notch pins from the top's router: routed from a top of
-  the abstract's own, every notch pin net shorted to the blockage (188 markers). Release 1.2's abstracts open a
-  channel from the edge to each notch pin, walled by blockage of the least design-rule width, and the top's
-  router reaches all 782 pins of each block with no marker (`make pin-access-liq`, `runs/pin_access.rst`). The
-  pin access run has no neighbour's logic or supply grid, so the core top's own routing and DRC at the inner
-  corner are still to be seen. A top that took release 1.1's abstracts needs release 1.2's.
+- **The core top's inner corner.** The top's router reaches all 782 pins of each block's abstract with no marker
+  (`make pin-access-liq`, `runs/pin_access.rst`), but the pin access run has no neighbour's logic or supply grid,
+  so the core top's own routing and DRC at the inner corner are still to be seen.
 - The macros are black boxes in the GDS, and figures through them rest on typical-only timing views. No ATPG was
   run. The drop-in checks compare functional-mode models only.
 - Three mutants survive the sign-off's mutation run in all three blocks (`runs/mutants.rst`). The inverted bank
   clock-gate mutant shows only inside the design; our own `make bench` binds a checker into the gate cells that
   catches it, and the sign-off's bench may not reach inside.
-- CI's time varies with the machine: 282 s on a quiet machine at `ffaddb7`, 393 s at `36f8483` with a short
-  script beside it for a minute (the rest of the difference was not explained), 279 s at `4f51b6a` on a quiet
-  machine, 288 s at `3b4693e`, 255 s at `fed396c`, and release 1.0's record of 1,344 s came from its older
-  steps with DRC runs beside it. CI of `4f51b6a` first failed after 71 s on a disk that the development build's
-  DRC folders had filled (`runs/ci_time.rst`).
-- A first clean-checkout run of release 1.2's commit passed everything but stood in a folder with no limits
-  beside it, so its lock group was not applicable; the release was run again from a clone beside the limits
-  (`runs/release_1_2.rst`).
-- The first clean-checkout release run of 1.1 (commit `243ea89`) passed `liq` and `liq_1ghz` but lost the
-  sign-off process of `liq_eco` to the machine's out-of-memory killer, with DRC runs of other seeds beside it, so
-  `make signoff` failed; the release was run again with no DRC runs beside its sign-off (`runs/release_1_1.rst`).
 
+## Building and testing
+
+The test command, which CI runs (`.ci/run`), is:
+
+    make ci
+
+It runs, in four lanes side by side within 15 cores, the sign-off groups that need only the sources (lock, design,
+bench, coverage, mutants) for the frozen block; lock, design and bench for the late change and for the speed grade
+on the patched copy of the sources; and synthesis, the layout flow through placement and scan stitching, the
+placed-design and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off on the
+placed DEF, and the four-state reset simulation. It prints a table of step times and fails on any failed or
+skipped step. From a fresh clone with an empty HOME it passed in 255 s on commit `fed396c`
+(`runs/ci_time.rst`, earlier times in `runs/releases.rst`), and its build folder took 2.3 GB in the run of
+`4f51b6a`.
+
+`make signoff` rebuilds everything from the sources: the frozen block to GDS, the late change on its routed
+database (`make eco-flow`), the speed grade from its synthesis to GDS (`make grade-flow`), the hand-off views of
+all three (`make handoff`, into `build/handoff/liq`, `build/handoff/liq_eco` and `build/handoff/liq_1ghz`), our
+own checks of all three (placed design, floorplan and Vt mix, scan shift through all eight chains, clock report,
+reset simulation, throughput at 12 to 24 entries, the drop-in checks of the late change's and the grade's
+views against the frozen block's, `make handoff-check` and `make handoff-check-grade`, and the pin access run on
+each abstract, `make pin-access-liq` and the same for the other two), and then the sign-off
+command on `signoff/liq.toml`, `signoff/liq_eco.toml` and `signoff/liq_1ghz.toml` side by side.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` runs the release bars. Other
+targets: `make synth`, `make flow` (to GDS), `make eco-src`, `make eco-synth`, `make eco-place`, `make grade-synth`,
+`make grade-stage STAGE=...`, `make grade-picture`, `make bench`, `make scan-shift`, `make clock-report`,
+`make throughput`, `make eco-throughput`, `make model` (needs the Debian package rumur), `make lint`.
+
+The project needs the `signoff` command, which is the sign-off, and the synthesis, place-and-route, simulation and
+equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator and the ASAP7 platform of
+OpenROAD-flow-scripts (`$FLOW_HOME`). Build output goes to `build/`, which may be a link to a cache folder.
 
 ## Layout of the repository
 
@@ -138,41 +147,14 @@ its record run and of release 1.1. The three abstracts are equal (`f73ca29fca632
 | `flow/`, `mk/` | the layout flow in Tcl, one file per stage (the late change's stages are `eco_*.tcl`), and the make targets |
 | `eco/` | the late change: the patch of the sources, its design description, and the patch module of the layout |
 | `grade/` | the speed grade: its design description and its layout settings, read after the common ones |
+| `grade_lp/` | the low-power speed grade `liq_1ghz_lp`: its gate patch, design description and layout settings |
 | `scripts/` | our own checks and views: floorplan, placed design, Vt mix, scan shift, clock report, GDS merge and digest, hand-off views and their check, path classes, DRC window map, the late change's netlist splice, pictures |
 | `signoff/` | the specification's limits, the sign-off configurations of the three blocks and the pending list |
 | `doc/` | specification, interface, design review, integration notes, model check |
 | `runs/` | the run table, the recorded sign-off figures and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools (see `tools/README.rst`) |
 
-## Building and testing
+## Tools
 
-The test command, which CI runs (`.ci/run`), is:
-
-    make ci
-
-It runs, in four lanes side by side within 15 cores, the sign-off groups that need only the sources (lock, design,
-bench, coverage, mutants) for the frozen block; lock, design and bench for the late change and for the speed grade
-on the patched copy of the sources; and synthesis, the layout flow through placement and scan stitching, the
-placed-design and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off on the
-placed DEF, and the four-state reset simulation. It prints a table of step times and fails on any failed or
-skipped step. From a fresh clone with an empty HOME it passed in 282 s on a quiet machine (commit `ffaddb7`;
-`runs/ci_time.rst`), where the steps of release 1.0 one after the other took 760 s, in 393 s on commit
-`36f8483`, after the release, with a short script beside it, in 279 s on commit `4f51b6a`, in 288 s on
-commit `3b4693e`, after release 1.2, and in 255 s on commit `fed396c`. Its build folder takes about 2.3 GB.
-
-`make signoff` rebuilds everything from the sources: the frozen block to GDS, the late change on its routed
-database (`make eco-flow`), the speed grade from its synthesis to GDS (`make grade-flow`), the hand-off views of
-all three (`make handoff`, into `build/handoff/liq`, `build/handoff/liq_eco` and `build/handoff/liq_1ghz`), our
-own checks of all three (placed design, floorplan and Vt mix, scan shift through all eight chains, clock report,
-reset simulation, throughput at 12 to 24 entries (the late change's since `fc45706`), the drop-in checks of the late change's and the grade's
-views against the frozen block's, `make handoff-check` and `make handoff-check-grade`, and the pin access run on
-each abstract, `make pin-access-liq` and the same for the other two), and then the sign-off
-command on `signoff/liq.toml`, `signoff/liq_eco.toml` and `signoff/liq_1ghz.toml` side by side.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` runs the release bars. Other
-targets: `make synth`, `make flow` (to GDS), `make eco-src`, `make eco-synth`, `make eco-place`, `make grade-synth`,
-`make grade-stage STAGE=...`, `make grade-picture`, `make bench`, `make scan-shift`, `make clock-report`,
-`make throughput`, `make eco-throughput`, `make model` (needs the Debian package rumur), `make lint`.
-
-The project needs the `signoff` command, which is the sign-off, and the synthesis, place-and-route, simulation and
-equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator and the ASAP7 platform of
-OpenROAD-flow-scripts (`$FLOW_HOME`). Build output goes to `build/`, which may be a link to a cache folder.
+Everything that names the synthesis, place-and-route, simulation and equivalence tools, or holds their own
+commands and options, stands in `tools/`, whose `README.rst` gives their versions and which tool runs each step.
