@@ -30,13 +30,15 @@ check:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(JOBS)
 
-# The whole sign-off: synthesis and the flow to GDS of the frozen block, then the late change on its database and
-# the speed grade from its patched sources, the hand-off views of all three, our own checks of all three, and the
-# command on the three configurations last, side by side, each with its share of the cores. A failing own check
-# is reported and the rest still run. A run that is to renew runs/signoff.csv is started with
-# SIGNOFF_ARGS=--record, and a release with SIGNOFF_ARGS=--release.
+# The whole sign-off: synthesis and the flow to GDS of the frozen block, then the late change on its database, the
+# speed grade and the low-power grade from their patched sources, the hand-off views of all four, our own checks
+# of all four, and the command on the four configurations last, three at a time, each with its share of the
+# cores. Four at once would hold more memory than the machine has. A failing own check is reported and the rest
+# still run. A run that is to renew runs/signoff.csv is started with SIGNOFF_ARGS=--record, and a release with
+# SIGNOFF_ARGS=--release.
 FROZEN_CHECKS := placed-check flow-check scan-shift clock-report reset-check throughput pin-access-liq
-SIGNOFF_CONFIGS = $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG)
+SIGNOFF_CONFIGS = $(LP_CONFIG) $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG)
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 signoff:
@@ -45,19 +47,16 @@ signoff:
 	$(MAKE) eco-synth
 	$(MAKE) eco-flow
 	$(MAKE) grade-flow
-	$(MAKE) -j 3 handoff JOBS=4
+	$(MAKE) lp-flow
+	$(MAKE) -j 4 handoff JOBS=4
 	@status=0; \
-	for check in $(FROZEN_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS); do \
+	for check in $(FROZEN_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	mkdir -p $(BUILD)/signoff; \
-	pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$$name.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I '{}' sh -c \
+	  'signoff run {} -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$$(basename {} .toml).log 2>&1' \
+	  || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do cat $(BUILD)/signoff/$$(basename $$config .toml).log; done; \
 	exit $$status
 

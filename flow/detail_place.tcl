@@ -14,6 +14,21 @@ foreach cell [lsort -unique [lmap inst [get_cells -filter "ref_name =~ TIE*"] { 
 # known pin to time from. Clock ports are left to the tree.
 buffer_ports -inputs -outputs
 
+# A block may hold each data port's net to its port buffer (port_nets_held), since a later repair can otherwise
+# take the buffer out and hang logic on the port itself.
+if {[info exists ::port_nets_held] && $::port_nets_held} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {clk axi_clk}} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "port nets held: $held"
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

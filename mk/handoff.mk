@@ -1,9 +1,10 @@
-# Hand-off views of the frozen and the late change's databases, and of the speed grade's
+# Hand-off views of the frozen and the late change's databases, and of the two speed grades'
 
 HANDOFF_OUT ?= build/handoff
 HANDOFF_FROZEN ?= $(FLOW_OUT)
 HANDOFF_ECO ?= $(ECO_FLOW)
 HANDOFF_GRADE ?= $(GRADE_FLOW)
+HANDOFF_LP ?= $(LP_FLOW)
 
 # Each database's views are made by a make that reads no layout rules, so they take the database as it stands
 # and never start a layout stage.
@@ -31,7 +32,14 @@ handoff-liq_1ghz:
 	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq_1ghz/parasitics \
 	  HANDOFF_PERIOD=$(GRADE_PERIOD) HANDOFF_EXTRA_INPUTS=$(GRADE_DESIGN)
 
-handoff: handoff-liq handoff-liq_eco handoff-liq_1ghz
+handoff-liq_1ghz_lp:
+	$(if $(LP_PERIOD),,$(error the low-power grade's period LP_PERIOD is not set))
+	signoff run signoff/liq_1ghz_lp.toml --only parasitics --out $(HANDOFF_OUT)/signoff_liq_1ghz_lp -j $(JOBS)
+	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(HANDOFF_LP) HANDOFF_DIR=$(HANDOFF_OUT)/liq_1ghz_lp \
+	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq_1ghz_lp/parasitics \
+	  HANDOFF_PERIOD=$(LP_PERIOD) HANDOFF_EXTRA_INPUTS=$(LP_DESIGN)
+
+handoff: handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-liq_1ghz_lp
 
 # The frozen block's abstract alone, which needs no extraction
 handoff-abstract-liq:
@@ -115,10 +123,21 @@ handoff-check-grade:
 	  --floorplan --pin-reasons $(HANDOFF_PIN_REASONS) \
 	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_GRADE_REPORT)
 
+# Drop-in check of the low-power grade's views, held to the frozen block's floorplan and to its own budgets as
+# the speed grade is
+HANDOFF_CHECK_LP ?= $(HANDOFF_OUT)/liq_1ghz_lp
+HANDOFF_CHECK_LP_REPORT ?= $(HANDOFF_CHECK_LP)/handoff_check.txt
+
+handoff-check-lp:
+	python3 scripts/handoff_check.py $(HANDOFF_CHECK_FROZEN) $(HANDOFF_CHECK_LP) --name "low-power speed grade" \
+	  --limits signoff/liq_1ghz_lp.limits.toml --frozen-limits signoff/liq.limits.toml \
+	  --floorplan --pin-reasons $(HANDOFF_PIN_REASONS) \
+	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_LP_REPORT)
+
 # Routes to every signal pin of a block's abstract
 # A top of the abstract's own and a buffer in front of each pin, routed by the layout tool, which must leave no
 # marker. It reads the abstract as it stands and never makes it.
-PIN_ACCESS_BLOCKS := liq liq_eco liq_1ghz
+PIN_ACCESS_BLOCKS := liq liq_eco liq_1ghz liq_1ghz_lp
 PIN_ACCESS_TARGETS := $(addprefix pin-access-,$(PIN_ACCESS_BLOCKS))
 
 $(PIN_ACCESS_TARGETS): pin-access-%:
@@ -130,5 +149,5 @@ $(PIN_ACCESS_TARGETS): pin-access-%:
 	grep -E '^pin access: [0-9]+ pins|PIN ACCESS' $(HANDOFF_OUT)/$*/pin_access/pin_access.log
 
 .PHONY: handoff handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-abstract-liq handoff-views handoff-check \
-  handoff-check-grade \
+  handoff-check-grade handoff-liq_1ghz_lp handoff-check-lp \
   $(PIN_ACCESS_TARGETS)

@@ -133,3 +133,82 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
   }
 }
 close $file
+
+# Clock gates
+# Each gate's enable check (the gate cell's own setup and hold against its clock pin) and the hold of the registers
+# behind it, by kind of gate. A register belongs to the gate that its clock pin reaches first through buffers.
+proc clock_source {pin} {
+  while 1 {
+    set net [get_nets -of_objects $pin]
+    set driver ""
+    foreach candidate [get_pins -of_objects $net -filter "direction == output"] {
+      set driver $candidate
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return [get_full_name $cell]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+}
+
+proc gate_kind {name} {
+  regsub -all {\[[0-9]+\]} $name {[]} kind
+  regsub {\.u_icg$} $kind {} kind
+  return $kind
+}
+
+proc worst {values} {
+  if {[llength $values] == 0} {
+    return "-"
+  }
+  format %.1f [tcl::mathfunc::min {*}$values]
+}
+
+set gate_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+array set gates {}
+foreach cell $gate_cells {
+  set name [get_full_name $cell]
+  set kind [gate_kind $name]
+  set enable [get_pins $name/ENA]
+  lappend gates($kind,names) $name
+  lappend gates($kind,enable_setup) [get_property $enable slack_max]
+  lappend gates($kind,enable_hold) [get_property $enable slack_min]
+  set gates($kind,arrivals) {}
+  set gates($kind,register_hold) {}
+}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} continue
+  set gate [clock_source $pin]
+  if {$gate eq ""} continue
+  set kind [gate_kind $gate]
+  lappend gates($kind,arrivals) [get_property $pin arrival_max_rise]
+  foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $data is_clock]} continue
+    set slack [get_property $data slack_min]
+    if {[string is double -strict $slack]} {
+      lappend gates($kind,register_hold) $slack
+    }
+  }
+}
+
+set file [open $report_path a]
+puts $file ""
+puts $file [format "%-42s %5s %9s %12s %11s %13s %13s" "clock gates" gates registers "enable setup" \
+  "enable hold" "register hold" "clock arrival"]
+foreach key [lsort [array names gates *,names]] {
+  set kind [string range $key 0 end-6]
+  lassign [summary $gates($kind,arrivals)] count low - high
+  set span [expr {$count > 0 ? [format "%.1f-%.1f" $low $high] : "-"}]
+  puts $file [format "%-42s %5d %9d %12s %11s %13s %13s" $kind [llength $gates($kind,names)] $count \
+    [worst $gates($kind,enable_setup)] [worst $gates($kind,enable_hold)] [worst $gates($kind,register_hold)] $span]
+}
+close $file
