@@ -23,6 +23,10 @@ set tool_options {}
 if {[info exists ::env(FLOW_CTS_OPTIONS)]} {
   set tool_options $::env(FLOW_CTS_OPTIONS)
 }
+# A block may name the cell that drives each cluster of registers (cts_leaf_buffer).
+if {[info exists cts_leaf_buffer]} {
+  lappend tool_options -sink_clustering_buffer $cts_leaf_buffer
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$tool_options
 set_propagated_clock [all_clocks]

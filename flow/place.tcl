@@ -193,6 +193,48 @@ puts [format "picker array: %d columns of %d stripes of %.2f um, spans of %.2f u
 # the buffers of the request columns outside the array, which its stripes keep other cells out of.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
+# Clock gates at their registers
+# The placer leaves a clock gate by the logic of its enable. A block with a gate per entry may move each gate to
+# the middle of the cells that its gated clock reaches (gates_at_loads), the lower gates first and then the gates
+# above them, so that each gated branch of the tree starts among its registers. Legalization follows in the
+# detailed placement.
+if {[info exists ::gates_at_loads] && $::gates_at_loads} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set moved 0
+  foreach level {lower upper} {
+    foreach gate $gates {
+      set loads {}
+      set above 0
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        lappend loads $load
+        if {[string match ICG* [[$load getMaster] getName]]} {
+          set above 1
+        }
+      }
+      if {[llength $loads] == 0 || ($level eq "upper") != $above} continue
+      set x 0.0
+      set y 0.0
+      foreach load $loads {
+        set box [$load getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set master [$gate getMaster]
+      $gate setLocation [expr {int($x / [llength $loads] - [$master getWidth] / 2)}] \
+        [expr {int($y / [llength $loads] - [$master getHeight] / 2)}]
+      incr moved
+    }
+  }
+  puts "clock gates moved to their registers: $moved of [llength $gates]"
+}
+
 # Every region has done its work once its members are placed. The placers keep other cells out of a region,
 # so a region left standing would push the buffers that repair adds for a bank's own nets out of the bank, to
 # the far side of the payload group or into the picker. The regions go, so that those buffers, and those on

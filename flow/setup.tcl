@@ -38,6 +38,11 @@ if {![info exists ::clock_tree_built]} {
 }
 # The layout mode is the functional one with scan enable left free, so repair also sees the shift paths.
 set ::LIQ_MODE layout
+# A block may hold its inputs to their budgets plus input_allowance ps in every stage. The routed repair sets its
+# own allowance before this file is read, and keeps it.
+if {[info exists ::input_allowance] && ![info exists ::LIQ_INPUT_ALLOWANCE]} {
+  set ::LIQ_INPUT_ALLOWANCE $::input_allowance
+}
 read_sdc $::env(FLOW_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]

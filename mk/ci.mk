@@ -1,9 +1,11 @@
 # Continuous integration
 
-# The steps run in four lanes side by side, and the machine's 15 cores are shared out between the lanes: 8 to the
+# The steps run in five lanes side by side, and the machine's 15 cores are shared out between the lanes: 8 to the
 # layout lane (the layout tool's thread count), 5 to the frozen block's source groups, and 1 each to the source
-# groups of the late change and of the speed grade. Two such runs at one job each end sooner than the two one after
-# the other at two jobs. .WAIT keeps the steps of a lane in order and needs GNU make 4.4.
+# groups of the late change, the speed grade and the low-power grade, whose lane then runs the lockstep
+# simulation on 2. Two such runs at one job each end sooner than the two one after the other at two jobs. The
+# cores are oversubscribed by a few while the lanes overlap. .WAIT keeps the steps of a lane in order and needs GNU
+# make 4.4.
 CI_LOGS := $(BUILD)/ci
 CI_SOURCE_GROUPS := lock,design,bench,coverage,mutants
 CI_DERIVED_GROUPS := lock,design,bench
@@ -11,7 +13,8 @@ CI_SOURCE_JOBS := 5
 CI_DERIVED_JOBS := 1
 CI_EARLY_JOBS := 6
 CI_PLACED := $(BUILD)/flow/8_detail_place
-CI_STEPS := reset-check synth flow placed-check flow-check equiv early sources eco-src eco-groups grade-groups
+CI_STEPS := reset-check synth flow placed-check flow-check equiv early sources eco-src eco-groups grade-groups \
+  lp-src lp-groups lockstep
 
 # One step, with its output in its own log. The log is printed whole when the step ends, under a lock so that two
 # lanes never mix their lines, and the step's result and time are kept for the table at the end.
@@ -66,6 +69,18 @@ ci-eco-groups: ci-eco-src
 ci-grade-groups: ci-eco-src
 	$(call ci_step,grade-groups,signoff run $(GRADE_CONFIG) --only $(CI_DERIVED_GROUPS) --out $(BUILD)/signoff/ci_grade -j $(CI_DERIVED_JOBS))
 
+# Low-power grade, on its gated copy of the patched sources, and its lockstep run against the ungated sources
+ci-lp-src: ci-eco-src
+	$(call ci_step,lp-src,$(MAKE) --no-print-directory lp-src)
+
+ci-lp-groups: ci-lp-src
+	$(call ci_step,lp-groups,signoff run $(LP_CONFIG) --only $(CI_DERIVED_GROUPS) --out $(BUILD)/signoff/ci_lp -j $(CI_DERIVED_JOBS))
+
+ci-lockstep: ci-lp-src
+	$(call ci_step,lockstep,$(MAKE) --no-print-directory lp-lockstep)
+
+ci-lp-lane: ci-lp-groups .WAIT ci-lockstep
+
 # All lanes, then the table of steps
 # The lanes keep going after a failed step (-k), so that every independent step still reports. A step that did
 # not run, because a step that it needs failed, fails CI as well.
@@ -73,7 +88,7 @@ ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@date +%s > $(CI_LOGS)/start
-	@$(MAKE) --no-print-directory -k -j 4 ci-layout-lane ci-sources ci-eco-groups ci-grade-groups; status=$$?; \
+	@$(MAKE) --no-print-directory -k -j 5 ci-layout-lane ci-sources ci-eco-groups ci-grade-groups ci-lp-lane; status=$$?; \
 	echo; printf '%-14s %-8s %8s %8s\n' step result start_s seconds; \
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_LOGS)/$$step.status ]; then read -r result offset seconds < $(CI_LOGS)/$$step.status; \
@@ -84,4 +99,4 @@ ci:
 	echo "ci: $$( [ $$status = 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s"; \
 	exit $$status
 
-.PHONY: ci ci-layout-lane $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci ci-layout-lane ci-lp-lane $(addprefix ci-,$(CI_STEPS))
