@@ -7,8 +7,9 @@ concrete cases through it. Each row gives a case that the plan got wrong, how
 serious it was, the fix that the specification now carries (or why there is
 none), and the test or run that covers it. Rows R1 to R12 come from the review of
 the first plan, and rows S1 and S2 from a second review of the fixed plan. Rows
-E1 to E3 come from the review of the late change, and rows G1 to G3 from the
-review of the speed grade.
+E1 to E3 come from the review of the late change, rows G1 to G3 from the
+review of the speed grade, and rows P1 to P5 from the review of the power
+recovery.
 
 Review of the plan
 ==================
@@ -342,3 +343,94 @@ closure of the grade's layout.
      - the worst path of each class in the first 1.000 ns trial, counted per
        clock, in the run record "Speed grade closure"
        (``scripts/path_classes.tcl``, ``scripts/path_classes.py``)
+
+Power recovery
+==============
+
+The low-power grade ``liq_1ghz_lp``, which adds clock gates per entry to the
+speed grade, was reviewed in the same way, against the requirements, the plan
+and the RTL of the late change. The fixes are in the specification's section
+Low-power grade and in the patch that adds the gates
+(``grade_lp/entry_gates.patch``). The cap on logic power was set after the
+budget had been recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - One gate per entry, with the hold multiplexers removed, corrupts a
+       replayed entry. A way mispredict opens the gate of entry 5 in the cycle
+       in which bank 2 allocates load B into slot 9. The allocation fields go to
+       every entry of the bank, so entry 5 takes B's base tag, store ID and ROB
+       ID. It then issues to a wrong address, and a flush from ROB ID 80 kills
+       it because it now carries B's ROB ID 90.
+     - serious
+     - Two gates per entry. Base tag, store ID, ROB ID and confidence sit
+       behind a gate that the allocation write alone opens, so they need no
+       hold path. Bank, way and way valid sit behind a gate that allocation or
+       a replay into the entry opens, and keep their selects and hold paths. A
+       register loses its hold path only where its gate's enable is its own
+       load condition.
+     - ``make lp-lockstep``: the gated against the ungated sources on random
+       legal traffic, every output compared in every cycle, 8 seeds of 30,000
+       cycles, in which 42% to 45% of the replays meet an allocation into
+       another slot of their bank. The fault ``p1_rewrite_gate``, planted by
+       sign-off's faults check, is caught in cycle 152 of seed 1.
+       ``make lp-bench``: the locked bench's twelve runs pass on the gated
+       sources, with 2,014 such replays in ten of them (run record "Lockstep
+       simulation of the entry gates")
+   * - P2
+     - The plan named allocation and the way rewrite as the only writers of
+       the gated fields. A bank conflict also rewrites ``bank_q``, and a way
+       mispredict with the way unknown clears ``way_valid_q``. With the entry's
+       gate closed, a load with a wrong predicted bank conflicts again on every
+       pick, and its entry and credit are never freed.
+     - serious
+     - The rewrite gate opens on the allocation write or on ``replay_bank`` or
+       ``drop_way`` of any pipe whose replay carries the entry's ID, which is
+       the bank gate's enable taken per entry.
+     - ``make lp-lockstep``, with 17,221 to 19,388 bank-conflict and 2,990 to
+       3,725 way-unknown replays a seed. ``make lp-bench``, with 4,511
+       bank-conflict replays in eleven of the twelve runs and 324 way-unknown
+       replays in five
+   * - P3
+     - A gate on the upper half of an event counter, opened by the lower
+       half's carry alone, misses a software clear and a core reset, so the
+       counter reads 0x0001_000x after a clear. The locked bench ends every
+       run before a carry leaves the lower half, so it would not see this. The
+       carry is also the cone that set the 1 GHz grade, too late for the 60 ps
+       of enable setup that the gate cell needs.
+     - serious
+     - The event counters keep their clock.
+     - none needed, since the patch changes only the entry banks
+   * - P4
+     - A gate on an ``axi_clk`` register fails the locked bench. Its gate
+       check, bound to every gate cell, samples a quarter period after ``clk``
+       falls, while ``axi_clk`` is still high. The AXI reset also writes
+       several of these registers, so a gate opened by writes alone would keep
+       their old values through a reset.
+     - serious
+     - No gate in ``axi_clk``. Those registers would save about 0.02 mW, and
+       they stay as they are.
+     - ``make lp-bench``, with the gate check bound to every one of the 172
+       gates in all twelve runs
+   * - P5
+     - The budget did not add up. Gates on the configuration registers were
+       to save 0.3 mW, which is about 0.02 mW at 500 MHz. Dispatch and the
+       picker's issued and pick registers load in every cycle, so a gate saves
+       nothing there. The entry gates alone left sequential power at about
+       6.0 mW.
+     - serious
+     - The replay delay counters (336 registers, loaded in about one cycle in
+       14) get a gate of their own. The cap is one sum of the logic groups,
+       14.8 mW (10% below 16.42 mW), with an aim of 14.2 mW, and the saving per
+       register is taken from a gated trial before it is relied on.
+     - the delay gates' enable rate (``make lp-gate-rates``); sign-off's
+       ``logic_power_mw`` goal; power by group and by unit before and after in
+       the run record "Power recovery"

@@ -294,3 +294,52 @@ to move along its edge would be listed here in a table with the columns pin,
 move (um) and reason, where the move gives the shift in x and in y. The drop-in
 check passes a moved pin only with its row and exactly that move, and it fails
 on a row whose pin has not moved, so with no table here every moved pin fails.
+
+Low-power grade
+===============
+
+The low-power grade ``liq_1ghz_lp`` is the speed grade with clock gates on each
+entry of the queue, which bring its logic power down. It drops in as the speed
+grade does. The cell is ``liq``, the outline is the same L in the 161.46 um
+square, and every pin is on the same edge and layer, in the same order. The
+clocks, the budgets at 1 GHz and the macro power assumption are those of the
+speed grade's section, and its ports behave as the late change's do, cycle for
+cycle. The gates and the sizes behind them are derived in the specification
+(section Low-power grade).
+
+Clocks and scan
+---------------
+
+The registers behind the entry gates take their clock through two gates in
+series, their bank's gate and then their entry's gate. The replay delay
+counters take it through one. The clock tree is built through the gates, and
+the views' clock insertion and mean clock arrival already include them, so the
+top needs nothing more for them. ``scan_en`` is the test enable of all 172
+gates, and the eight scan chains are as in the released blocks.
+
+Power
+-----
+
+The grade's logic power is the sign-off's figure, the sum of sequential, clock
+network and combinational power on the workload at TT, and its limit is
+14.8 mW, against 16.42 mW for the speed grade at release 1.3. The macros are
+counted as for the speed grade. The measured figures are kept in the run record
+"Power recovery". The static IR drop within the block is held to the same 2%
+per rail from the M9 supply pins, and the sign-off's figure is in the run table.
+
+Views
+-----
+
+``make handoff-liq_1ghz_lp`` writes the grade's views, from its routed database
+in ``build/grade_lp/flow``, to ``build/handoff/liq_1ghz_lp``, and
+``make handoff`` writes them with the others. The folder holds the same files
+for the same cell ``liq`` as the other folders (see Hand-off views), with the
+constraints at the grade's period.
+
+``make handoff-check-lp`` holds these views to the frozen block's abstract and
+to the grade's own budgets, in the same way as ``make handoff-check-grade``
+does for the speed grade, and writes every arc's value and slack to
+``build/handoff/liq_1ghz_lp/handoff_check.txt``. It reads the same moved pins
+as that check (section Pin moves of the speed grade), which lists none, so a
+moved pin of this grade fails too. ``make pin-access-liq_1ghz_lp`` routes to
+every signal pin of its abstract.

@@ -1330,3 +1330,195 @@ before leakage and leaves almost none of the 2% limit. The straps over the
 payload columns and in the channels between them are therefore strengthened
 until the worst rail is below 1.8% (12.6 mV at TT). The grade's measured drop
 is kept in the run record "Speed grade closure".
+
+Low-power grade
+===============
+
+The low-power grade ``liq_1ghz_lp`` is the speed grade with its logic power won
+back by clock gates on each entry. Its function is the late change's at 1 GHz,
+as for ``liq_1ghz``, and its ports behave as the late change's do, cycle for
+cycle. It has 14 entries per bank, the same 20 macros, the same L outline
+(161.46 um box, 26,069 um2) and the same pin edges and pin order, so it drops
+into the same core floorplan. The gates are one patch
+(``grade_lp/entry_gates.patch``), which make applies after
+``eco/way_replay.patch`` to a copy of the sources in ``build/grade_lp/src``.
+The grade has its own design description (``grade_lp/design.json``), layout
+settings read after the speed grade's (``grade_lp/settings.tcl``) and sign-off
+configuration (``signoff/liq_1ghz_lp.toml``). Its limits are the speed grade's
+with one more, a cap on logic power. The other three blocks are not touched.
+
+Clock gates
+-----------
+
+On the workload the four bank gates open for every allocation into their bank,
+which under sustained dispatch is every cycle, so they gate almost nothing. Yet
+an entry's static fields change about once in 14 cycles, and its replay delay
+counter loads only on an allocation or a miss and counts only while a delay
+runs. Each entry therefore gets three gates of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 22 14
+
+   * - gate
+     - clock
+     - enable
+     - registers per entry
+     - hold path
+   * - bank (4)
+     - ``clk``
+     - a word of the bank in D1, or ``replay_bank`` or ``drop_way`` into the
+       bank on any pipe
+     - none directly, only the allocation and rewrite gates of its 14 entries
+     -
+   * - allocation (56)
+     - bank gate
+     - ``alloc_write[k]``
+     - base tag, store ID, ROB ID, confidence (25)
+     - none
+   * - rewrite (56)
+     - bank gate
+     - ``alloc_write[k]``, or ``replay_bank`` or ``drop_way`` on any pipe with
+       this entry's ID
+     - bank, way, way valid (6)
+     - kept, with the selects
+   * - delay (56)
+     - ``clk``
+     - ``alloc_write[k]``, a miss into the entry, or ``waiting_q``
+     - replay delay counter (6)
+     - none
+
+Every gate is the ``liq_clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``,
+172 in all. The allocation write ``alloc_write[k]`` is the lowest free slot of
+the bank's registered valid bits, ANDed with the dispatch word's valid register.
+
+A register drops its hold path only where its gate opens on its own load
+condition and on nothing else. The allocation gate opens on the write alone,
+and the delay gate on the counter's load condition. The rewrite gate also opens
+for a replay, and in that cycle another slot of the same bank may be allocated,
+whose fields reach every entry of the bank, so bank, way and way valid keep
+their hold paths. For example, a bank conflict of entry 3 in bank 1 opens the
+bank gate and entry 3's rewrite gate in P+7, and of its three registers only
+``bank_q`` changes. If slot 9 is allocated in the same cycle, its own gates
+open too, and entry 3's base tag, store ID and ROB ID are untouched because its
+allocation gate stays shut. Way and way valid keep the late change's selects
+and its hold of way valid. The delay gate hangs on ``clk`` directly, because a
+miss and a running delay are not in the bank gate's enable.
+
+Enable timing
+-------------
+
+A gate's clock arrives one tree level ahead of its registers, and the gate cell
+needs about 60 ps of enable setup at SS against about 15 ps at a flip-flop's D
+pin, so every enable must settle early in the cycle. The allocation write is 7
+to 8 cells from registers. The enables were meant to stay off the allocation's
+priority logic, as the bank gate's does. We take the lowest free slot chain
+instead, because it is short and its setup slack was measured with margin. The
+rewrite enable adds an entry ID compare on the issue unit's outcome registers.
+The delay enable is the deepest, 9 to 10 cells, through the entry ID compare of
+its miss term. The worst enable setup slack of each kind at the slow corner, on
+the first layout's global route with placement parasitics, was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - gate
+     - enable setup slack
+   * - allocation
+     - 176.7 ps
+   * - rewrite
+     - 174.2 ps
+   * - delay
+     - 74.9 ps
+
+These rest on estimated parasitics. The routed figures, with the enable hold
+and the hold of the registers behind each kind of gate, come from
+``make lp-clock-report``. The clock tree is built through the gates, so the
+static fields sit two gates deep and the delay counters one. The gated
+registers on port paths must stay within the sign-off's skew bar, hold must be
+met at FF on every gated group, and the clock-gating checks of the cell's
+Liberty must be met at SS and FF.
+
+Scan
+----
+
+The test enable of every gate is ``scan_en``, so in mode ``shift`` every gate
+is open and every gated register shifts. The gate cells are not scan cells, and
+the chains stay as they are, eight of them with chain 7 on ``axi_clk`` alone.
+
+What keeps its clock
+--------------------
+
+The entry's state bits (valid, ready, store wait, woken-by and ``waiting_q``)
+stay on the free clock as before, and so does every other register in ``clk``.
+A survey of the ungated RTL found no other group of eight or more
+``clk`` registers with a load condition true in under 25% of the workload's
+cycles, in the entry banks, the issue unit, the picker or dispatch. The rest
+load in every cycle or have no load condition. The age rows come closest. A
+row changes when either of its two entries is allocated, so the rows load in
+57% of the run, and the age matrix keeps its form.
+
+The event counters keep their clock too. A gate on a counter's upper half
+would have to open on every clear and reset as well as on the carry, and the
+carry is the cone that set the 1 GHz grade, too late for the gate's enable
+setup. Nothing in ``axi_clk`` is gated. Those registers would save about
+0.02 mW, the AXI reset writes several of them, and the testbench's gate check
+times every gate against ``clk``. The macros, their wrappers and their clocks
+are those of the speed grade.
+
+Enable rates and power
+----------------------
+
+``make lp-gate-rates`` measures how often each gate is open on the workload run
+(734 cycles at 1 GHz, of which 400 are the window of four loads a cycle). The
+entry gates' rates are means over all 56 entries. Only slots 0 to 7 of each
+bank are allocated in the workload, and the window has no miss and no replay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - gate
+     - open, whole run
+     - open, window
+   * - bank
+     - 61.9%
+     - 100%
+   * - allocation
+     - 4.4%
+     - 7.1%
+   * - rewrite
+     - 4.5%
+     - 7.1%
+   * - delay
+     - 4.4%
+     - 7.1%
+
+In the window the bank gates never close, so all 1,736 static registers of the
+entries (1,400 behind the allocation gates and 336 behind the rewrite gates)
+and the 336 delay counter registers on the free clock take an edge in every
+cycle, 2,072 a cycle. Behind the entry gates they take 148. Over the whole run
+the entry banks' register clocks fall from 1,410 a cycle to 92. At about 0.9 uW
+a register at 1 GHz, the estimate made when the grade was planned, that saves
+about 1.7 mW of sequential power in the window and about 1.2 mW over the run.
+The clock network also loses the switching of those clock pins, less the power
+of the 168 new gates, so we aim at 14.2 mW. This derivation is an estimate.
+
+The limit is on logic power, the sum of the sequential, clock network and
+combinational power that sign-off reports on the workload at TT. It must be at
+most 14.8 mW, against 16.42 mW for the speed grade at release 1.3 (7.52, 4.33
+and 4.57 mW). The macros are left out because their figure rests on the
+specification's assumption. The measured figures, by group and by unit before
+and after, are kept in the run record "Power recovery".
+
+Verification
+------------
+
+The gates must leave the function as it was. ``make lp-lockstep`` simulates
+the gated sources beside the ungated ones on the same random legal traffic and
+compares every output in every cycle, and ``make lp-bench`` runs the locked
+testbench's twelve runs on the gated sources with the gate check bound to
+every gate. Both count the replays that meet an allocation into another slot of
+their bank, which is the case of design review row P1. The results are in the
+run record "Lockstep simulation of the entry gates".
