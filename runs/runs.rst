@@ -60,6 +60,24 @@ release 1.3, late change  fed396c  GDS, full sign-off with --release     +24.0  
                                    (SIGNOFF PASS)
 release 1.3, speed grade  fed396c  GDS, full sign-off with --release     +13.4    0        +18.8  3,107    0; router 0            10,909
                                    (SIGNOFF PASS)
+low-power trial 1         71f4cc2* GDS, sign-off slack, electrical,      +7.0     0        +13.0  13,230   router 0               10,838
+                                   clocks, power (electrical FAIL)
+low-power trial 2         71f4cc2  GDS, sign-off groups as 1 (pass);     +10.8    0        +13.0  12,627   router 0               10,872
+                                   drop-in check FAIL (1 arc)
+low-power trial 3         71f4cc2* GDS, sign-off slack, electrical       -1.2     -1.2     .      12,627   router 0               .
+                                   (slack FAIL); drop-in FAIL (6 arcs)
+low-power trial 4         b5ad374* GDS, sign-off groups as 1 (pass);     +4.9     0        +19.5  9,002    router 0               10,803
+                                   drop-in check FAIL (11 arcs)
+low-power trial 5         b5ad374* GDS, sign-off groups as 1 (pass);     +19.8    0        +18.9  10,459   router 0               10,885
+                                   drop-in pass; logic power 14.91 mW
+low-power trial 6         b5ad374* GDS, no sign-off (routed repair       -50.5    -7,375   +12.2  5,137    router 0               10,747
+                                   estimate)
+low-power trial 7         b5ad374* GDS, sign-off groups as 1 (pass);     +5.7     0        +19.3  7,136    router 0               10,919
+                                   drop-in check FAIL (14 arcs)
+low-power trial 8         b5ad374  GDS, sign-off groups as 1 (pass);     +15.1    0        +19.3  12,205   router 0               10,874
+                                   drop-in pass; logic power 14.24 mW
+low-power trial 8, record 0d48a53  GDS, full sign-off with --record      +15.1    0        +19.3  12,205   0; router 0            10,874
+                                   (SIGNOFF PASS); drop-in check pass
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
@@ -78,6 +96,11 @@ repair stage, which commit ``2c3fabf`` holds. Release 1.0, from a clean checkout
 The speed grade ``liq_1ghz``'s trials are described in ``grade_closure.rst``, with the figures that its rows leave
 out (a dot): the first three trials were judged at global routing on the layout tool's estimate, and their
 settings went in with ``39e6eab``. Its overflow is the global router's before its last reroute.
+The low-power grade ``liq_1ghz_lp``'s trials are described in ``power_recovery.rst``. Its overflow is the global
+router's before its last reroute, and trial 6 gives the routed repair's own estimate with the inputs held 40 ps
+beyond their budgets. Trials 1, 3, 4, 5, 6 and 7 ran from the working tree on the commit named, whose settings
+took in those of trials 4, 5 and 7 (gates at their loads, the allowance from placement on, BUFx4 at the
+register clusters) with trial 8's allowance.
 Release 1.1, from a clean checkout of ``07949f8``, is described in ``release_1_1.rst``; a first release run of
 ``243ea89`` lost the late change's sign-off to the machine's out-of-memory killer and is described there too. The
 routing from a top of each abstract's own to every pin, which found the notch pins hidden in release 1.1's

@@ -29,6 +29,22 @@ liq_1ghz,setup_slack_ns,0.013429
 liq_1ghz,synth_cells,51346
 liq_1ghz,timed_endpoints,28274
 liq_1ghz,wire_length_um,716790
+liq_1ghz_lp,bench_gloads_per_s,4
+liq_1ghz_lp,bench_window_end_ns,642
+liq_1ghz_lp,bench_window_start_ns,242
+liq_1ghz_lp,cell_area_um2,8016.97
+liq_1ghz_lp,core_area_um2,25376.5
+liq_1ghz_lp,die_area_um2,26069.3
+liq_1ghz_lp,excepted_endpoints,0
+liq_1ghz_lp,exceptions,2
+liq_1ghz_lp,hold_slack_ns,0.019328
+liq_1ghz_lp,logic_power_mw,14.2368
+liq_1ghz_lp,period_ns,1
+liq_1ghz_lp,power_mw,164.389
+liq_1ghz_lp,setup_slack_ns,0.01513
+liq_1ghz_lp,synth_cells,49639
+liq_1ghz_lp,timed_endpoints,28610
+liq_1ghz_lp,wire_length_um,726119
 liq_eco,bench_gloads_per_s,3.4014
 liq_eco,bench_window_end_ns,754.992
 liq_eco,bench_window_start_ns,284.592
