@@ -1416,29 +1416,41 @@ priority logic, as the bank gate's does. We take the lowest free slot chain
 instead, because it is short and its setup slack was measured with margin. The
 rewrite enable adds an entry ID compare on the issue unit's outcome registers.
 The delay enable is the deepest, 9 to 10 cells, through the entry ID compare of
-its miss term. The worst enable setup slack of each kind at the slow corner, on
-the first layout's global route with placement parasitics, was:
+its miss term. The gates stand among their registers (the layout moves each gate
+to the middle of its loads), so an enable travels from its logic to the gate.
+``make lp-clock-report`` reads the cell's own enable checks and the hold of the
+registers behind each kind of gate on the routed database. On the released
+layout (run record "Power recovery") the worst of each kind were:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30
+   :widths: 22 22 22 22
 
    * - gate
-     - enable setup slack
+     - enable setup, SS
+     - enable hold, FF
+     - register hold, FF
+   * - bank
+     - 130.6 ps
+     - 144.1 ps
+     - (entry gates only)
    * - allocation
-     - 176.7 ps
+     - 37.2 ps
+     - 121.5 ps
+     - 20.1 ps
    * - rewrite
-     - 174.2 ps
+     - 109.6 ps
+     - 100.7 ps
+     - 20.8 ps
    * - delay
-     - 74.9 ps
+     - 48.8 ps
+     - 50.2 ps
+     - 20.4 ps
 
-These rest on estimated parasitics. The routed figures, with the enable hold
-and the hold of the registers behind each kind of gate, come from
-``make lp-clock-report``. The clock tree is built through the gates, so the
-static fields sit two gates deep and the delay counters one. The gated
-registers on port paths must stay within the sign-off's skew bar, hold must be
-met at FF on every gated group, and the clock-gating checks of the cell's
-Liberty must be met at SS and FF.
+The clock tree is built through the gates, so the static fields sit two gates
+deep and the delay counters one. The gated registers on port paths must stay
+within the sign-off's skew bar, hold must be met at FF on every gated group, and
+the clock-gating checks of the cell's Liberty must be met at SS and FF.
 
 Scan
 ----

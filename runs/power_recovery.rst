@@ -36,6 +36,10 @@ clock as planned. So the entry gates are the whole patch.
 The saving per register
 -----------------------
 
+The sign-off command's ``power`` group needs routed nets: on the gated synthesis's first placed and clocked
+database (``9_clock.def``, run with ``--only power`` and an ``--out`` of its own) it stopped with ``extraction
+found no routed net``, as it did on the speed grade's. The saving per register was therefore taken from the
+first routed gated layout, which the flow reaches in about four minutes, before any setting was changed for it.
 The speed grade's power run of release 1.3 was repeated on its database (``signoff run signoff/liq_1ghz.toml
 --only power``), and ``scripts/power_units.py`` splits the per-instance table of each run by unit and group.
 Against the first gated layout (trial 2 below) the entry banks' sequential power fell from 2.273 to 0.806 mW,
@@ -183,3 +187,34 @@ groups above.
 
 All gated registers are in the entry banks, 518 in each (350 behind the allocation gates, 84 behind the rewrite
 gates, 84 behind the delay gates). No other unit has a gate beyond the four bank gates.
+
+The released layout
+-------------------
+
+The watch figures of trial 8, from our own checks on its routed database (``make lp-clock-report``,
+``make lp-flow-check``) and from its record run, next to the speed grade's where they differ:
+
+============================================ ===================================== ==============================
+figure                                       low-power grade                       speed grade
+============================================ ===================================== ==============================
+clk mean arrival at SS, skew                 254.5 ps, 40.0 ps                     229 ps
+port registers from the mean at SS           within 15.8 ps (sign-off: 13.0 ps)    within 9.1 ps
+clock pin slew (sign-off)                    41.1 ps                               26.2 ps at TT
+gate enable setup at SS, worst               allocation 37.2, delay 48.8,          bank gates only
+                                             rewrite 109.6, bank 130.6 ps
+gate enable hold at FF, worst                delay 50.2 ps                         .
+hold at FF of the gated registers            +20.1 ps (allocation), +20.4 ps       .
+                                             (delay), +20.8 ps (rewrite)
+SLVT share, routed                           17.91% (banks 10.7 to 25.1%, picker   13.33%
+                                             14.5%, top 34.2%)
+utilization at detailed placement            49.3% (NW 39.5, NE 59.1, SE 46.6%)    50.3%
+IR drop (sign-off)                           0.87% (VDD), 0.93% (VSS)              1.07% (VDD), 0.93% (VSS)
+drop-in check, worst input arc               +5.0 ps (``oc_data[59]``, SS)         +1.4 ps (``oc_data[57]``)
+============================================ ===================================== ==============================
+
+The allocation gates' enable setup fell from 134 ps in trial 2 to 37 ps once the gates stood among their
+registers, away from the lowest-free-slot logic of their enables, and stays positive at SS. The routed layout
+is shown by unit in ``grade_lp_layout_units.png`` and with its wires in ``grade_lp_layout_routed.png`` (``make
+lp-picture``). The record run (``signoff run signoff/liq_1ghz_lp.toml --record -j 5`` at ``0d48a53``) ended in
+SIGNOFF PASS with 29 checks, its fault ``p1_rewrite_gate`` caught; its lines are in
+``grade_lp_record_signoff.txt``.
