@@ -189,6 +189,35 @@ grade-groups   1        253
 all            0        255
 ============== ======== ========
 
+With the low-power grade
+------------------------
+
+CI gained a fifth lane for the low-power grade: its gated copy of the sources, its lock, design and bench groups
+at one job, and then the lockstep simulation at two simulator threads. It ran from a fresh clone of ``616a07e``
+beside the specification's limits, with an empty HOME and build folder, while five DRC runs of the low-power
+grade at two jobs each held 10 of the 15 cores, so its time is no quiet figure. It ended ``ci: PASS after 427
+s``, the lock group passing for all four blocks, and its build folder took 2.5 GB:
+
+============== ======== ========
+step           start_s  seconds
+============== ======== ========
+reset-check    2        5
+synth          7        105
+flow           112      92
+placed-check   204      3
+flow-check     207      3
+equiv          210      20
+early          230      189
+sources        2        391
+eco-src        2        5
+eco-groups     7        371
+grade-groups   7        381
+lp-src         7        3
+lp-groups      10       386
+lockstep       396      31
+all            0        427
+============== ======== ========
+
 Not measured
 ------------
 

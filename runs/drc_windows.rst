@@ -294,3 +294,62 @@ seeds only (runs on the grade's GDS on the left, regions from the grade's DEF on
     1                  3 9 3 1 5 2 1 3 3                    . . . P P P P P P
     0                  1 9 4 4 5 4 4 5 2                    . . . . . . . . .
        0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6    0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6
+
+The low-power grade
+-------------------
+
+The low-power grade's GDS ran the frozen block's 16 seeds: the default seed in its record run (``signoff run
+signoff/liq_1ghz_lp.toml --record -j 5`` at ``0d48a53``) and the other 15 as ``signoff run
+signoff/liq_1ghz_lp.toml --only drc --seed N --out build/drc_lp_seedN -j 2``, five at a time, from the
+development build of ``b5ad374`` whose database the release rebuilds bit for bit. No window held a judged marker.
+
+==== ========== ===== ======= ============= ========
+seed windows    new   judged  stock markers time (s)
+==== ========== ===== ======= ============= ========
+0    58         58    0       87,832          1,501
+1    58         40    0       88,444          1,307
+2    57 + 1     24    0       89,499          1,362
+3    56 + 2     18    0       87,687          1,420
+4    57 + 1     10    0       86,504          1,242
+16   58         10    0       90,978          1,380
+19   58         8     0       89,253          1,397
+20   57 + 1     6     0       85,397          1,292
+25   58         6     0       88,955          1,282
+33   58         6     0       85,028          1,272
+65   57 + 1     3     0       91,328          1,250
+66   58         2     0       89,829          936
+74   57 + 1     2     0       92,821          908
+75   58         2     0       85,407          923
+76   58         4     0       86,185          900
+81   57 + 1     2     0       87,602          922
+==== ========== ===== ======= ============= ========
+
+The time of seed 0 is counted from the start of the record run. This grade's cells lie otherwise than the frozen
+block's, so the same seeds drew 201 windows of 289 (69.6%). Compared with the frozen block's map above (its
+left grid read window by window), 198 of them are among the frozen block's 205. The seven windows that the frozen
+block ran and this GDS did not are (2, 9), (2, 10), (2, 12) and (2, 14) in the predictor channel, (3, 13) at the
+predictor macros, (14, 2) in the channel of payload pipes 2 and 3 and (16, 0) at the east edge, and the three run
+here alone are (16, 12), (16, 13) and (16, 16) at the east edge. The inner corner and the five notch pin windows
+were run. No further seeds were drawn for the seven. The map of the 16 seeds (runs on this GDS on the left,
+regions from its DEF on the right), printed by ``scripts/drc_windows.py build/grade_lp/flow/final.def
+0=build/signoff/liq_1ghz_lp 1=build/drc_lp_seed1 ... 81=build/drc_lp_seed81 --lef
+$FLOW_HOME/platforms/asap7/lef/fakeregfile_*.lef``::
+
+   16  . 1 1 . 1 3 5 2 4 2 9 6 4 6 7 4 6    . R R . . . . . . . . . . . . . .
+   15  . . 1 1 3 6 4 7 6 5 6 4 6 7 6 6 7    . R R . . . . . . . . . . . . . .
+   14  . . . . 5 5 2 7 6 8 + 9 + + 2 5 9    . R R . . . . . . . . . . . . . .
+   13  . 2 1 . 4 4 5 3 6 4 6 9 8 7 7 + 7    . R R . . . . . . . . . . . . . .
+   12  . 1 . 2 5 + 5 5 7 6 7 7 7 7 5 7 2    . R R . . . . . . . . . . . . . .
+   11  . 1 1 1 5 + 8 5 5 8 8 6 6 + 9 7 6    . R R . . . . . . . . . . . . . .
+   10  . . . 1 5 3 3 5 6 9 8 + 9 8 8 5 3    . R R . . . . . . . . . . . . . .
+    9  . . . 1 7 7 3 4 7 8 8 + 9 7 9 7 5    . R R . . . . . . . . . . . . . .
+    8  . . 1 2 2 1 6 2 7 4 6 6 4 3 4 5 3    . . . . . . N N C . . P P P P P P
+    7                  1 7 7 1 3 1 4 2 1                    N . . P P P P P P
+    6                  1 2 5 2 2 1 1 1 1                    N . . P P P P P P
+    5                  2 7 5 1 2 1 2 1 3                    . . . P P P P P P
+    4                  3 5 4 2 5 3 4 1 1                    . . . P P P P P P
+    3                  5 6 6 2 3 2 1 1 2                    . . . P P P P P P
+    2                  2 6 3 1 3 1 . 1 1                    . . . P P P P P P
+    1                  1 7 3 1 5 2 1 1 2                    . . . P P P P P P
+    0                  . 9 4 4 5 2 3 5 .                    . . . . . . . . .
+       0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6    0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6

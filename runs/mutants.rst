@@ -44,3 +44,13 @@ clk is 0, last rising edge of clk at 178.752 ns``). The mutant stays a survivor 
 where the checker cannot go.
 
 These stay survivors, since the check cannot prove them.
+
+The low-power grade
+-------------------
+
+The record run of ``liq_1ghz_lp`` at ``0d48a53`` drew its mutants from the gated sources. The benches caught 29
+of 30 (one more was proved to change no output) and 19 of 20. The two survivors are two of the three above: bit 5
+of ``backlog - 1`` in the credit backlog of bank 2, and the reset of the D0 valid register removed (drawn here as
+``rst_n`` stuck at 1 in the logic of ``u_dispatch.word_valid_q``). No mutant of the entry gates was drawn. The
+gated entries are covered beyond the locked bench by the lockstep simulation against the ungated sources, which
+is no mutation run (run record "Lockstep simulation of the entry gates").
