@@ -297,3 +297,29 @@ Not run
 The fault ``moved_pin`` of the grade runs in the sign-off's faults group of ``signoff/liq_1ghz.toml``, whose
 result stands in the release record. The top's router reaches every pin of the grade's abstract since the
 channels to the notch pins were cut (``pin_access.rst``).
+
+Low-power grade
+---------------
+
+The low-power grade's views (``make handoff-liq_1ghz_lp``) were checked by ``make handoff-check-lp`` in the same
+way as the speed grade's: against the frozen block's abstract with the pin edges, order and places held, and
+every arc against the grade's own budgets, on the development build of ``b5ad374`` whose database the record run
+signed off. The check passed::
+
+    abstract: outline of 6 edges in a 161.46 by 161.46 um box, 784 pins, ... 0 pins moved with a reason;
+    0 differences
+    corner order: frozen 45885 points; low-power speed grade 44234 points, 0 out of order
+    handoff check: PASS (build/handoff/liq_1ghz_lp/handoff_check.txt)
+
+====================== ============================ ============================ ============================
+Arc, worst slack ps    SS                           TT                           FF
+====================== ============================ ============================ ============================
+input setup            5.0 (``oc_data[59]``)        112.5 (``oc_data[59]``)      169.3 (``oc_data[59]``)
+input hold             103.2 (``s_axi_wdata[4]``)   65.2 (``s_axi_wdata[3]``)    42.1 (``rst_n``)
+output, late           142.6 (``dsp_credit[2]``)    243.9 (``scan_out[0]``)      288.3 (``scan_out[0]``)
+output, early          123.6 (``iss_data[102]``)    80.1 (``iss_data[102]``)     55.4 (``iss_data[102]``)
+clk minimum period     15.4                         284.7                        420.2
+====================== ============================ ============================ ============================
+
+The input setup at SS took eight layouts to reach, and the allowance that holds it is derived in the run record
+"Power recovery". The models carry the gated registers' clock through both of their gates, as every register's.
