@@ -17,6 +17,8 @@ release commit    blocks signed off         run       what it changed
                   ``liq_1ghz``
 1.2     5bc4a6a   all three                 56 min    abstracts with a channel to each of the 76 notch pins
 1.3     fed396c   all three                 44 min    the drop-in checks hold the timing models to corner order
+1.4     f9c1051   all four                  62 min    the low-power grade ``liq_1ghz_lp``; the input allowance in the
+                                                      constraints
 ======= ========= ========================= ========= ==========================================================
 
 Release 1.0
@@ -63,12 +65,22 @@ written with another corner's delays would not. No point of the three blocks' mo
 (``handoff_check.rst``, section Corner order). Its sign-off figures equal those of releases 1.1 and 1.2 in every
 line, and the frozen and late change blocks' those of release 1.0, since the databases are the same bit for bit.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``f9c1051`` (tag ``v1.4``, ``release_1_4.rst``, ``release_1_4_signoff.txt``). It adds the
+low-power grade ``liq_1ghz_lp``, whose entry clock gates bring its logic power on the workload to 14.24 mW
+against the cap of 14.8 mW (``power_recovery.rst``), and it signed off all four blocks in one clean-checkout run
+of 62 minutes, the sign-off runs three at a time. The routed repair's input allowance now stands in the
+constraints as ``LIQ_INPUT_ALLOWANCE`` instead of a renamed ``set_input_delay``, and the first three databases
+are still those of release 1.3 bit for bit, as are their sign-off figures lines.
+
 Databases
 ---------
 
-The frozen and late change databases of release 1.3 are bit for bit those of release 1.0, and the grade's is that
-of its record run and of release 1.1. SHA-256 of the release 1.3 build and the GDS digests without header dates
-(``scripts/gds_digest.py``), first 16 digits:
+The frozen and late change databases of release 1.4 are bit for bit those of release 1.0, the speed grade's that
+of its record run and of release 1.1, and the low-power grade's that of its record run. SHA-256 of the release
+1.4 build and the GDS digests without header dates (``scripts/gds_digest.py``), first 16 digits:
 
 ========================= ================= ================ ================ ===============
 block                     ``12_finish.odb`` ``final.v``      GDS digest       same since
@@ -77,9 +89,11 @@ frozen ``liq``            ea1a1219a927a4ad  9d837a632532afe9 43923d1d6b090678 re
 late change ``liq_eco``   9ebc7473ef01f49a  47ef27b4eb1e546c b370741c1527a5f1 release 1.0
 speed grade ``liq_1ghz``  f21229e94f60ae75  2a87d4dfc20868bf 22161227d269439b record run,
                                                                               release 1.1
+low-power ``liq_1ghz_lp`` 1e463abb02484472  1ec4ac134b91680a a9cfc82cf49fc7b4 record run,
+                                                                              release 1.4
 ========================= ================= ================ ================ ===============
 
-The three blocks' abstracts have been equal (``f73ca29fca632...``) since release 1.2.
+The blocks' abstracts have been equal (``f73ca29fca632...``) since release 1.2, the low-power grade's included.
 
 CI's time
 ---------
@@ -97,6 +111,7 @@ commit      time    machine
                     build's DRC folders had filled
 ``3b4693e`` 288 s   after release 1.2
 ``fed396c`` 255 s   release 1.3's commit
+``616a07e`` 427 s   with the low-power grade's lane, beside five DRC runs at two jobs each
 =========== ======= ================================================================================
 
-CI's build folder took 2.3 GB in the run of ``4f51b6a``.
+CI's build folder took 2.3 GB in the run of ``4f51b6a`` and 2.5 GB in that of ``616a07e``.

@@ -78,6 +78,14 @@ low-power trial 8         b5ad374  GDS, sign-off groups as 1 (pass);     +15.1  
                                    drop-in pass; logic power 14.24 mW
 low-power trial 8, record 0d48a53  GDS, full sign-off with --record      +15.1    0        +19.3  12,205   0; router 0            10,874
                                    (SIGNOFF PASS); drop-in check pass
+release 1.4, frozen       f9c1051  GDS, full sign-off with --release     +31.7    0        +16.3  3,952    0; router 0            10,793
+                                   (SIGNOFF PASS)
+release 1.4, late change  f9c1051  GDS, full sign-off with --release     +24.0    0        +16.4  828      0; router 0            10,890
+                                   (SIGNOFF PASS)
+release 1.4, speed grade  f9c1051  GDS, full sign-off with --release     +13.4    0        +18.8  3,107    0; router 0            10,909
+                                   (SIGNOFF PASS)
+release 1.4, low-power    f9c1051  GDS, full sign-off with --release     +15.1    0        +19.3  12,205   0; router 0            10,874
+                                   (SIGNOFF PASS)
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The

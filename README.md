@@ -23,12 +23,14 @@ speed grade's routed layout (`make grade-picture`, development build of `4a712c3
 rebuilt bit for bit), and `runs/grade_lp_layout_units.png` and `runs/grade_lp_layout_routed.png` the low-power
 grade's (`make lp-picture`, development build of `b5ad374`).
 
-Every figure in the first three columns is from the release 1.3 run at `fed396c` (`runs/release_1_3.rst`), and
-every figure in the fourth from the low-power grade's record run at `0d48a53` (`runs/power_recovery.rst`,
-`runs/grade_lp_record_signoff.txt`), unless another source is named. The figures through the register-file
-macros rest on their typical-only timing views, and power and IR drop count each macro at its Liberty power plus
-the specification's macro power (1.5 and 2.5 mW at 850 MHz, 1.764 and 2.94 mW at 1 GHz), so those figures are
-estimates, and power and drop are bounds from above. Logic power leaves the macros out.
+Every figure in the table is from the release 1.4 run at `f9c1051` (`runs/release_1_4.rst`) unless another
+source is named. The first three columns equal those of release 1.3, whose databases release 1.4 rebuilt bit for
+bit, and the fourth those of the low-power grade's record run at `0d48a53` (`runs/power_recovery.rst`); the
+figures that the sign-off command does not print (Vt mix by unit, utilization, clock and drop-in figures) come
+from our own checks in those runs. The figures through the register-file macros rest on their typical-only timing
+views, and power and IR drop count each macro at its Liberty power plus the specification's macro power (1.5 and
+2.5 mW at 850 MHz, 1.764 and 2.94 mW at 1 GHz), so those figures are estimates, and power and drop are bounds
+from above. Logic power leaves the macros out.
 
 | target (specification) | frozen block `liq` | late change `liq_eco` | speed grade `liq_1ghz` | low-power grade `liq_1ghz_lp` |
 |---|---|---|---|---|
@@ -57,19 +59,18 @@ estimates, and power and drop are bounds from above. Logic power leaves the macr
 
 ## Status
 
-**Release 1.3 is commit `fed396c` (tag `v1.3`).** From a clean checkout of that commit, with an empty build
-folder, `make signoff SIGNOFF_ARGS=--release` built all three configurations to GDS with their hand-off views,
-passed all our own checks on all three, and ended in **SIGNOFF PASS for all three configurations**, `liq` (the
-frozen block), `liq_eco` (the late change) and `liq_1ghz` (the speed grade), with the limits compared and an
-empty pending list (44 minutes; `runs/release_1_3.rst`). The speed grade is signed off at 1 GHz; its closure took
-seven layouts, recorded with the worst path of each class in `runs/grade_closure.rst`. The frozen and late change
-databases are bit for bit those of release 1.0, and the grade's that of release 1.1.
+**Release 1.4 is commit `f9c1051` (tag `v1.4`).** From a clean checkout of that commit, with an empty build
+folder, `make signoff SIGNOFF_ARGS=--release` built all four configurations to GDS with their hand-off views,
+passed all our own checks on all four, and ended in **SIGNOFF PASS for all four configurations**, `liq` (the
+frozen block), `liq_eco` (the late change), `liq_1ghz` (the speed grade) and `liq_1ghz_lp` (the low-power
+grade), with the limits compared and an empty pending list (62 minutes; `runs/release_1_4.rst`). The frozen and
+late change databases are bit for bit those of release 1.0, and the speed grade's that of release 1.1.
 
-**The low-power grade `liq_1ghz_lp` is signed off by its record run** (`signoff run signoff/liq_1ghz_lp.toml
---record` at `0d48a53`: SIGNOFF PASS, 29 checks, logic power 14.24 mW against the cap of 14.8 mW), and its own
-checks, views and drop-in check pass. It is not yet in a release. Its gates are one more patch on the late
-change's sources (`grade_lp/entry_gates.patch`), shown to leave every output unchanged by a lockstep simulation
-against the ungated sources (`runs/lockstep.rst`), and its closure took eight layouts (`runs/power_recovery.rst`).
+The low-power grade meets its cap on logic power, 14.24 mW against 14.8 mW (16.42 mW for the speed grade), with
+every limit of the speed grade. Its gates are one more patch on the late change's sources
+(`grade_lp/entry_gates.patch`), shown to leave every output unchanged by a lockstep simulation against the
+ungated sources (`runs/lockstep.rst`), and its closure took eight layouts (`runs/power_recovery.rst`). Its record
+run was at `0d48a53`; its other 15 DRC seeds ran on the development build that the release rebuilt bit for bit.
 
 RTL freeze is at `9ba4d9b` (RTL last changed in `2248881`), with the outline of an L in a 161.46 um square. The
 late change's RTL, reference model and testbench changes are one patch, `eco/way_replay.patch`, which make applies
@@ -85,7 +86,8 @@ Every release was rebuilt from a clean checkout and signed off with the release 
 the CI times after it are in `runs/releases.rst`.
 
 | release | commit | what it brought |
-|---|---|---|---|
+|---|---|---|
+| 1.4 | `f9c1051` (tag `v1.4`) | the low-power grade `liq_1ghz_lp`; the routed repair's input allowance as a constraint variable |
 | 1.3 | `fed396c` (tag `v1.3`) | the drop-in checks hold each block's timing models in corner order |
 | 1.2 | `5bc4a6a` (tag `v1.2`) | abstracts with a channel to each notch pin, which release 1.1's hid from the top's router |
 | 1.1 | `07949f8` (tag `v1.1`) | the speed grade `liq_1ghz` |
@@ -165,7 +167,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`). Build output goes to `build/`, which may b
 ## Layout of the repository
 
 | folder | contents |
-|---|---|---|
+|---|---|
 | `rtl/` | the RTL, one module per file; macros and the clock gate behind wrappers |
 | `macros/` | our simulation models of the two register-file macros and the kit clock gate |
 | `model/`, `tb/`, `tests/` | reference model, self-checking testbench, directed cases and planted faults (the bench, model and cases are locked) |
