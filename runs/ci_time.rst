@@ -218,6 +218,32 @@ lockstep       396      31
 all            0        427
 ============== ======== ========
 
+After release 1.4
+-----------------
+
+CI ran again from a fresh clone of ``a1a4f11`` (release 1.4's record) with an empty HOME and build folder and
+nothing else running, and ended ``ci: PASS after 260 s``, the lock group passing for all four blocks:
+
+============== ======== ========
+step           start_s  seconds
+============== ======== ========
+reset-check    1        1
+synth          2        25
+flow           27       50
+placed-check   77       2
+flow-check     79       1
+equiv          80       12
+early          92       129
+sources        1        246
+eco-src        1        0
+eco-groups     1        225
+grade-groups   1        227
+lp-src         1        2
+lp-groups      3        237
+lockstep       240      20
+all            0        260
+============== ======== ========
+
 Not measured
 ------------
 

@@ -112,6 +112,7 @@ commit      time    machine
 ``3b4693e`` 288 s   after release 1.2
 ``fed396c`` 255 s   release 1.3's commit
 ``616a07e`` 427 s   with the low-power grade's lane, beside five DRC runs at two jobs each
+``a1a4f11`` 260 s   quiet, after release 1.4
 =========== ======= ================================================================================
 
 CI's build folder took 2.3 GB in the run of ``4f51b6a`` and 2.5 GB in that of ``616a07e``.

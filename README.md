@@ -139,8 +139,9 @@ grade and the low-power grade on their patched copies of the sources; the low-po
 against the ungated sources; and synthesis, the layout flow through placement and scan stitching, the
 placed-design and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, and the four-state reset simulation. It prints a table of step times and fails on any failed or
-skipped step. From a fresh clone with an empty HOME it passed in 427 s on commit `616a07e`, with five DRC runs
-beside it, and its build folder took 2.5 GB (`runs/ci_time.rst`, earlier times in `runs/releases.rst`).
+skipped step. From a fresh clone with an empty HOME and nothing else running it passed in 260 s on commit
+`a1a4f11`, and its build folder took 2.5 GB in the run of `616a07e` (`runs/ci_time.rst`, earlier times in
+`runs/releases.rst`).
 
 `make signoff` rebuilds everything from the sources: the frozen block to GDS, the late change on its routed
 database (`make eco-flow`), the speed grade and the low-power grade from their synthesis to GDS (`make
