@@ -68,8 +68,9 @@ late change databases are bit for bit those of release 1.0, and the speed grade'
 
 The low-power grade meets its cap on logic power, 14.24 mW against 14.8 mW (16.42 mW for the speed grade), with
 every limit of the speed grade. Its gates are one more patch on the late change's sources
-(`grade_lp/entry_gates.patch`), shown to leave every output unchanged by a lockstep simulation against the
-ungated sources (`runs/lockstep.rst`), and its closure took eight layouts (`runs/power_recovery.rst`). Its record
+(`grade_lp/entry_gates.patch`), whose outputs a lockstep simulation on random legal traffic compares with the
+ungated sources' in every cycle (`runs/lockstep.rst`), and its closure took eight layouts
+(`runs/power_recovery.rst`). Its record
 run was at `0d48a53`; its other 15 DRC seeds ran on the development build that the release rebuilt bit for bit.
 
 RTL freeze is at `9ba4d9b` (RTL last changed in `2248881`), with the outline of an L in a 161.46 um square. The
