@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # Die and core
 # The integer scheduler fills the south-west quadrant, so the die is the bounding square less that quadrant.
+# A derivative may keep the notch at its released size in a smaller box (notch_side); else it is half the side.
 set side $die_side
-set half [expr {$side / 2.0}]
+set half [expr {[info exists notch_side] ? $notch_side : $side / 2.0}]
 set margin $core_margin
 set die_outline [list $half 0 $side 0 $side $side 0 $side 0 $half $half $half]
 set core_outline [list \

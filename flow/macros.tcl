@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
-set half [expr {$die_side / 2.0}]
+set half [expr {[info exists notch_side] ? $notch_side : $die_side / 2.0}]
 set core_west $core_margin
 set core_east [expr {$die_side - $core_margin}]
 set core_north [expr {$die_side - $core_margin}]
@@ -113,6 +113,20 @@ set pipe_x3 [snap [expr {$core_east - $payload_w}] 0.054]
 set pipe_x2 [snap [expr {$pipe_x3 - $payload_channel - $payload_w}] 0.054]
 set pipe_x1 [expr {$pipe_x2 - $payload_w}]
 set pipe_x0 [snap [expr {$pipe_x1 - $payload_channel - $payload_w}] 0.054]
+# A narrower leg spreads the group instead (payload_west_gap): pipe 0 stands that far from the leg's west core
+# edge, pipe 3 stays flush with the east edge, and the two channels share the rest equally.
+if {[info exists payload_west_gap]} {
+  set leg_west [expr {$half + $core_margin}]
+  set channel [snap [expr {($core_east - $leg_west - $payload_west_gap - 4 * $payload_w) / 2.0}] 0.054]
+  set pipe_x0 [snap [expr {$leg_west + $payload_west_gap}] 0.054]
+  set pipe_x1 [expr {$pipe_x0 + $payload_w + $channel}]
+  set pipe_x2 [expr {$pipe_x1 + $payload_w}]
+  if {$pipe_x3 - $pipe_x2 - $payload_w < $channel - 1e-6} {
+    error [format "payload channels of %.2f um do not fit the leg" $channel]
+  }
+  puts [format "payload group spread: pipe 0 at %.3f um, channels of %.3f and %.3f um" $pipe_x0 $channel \
+    [expr {$pipe_x3 - $pipe_x2 - $payload_w}]]
+}
 set pipe_place [list [list $pipe_x0 MY] [list $pipe_x1 R0] [list $pipe_x2 MY] [list $pipe_x3 R0]]
 set payload_top [snap [expr {$half - $core_margin}] 0.048]
 foreach pipe_members $by_pipe place $pipe_place {

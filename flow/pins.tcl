@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
 set side $die_side
-set half [expr {$side / 2.0}]
+set half [expr {[info exists notch_side] ? $notch_side : $side / 2.0}]
 
 proc port_names {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]
@@ -122,6 +122,7 @@ proc template_pins {path} {
     error "pin template $path: no PINS section"
   }
   set placed {}
+  set ::template_edges [dict create]
   foreach entry [lrange [split [string map [list "\n    - " \x01] $section] \x01] 1 end] {
     if {[string match {*+ SPECIAL*} $entry]} continue
     if {![regexp {^(\S+) } $entry -> name]
@@ -136,9 +137,57 @@ proc template_pins {path} {
     if {$bterm eq "NULL"} {
       error "pin template $path: pin $name is not a port of this block"
     }
-    place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
+    set at_x [expr {double($x) / $scale}]
+    set at_y [expr {double($y) / $scale}]
+    # A smaller box than the template's (pin_template_side) moves the north and east edges in by the cut. Their
+    # pins keep their places along the edge, and so do the notch pins. South pins beyond the shorter edge's end
+    # move west by the cut rounded up to whole tracks of their layer, which keeps their order as long as no pin
+    # stands in that width before them.
+    if {[info exists ::pin_template_side]} {
+      set cut [expr {$::pin_template_side - $::die_side}]
+      set end [expr {$::die_side - $::pin_corner_avoid}]
+      if {$at_y > $::pin_template_side - 0.5} {
+        set at_y [expr {$at_y - $cut}]
+        dict lappend ::template_edges north [list $at_x $name]
+      } elseif {$at_x > $::pin_template_side - 0.5} {
+        set at_x [expr {$at_x - $cut}]
+        dict lappend ::template_edges east [list $at_y $name]
+      } elseif {$at_y < 0.5} {
+        if {$at_x > $end} {
+          set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+          set tracks [$grid getGridX]
+          set pitch [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+          set at_x [expr {$at_x - ceil($cut / $pitch - 1e-6) * $pitch}]
+        }
+        dict lappend ::template_edges south [list $at_x $name [expr {double($x) / $scale}]]
+      }
+    }
+    place_pin -pin_name $name -layer $layer -location [list $at_x $at_y] \
       -pin_size [list [expr {double($x1 - $x0) / $scale}] [expr {double($y1 - $y0) / $scale}]]
     lappend placed $name
+  }
+  # Moved pins keep their edge's order and the template's spacing, and stay within the edge
+  if {[info exists ::pin_template_side]} {
+    dict for {edge pins} $::template_edges {
+      set pins [lsort -real -index 0 $pins]
+      if {$edge eq "south"} {
+        if {[lmap pin $pins { lindex $pin 1 }] ne [lmap pin [lsort -real -index 2 $pins] { lindex $pin 1 }]} {
+          error "pin template $path: the south pins change their order when moved in"
+        }
+      }
+      set previous ""
+      foreach pin $pins {
+        set at [lindex $pin 0]
+        if {$at > $::die_side - $::pin_corner_avoid + 1e-6} {
+          error "pin template $path: [lindex $pin 1] at $at um lies beyond the $edge edge"
+        }
+        if {$previous ne "" && $at - $previous < 0.096 - 1e-6} {
+          error "pin template $path: [lindex $pin 1] stands [expr {$at - $previous}] um from its neighbour"
+        }
+        set previous $at
+      }
+      puts "pin template: [llength $pins] pins on the $edge edge"
+    }
   }
   foreach bterm [$::block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue

@@ -10,7 +10,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # strip is short. The picker's array sits in the north-east quadrant between the two.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set corner [ord::microns_to_dbu [expr {$die_side / 2.0 + $core_margin}]]
+set notch [expr {[info exists notch_side] ? $notch_side : $die_side / 2.0}]
+set corner [ord::microns_to_dbu [expr {$notch + $core_margin}]]
 set halo [ord::microns_to_dbu $macro_halo]
 
 proc macro_edge {cell side} {
@@ -69,7 +70,10 @@ foreach {leg patterns} $bank_regions {
     set density [dict get $bank_leg_density $leg]
   }
   set needed [expr {[cell_area $members] / $density}]
-  if {$leg eq "north"} {
+  if {[info exists bank_region_boxes] && [dict exists $bank_region_boxes $leg]} {
+    # A derivative's outline may give a leg's region as boxes in microns (bank_region_boxes)
+    set boxes [lmap box [dict get $bank_region_boxes $leg] { lmap value $box { ord::microns_to_dbu $value } }]
+  } elseif {$leg eq "north"} {
     set x0 [expr {[tcl::mathfunc::max {*}[macro_edge $predictor_cell xMax]] + $halo}]
     set height [expr {int(ceil($needed / ($corner - $x0)))}]
     set boxes [list [list $x0 $corner $corner [expr {min([$core yMax], $corner + $height)}]]]
@@ -95,6 +99,31 @@ foreach {leg patterns} $bank_regions {
   fence banks_$leg $boxes $members
   puts [format "region banks_%s: %d instances, %.0f um2 of cells in %.0f um2" $leg [llength $members] \
     [expr {[cell_area $members] / 1e6}] [expr {$area / 1e6}]]
+}
+
+# Further regions of a derivative (unit_regions): per region a name, the instance patterns, the density and the
+# boxes in microns, which must hold the members at that density
+if {[info exists unit_regions]} {
+  foreach {name patterns density box_list} $unit_regions {
+    set members [members_of $patterns]
+    if {[llength $members] == 0} {
+      error "no instance matches $patterns"
+    }
+    set boxes [lmap box $box_list { lmap value $box { ord::microns_to_dbu $value } }]
+    set area 0.0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set needed [expr {[cell_area $members] / $density}]
+    if {$area < 0.95 * $needed} {
+      error [format "region %s holds %.0f um2, under the %.0f um2 that its cells need" $name \
+        [expr {$area / 1e6}] [expr {$needed / 1e6}]]
+    }
+    fence $name $boxes $members
+    puts [format "region %s: %d instances, %.0f um2 of cells in %.0f um2" $name [llength $members] \
+      [expr {[cell_area $members] / 1e6}] [expr {$area / 1e6}]]
+  }
 }
 
 # Predictor lane select
@@ -172,21 +201,67 @@ set array_west [expr {$corner + $picker_corner_sites * $site_width}]
 set array_south [expr {$corner + $picker_corner_rows * [$row_site getHeight]}]
 set array_east [expr {$array_west + $picker_columns * $column_width}]
 set array_north [expr {$array_south + $per_column * $stripe_height}]
-if {$array_east > [$core xMax] || $array_north > [$core yMax]} {
-  error [format "the picker array of %.1f x %.1f um leaves the north-east quadrant" \
-    [ord::dbu_to_microns [expr {$array_east - $array_west}]] [ord::dbu_to_microns [expr {$array_north - $array_south}]]]
+# Columns: west edge, south edge and number of stripes of each, filled with the entries in order. The released
+# array stacks equal columns side by side from its corner. A derivative may give its own columns
+# (picker_column_layout: per column the west and south edge in sites and rows from the inner corner, which may be
+# negative, and the stripes), so that columns of different heights stand in different quadrants. A column's
+# west edge may be "next" to the column before it, and "west" of it (of the inner corner for the first), and its
+# south edge "top", flush with the core's north edge.
+set columns {}
+if {[info exists picker_column_layout]} {
+  foreach column $picker_column_layout {
+    lassign $column sites rows stripes
+    switch $sites {
+      next { set x0 [expr {[lindex $columns end 0] + $column_width}] }
+      west { set x0 [expr {([llength $columns] ? [lindex $columns end 0] : $corner) - $column_width}] }
+      default { set x0 [expr {$corner + $sites * $site_width}] }
+    }
+    if {$rows eq "top"} {
+      set y0 [expr {[$core yMax] - $stripes * $stripe_height}]
+    } else {
+      set y0 [expr {$corner + $rows * [$row_site getHeight]}]
+    }
+    lappend columns [list $x0 $y0 $stripes]
+  }
+} else {
+  for {set index 0} {$index < $picker_columns} {incr index} {
+    lappend columns [list [expr {$array_west + $index * $column_width}] $array_south $per_column]
+  }
+}
+set first 0
+set column_of [dict create]
+foreach column $columns {
+  lassign $column x0 y0 stripes
+  set x1 [expr {$x0 + $column_width}]
+  set y1 [expr {$y0 + $stripes * $stripe_height}]
+  if {$x0 < [$core xMin] || $x1 > [$core xMax] || $y1 > [$core yMax] || ($x0 < $corner && $y0 < $corner)} {
+    error [format "the picker column at (%.2f %.2f) of %.1f x %.1f um leaves the core L" [ord::dbu_to_microns $x0] \
+      [ord::dbu_to_microns $y0] [ord::dbu_to_microns $column_width] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+  }
+  for {set entry $first} {$entry < $first + $stripes} {incr entry} {
+    dict set column_of $entry [list $x0 [expr {$y1 - ($entry - $first) * $stripe_height}]]
+  }
+  incr first $stripes
+}
+if {$first < $entries} {
+  error "the picker columns hold $first stripes, fewer than the $entries entries"
 }
 dict for {key members} $boxes {
   lassign $key entry kind span
   set part [expr {$kind eq "own" ? "own" : [list span $span]}]
-  set x0 [expr {$array_west + ($entry / $per_column) * $column_width + [dict get $part_offset $part]}]
+  lassign [dict get $column_of $entry] west top
+  set x0 [expr {$west + [dict get $part_offset $part]}]
   set x1 [expr {$x0 + ($kind eq "own" ? $own_width : $span_width)}]
-  set top [expr {$array_north - ($entry % $per_column) * $stripe_height}]
   fence picker_row_${entry}_[join $part _] [list [list $x0 [expr {$top - $stripe_height}] $x1 $top]] $members
 }
-puts [format "picker array: %d columns of %d stripes of %.2f um, spans of %.2f um, own logic %.2f um, %.2f um wide" \
-  $picker_columns $per_column [ord::dbu_to_microns $stripe_height] [ord::dbu_to_microns $span_width] \
-  [ord::dbu_to_microns $own_width] [ord::dbu_to_microns [expr {$array_east - $array_west}]]]
+puts [format "picker array: %d columns of %s stripes of %.2f um, spans of %.2f um, own logic %.2f um, columns %.2f um wide" \
+  [llength $columns] [join [lmap column $columns { lindex $column 2 }] /] [ord::dbu_to_microns $stripe_height] \
+  [ord::dbu_to_microns $span_width] [ord::dbu_to_microns $own_width] [ord::dbu_to_microns $column_width]]
+foreach column $columns {
+  lassign $column x0 y0 stripes
+  puts [format "picker column: (%.2f %.2f) to (%.2f %.2f)" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+    [ord::dbu_to_microns [expr {$x0 + $column_width}]] [ord::dbu_to_microns [expr {$y0 + $stripes * $stripe_height}]]]
+}
 
 # The pick loop is bound by wire across the L, so timing weights its nets. Routability swells cells where
 # the global router sees overflow. Buffering waits for the repair after placement, since the placer would put
