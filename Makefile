@@ -31,13 +31,13 @@ mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(JOBS)
 
 # The whole sign-off: synthesis and the flow to GDS of the frozen block, then the late change on its database, the
-# speed grade and the low-power grade from their patched sources, the hand-off views of all four, our own checks
-# of all four, and the command on the four configurations last, three at a time, each with its share of the
-# cores. Four at once would hold more memory than the machine has. A failing own check is reported and the rest
+# speed grade, the low-power grade and the dense block from their patched sources, the hand-off views of all five,
+# our own checks of all five, and the command on the five configurations last, three at a time, each with its
+# share of the cores. Four at once would hold more memory than the machine has. A failing own check is reported and the rest
 # still run. A run that is to renew runs/signoff.csv is started with SIGNOFF_ARGS=--record, and a release with
 # SIGNOFF_ARGS=--release.
 FROZEN_CHECKS := placed-check flow-check scan-shift clock-report reset-check throughput pin-access-liq
-SIGNOFF_CONFIGS = $(LP_CONFIG) $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG)
+SIGNOFF_CONFIGS = $(DENSE_CONFIG) $(LP_CONFIG) $(CONFIG) $(ECO_CONFIG) $(GRADE_CONFIG)
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
@@ -48,9 +48,11 @@ signoff:
 	$(MAKE) eco-flow
 	$(MAKE) grade-flow
 	$(MAKE) lp-flow
+	$(MAKE) dense-synth
+	$(MAKE) dense-flow
 	$(MAKE) -j 4 handoff JOBS=4
 	@status=0; \
-	for check in $(FROZEN_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS); do \
+	for check in $(FROZEN_CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS) $(DENSE_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	mkdir -p $(BUILD)/signoff; \
@@ -72,8 +74,8 @@ throughput:
 PLACED_REPORT ?= $(BUILD)/flow/reports/placed_check.txt
 placed-check: $(PLACED_DEF)
 	mkdir -p $(dir $(PLACED_REPORT))
-	FLOW_SETTINGS=flow/settings.tcl FLOW_DEF=$(PLACED_DEF) FLOW_SDC=constraints/liq.sdc \
-	  $(PNR_RUN) scripts/placed_check.tcl > $(PLACED_REPORT) 2>&1 \
+	FLOW_SETTINGS=flow/settings.tcl FLOW_EXTRA_SETTINGS=$(CHECK_EXTRA_SETTINGS) FLOW_DEF=$(PLACED_DEF) \
+	  FLOW_SDC=constraints/liq.sdc $(PNR_RUN) scripts/placed_check.tcl > $(PLACED_REPORT) 2>&1 \
 	  || { grep -v STA-1212 $(PLACED_REPORT) | tail -20; exit 1; }
 	@if grep -E "not found|Warning: There|^FAIL" $(PLACED_REPORT); then exit 1; fi
 	@tail -n 1 $(PLACED_REPORT)
