@@ -67,11 +67,15 @@ endif
 # They read the placed DEF as it stands and never start the flow, so a damaged copy of it can be checked alone.
 PLACED_DEF ?= $(FLOW_OUT)/8_detail_place.def
 CHECK_REPORTS ?= $(FLOW_OUT)/reports
+# A derivative's settings, as its flow read them, and its own bounds of the floorplan check. The released blocks
+# leave both empty, so that their checks read the common settings and limits only.
+CHECK_EXTRA_SETTINGS ?=
+CHECK_BOUNDS ?=
 
 floorplan-check: $(PLACED_DEF)
 	@mkdir -p $(CHECK_REPORTS)
-	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_DEF=$(PLACED_DEF) \
-	  $(PNR_RUN) scripts/floorplan_check.tcl > $(CHECK_REPORTS)/floorplan_check.txt 2>&1 \
+	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_EXTRA_SETTINGS=$(CHECK_EXTRA_SETTINGS) FLOW_CHECK_BOUNDS=$(CHECK_BOUNDS) \
+	  FLOW_DEF=$(PLACED_DEF) $(PNR_RUN) scripts/floorplan_check.tcl > $(CHECK_REPORTS)/floorplan_check.txt 2>&1 \
 	  || { grep -E "^FAIL|^Error" $(CHECK_REPORTS)/floorplan_check.txt; tail -n 1 $(CHECK_REPORTS)/floorplan_check.txt; exit 1; }
 	@tail -n 1 $(CHECK_REPORTS)/floorplan_check.txt
 

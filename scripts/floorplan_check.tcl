@@ -1,6 +1,12 @@
 # Floorplan and scan rules on a placed DEF
 
 source $::env(FLOW_SETTINGS)
+# A derivative's own settings, then its own bounds of this check
+foreach variable {FLOW_EXTRA_SETTINGS FLOW_CHECK_BOUNDS} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    source $::env($variable)
+  }
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -21,16 +27,16 @@ proc dbu {microns} {
 }
 
 # Limits
-set util_start 47.0
-set util_low 45.0
-set util_high 56.0
-set quadrant_high 65.0
+# A bounds file may set its own (check_util_start and so on).
+foreach {limit value} {util_start 47.0 util_low 45.0 util_high 56.0 quadrant_high 65.0} {
+  set $limit [expr {[info exists check_$limit] ? [set check_$limit] : $value}]
+}
 set channel_min 14.0
 set notch_reach 20.0
 set side_tolerance 0.01
 
 set side $die_side
-set half [expr {$side / 2.0}]
+set notch [expr {[info exists notch_side] ? $notch_side : $side / 2.0}]
 
 # Outline
 # The database's Tcl binding gives the points as a list of x y pairs or as a vector of points.
@@ -49,7 +55,7 @@ if {[llength [lindex $vertices 0]] == 2} {
 if {[lindex $points 0] eq [lindex $points end]} {
   set points [lrange $points 0 end-1]
 }
-set expected [list [list $half 0] [list $side 0] [list $side $side] [list 0 $side] [list 0 $half] [list $half $half]]
+set expected [list [list $notch 0] [list $side 0] [list $side $side] [list 0 $side] [list 0 $notch] [list $notch $notch]]
 set exact 1
 foreach corner $expected {
   set found 0
@@ -63,14 +69,19 @@ foreach corner $expected {
   }
 }
 if {!$exact || [llength $points] != 6} {
-  fault "outline: die is $points, not the L of side $side"
+  fault "outline: die is $points, not the L of side $side less a notch of side $notch"
 }
-puts [format "outline: L of side %.2f um, die area %.0f um2" $side [expr {0.75 * $side * $side}]]
+set die_area [expr {$side * $side - $notch * $notch}]
+if {abs($notch - $side / 2.0) < $side_tolerance} {
+  puts [format "outline: L of side %.2f um, die area %.0f um2" $side $die_area]
+} else {
+  puts [format "outline: L of side %.2f um less a notch of %.2f um, die area %.0f um2" $side $notch $die_area]
+}
 
 # Rows
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[um [$box xMin]] < $half && [um [$box yMin]] < $half} {
+  if {[um [$box xMin]] < $notch && [um [$box yMin]] < $notch} {
     fault "rows: [$row getName] lies in the notch"
   }
 }
@@ -101,7 +112,7 @@ proc overlap {a b} {
 
 # Core L as three boxes, split at the core's inner corner
 set core [$block getCoreArea]
-set corner [expr {[dbu $half] + [dbu $core_margin]}]
+set corner [expr {[dbu $notch] + [dbu $core_margin]}]
 set h $corner
 set quadrants [dict create \
   NW [list [$core xMin] $corner $corner [$core yMax]] \
@@ -141,6 +152,7 @@ proc free_area {box} {
 # Standard cells: taps count, fill does not
 set cell_area [dict create NW 0.0 NE 0.0 SE 0.0]
 set unit_area [dict create]
+set centres {}
 set cells 0
 set in_keep_out 0
 set in_notch 0
@@ -163,6 +175,7 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  lappend centres [list $cx $cy $area]
   if {![regexp {^\\?([A-Za-z][^./]*)[./]} [$inst getName] -> unit]} {
     set unit other
   }
@@ -216,6 +229,154 @@ foreach unit [lsort -unique -dictionary [lmap key [dict keys $unit_area] { linde
     {*}[lmap share $shares { expr {100.0 * $share / $sum} }]]
 }
 
+# Regions of a derivative's floorplan
+# Cells count by their centres, as in the quadrants, and a region's free area is its boxes less the keep-outs.
+proc box_dbu {box} {
+  if {[llength $box] != 4} {
+    return ""
+  }
+  foreach value $box {
+    if {![string is double -strict $value]} {
+      return ""
+    }
+  }
+  lassign [lmap value $box { dbu $value }] x0 y0 x1 y1
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    return ""
+  }
+  list $x0 $y0 $x1 $y1
+}
+
+# Regions that follow the macros are given by a procedure of the bounds file, called on the placed block
+if {[llength [info procs floorplan_regions]]} {
+  if {![info exists check_regions]} {
+    set check_regions {}
+  }
+  if {[catch {floorplan_regions $block} derived]} {
+    fault "regions: the bounds file's regions cannot be found on this floorplan: $derived"
+  } else {
+    set check_regions [concat $check_regions $derived]
+  }
+}
+if {[info exists check_regions]} {
+  foreach region $check_regions {
+    lassign $region name boxes low high
+    set shapes [lmap box $boxes { box_dbu $box }]
+    if {[llength $region] != 4 || [llength $shapes] == 0 || "" in $shapes
+        || ![string is double -strict $low] || ![string is double -strict $high]} {
+      fault "regions: cannot read the region \"$region\""
+      continue
+    }
+    for {set i 0} {$i < [llength $shapes]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $shapes]} {incr j} {
+        if {[overlap [lindex $shapes $i] [lindex $shapes $j]] > 0} {
+          fault "regions: boxes $i and $j of $name overlap"
+        }
+      }
+    }
+    set free 0.0
+    foreach shape $shapes {
+      set free [expr {$free + [free_area $shape]}]
+    }
+    if {$free <= 0} {
+      fault "regions: $name has no free area"
+      continue
+    }
+    set used 0.0
+    foreach centre $centres {
+      lassign $centre cx cy area
+      foreach shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+          set used [expr {$used + $area}]
+          break
+        }
+      }
+    }
+    set share [expr {100.0 * $used / $free}]
+    puts [format "region %s: %.1f%% (%.0f of %.0f um2, bounds %g to %g%%)" $name $share [expr {$used / 1e6}] \
+      [expr {$free / 1e6}] $low $high]
+    if {$share < $low || $share > $high} {
+      fault [format "utilization: region %s at %.1f%%, outside %g to %g%%" $name $share $low $high]
+    }
+  }
+}
+
+# Rows beside macros
+# Both ends of a row piece snap inward to the site grid, so a piece that ends at a keep-out may fall short of
+# the bound by less than two sites. The rows of the predictor channel are 14.526 um for that reason.
+if {[info exists check_macro_row_min]} {
+  set row_min [dbu $check_macro_row_min]
+  set beside 0
+  set shortest ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set at_keep_out 0
+    foreach keep $keep_outs {
+      lassign $keep x0 y0 x1 y1
+      if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      if {abs([$box xMax] - $x0) <= $site_width || abs([$box xMin] - $x1) <= $site_width} {
+        set at_keep_out 1
+        break
+      }
+    }
+    if {!$at_keep_out} continue
+    incr beside
+    set length [$box getDX]
+    if {$shortest eq "" || $length < $shortest} {
+      set shortest $length
+    }
+    if {$length + 2 * $site_width <= $row_min} {
+      fault [format "rows: %s at (%.3f %.3f) ends at a macro and is %.3f um long, under %.2f um" [$row getName] \
+        [um [$box xMin]] [um [$box yMin]] [um $length] $check_macro_row_min]
+    }
+  }
+  if {$beside == 0} {
+    fault "rows: no row piece ends at a macro keep-out"
+  } else {
+    puts [format "rows beside macros: %d pieces, the shortest %.3f um (bound %.2f um)" $beside [um $shortest] \
+      $check_macro_row_min]
+  }
+}
+
+# Core beside macros
+# Between a macro's keep-out and the next keep-out or core edge to its west or east, the core is either wide enough
+# for tapped rows (check_macro_row_min) or at most a strip for wires (check_macro_strip_max), which holds no
+# rows. A gap between the two is core that neither rows nor the plan use.
+if {[info exists check_macro_strip_max]} {
+  set strip_max [dbu $check_macro_strip_max]
+  set row_min [dbu $check_macro_row_min]
+  set tolerance [dbu 0.11]
+  set leg_west [expr {[dbu $notch] + [dbu $core_margin]}]
+  set gaps 0
+  foreach keep $keep_outs {
+    lassign $keep x0 y0 x1 y1
+    set west_edge [expr {$y1 <= $leg_west + $tolerance ? $leg_west : [$core xMin]}]
+    set west_gap [expr {$x0 - $west_edge}]
+    set east_gap [expr {[$core xMax] - $x1}]
+    foreach other $keep_outs {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$other eq $keep || $oy1 <= $y0 || $oy0 >= $y1} continue
+      if {$ox1 <= $x0 + $tolerance} {
+        set west_gap [expr {min($west_gap, $x0 - $ox1)}]
+      }
+      if {$ox0 >= $x1 - $tolerance} {
+        set east_gap [expr {min($east_gap, $ox0 - $x1)}]
+      }
+    }
+    foreach {direction gap} [list west $west_gap east $east_gap] {
+      incr gaps
+      if {$gap > $strip_max + $tolerance && $gap < $row_min - $tolerance} {
+        fault [format "macros: %.2f um of core %s of the keep-out at (%.2f %.2f), too wide for a strip of wires and too narrow for rows" \
+          [um $gap] $direction [um $x0] [um $y0]]
+      }
+    }
+  }
+  puts [format "core beside macros: %d gaps, each at most %.2f um or at least %.2f um" $gaps $check_macro_strip_max \
+    $check_macro_row_min]
+}
+
 # Macro orientation and placement
 # A macro's pins lie on its west side in R0 and its east side in MY. That side must open onto at least a
 # channel's width of core, clear of other macros and of the core edge.
@@ -258,7 +419,7 @@ foreach inst $macros {
   set cx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set cy [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {$cell eq $predictor_cell} {
-    if {$cx > $half || $cy < $half} {
+    if {$cx > $notch || $cy < $notch} {
       fault "macros: predictor $name is outside the north-west quadrant"
     }
     if {abs([$box yMax] - [$core yMax]) <= [dbu 0.1]} {
@@ -268,7 +429,7 @@ foreach inst $macros {
       incr flush_west
     }
   } elseif {$cell eq $payload_cell} {
-    if {$cx < $half || $cy > $half} {
+    if {$cx < $notch || $cy > $notch} {
       fault "macros: payload $name is outside the south-east quadrant"
     }
     if {abs([$box xMax] - [$core xMax]) <= [dbu 0.1]} {
@@ -296,6 +457,7 @@ set edges {
 set signal_top [lindex [split $signal_layers -] 1]
 set signal_top_level [[[ord::get_db_tech] findLayer $signal_top] getRoutingLevel]
 set counted [dict create]
+set pin_edges [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -321,6 +483,7 @@ foreach bterm [$block getBTerms] {
     fault "pins: $name has no edge"
     continue
   }
+  dict set pin_edges $name $edge
   set bpins [$bterm getBPins]
   if {[llength $bpins] == 0} {
     fault "pins: $name is not placed"
@@ -339,14 +502,14 @@ foreach bterm [$block getBTerms] {
   switch $edge {
     north { set ok [expr {abs($y1 - $side) < $side_tolerance}] }
     east { set ok [expr {abs($x1 - $side) < $side_tolerance}] }
-    south { set ok [expr {$y0 < $side_tolerance && $x0 >= $half}] }
+    south { set ok [expr {$y0 < $side_tolerance && $x0 >= $notch}] }
     notch {
       # A notch pin stands just inside the edge, clear of the notch obstruction.
       set near [expr {$notch_pin_inset + $side_tolerance}]
-      set on_north_leg [expr {$y0 - $half > -$side_tolerance && $y0 - $half < $near && $x1 <= $half \
-        && $half - $x0 <= $notch_reach}]
-      set on_east_leg [expr {$x0 - $half > -$side_tolerance && $x0 - $half < $near && $y1 <= $half \
-        && $half - $y0 <= $notch_reach}]
+      set on_north_leg [expr {$y0 - $notch > -$side_tolerance && $y0 - $notch < $near && $x1 <= $notch \
+        && $notch - $x0 <= $notch_reach}]
+      set on_east_leg [expr {$x0 - $notch > -$side_tolerance && $x0 - $notch < $near && $y1 <= $notch \
+        && $notch - $y0 <= $notch_reach}]
       set ok [expr {$on_north_leg || $on_east_leg}]
     }
   }
@@ -356,6 +519,175 @@ foreach bterm [$block getBTerms] {
   dict incr counted $edge
 }
 puts "pins: [join [lmap {edge count} $counted { format "%s %d" $edge $count }] {, }]"
+
+# Pins against the released block
+# A derivative in a smaller box keeps the released notch and its pins exactly, and its north and east pins
+# keep their edge, layer and order. South pins keep their order.
+proc read_pin_template {path} {
+  if {![file readable $path]} {
+    fault "pins: cannot read the pin template $path"
+    return {}
+  }
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  set units ""
+  set count ""
+  set section 0
+  set closed 0
+  set entries 0
+  set entry ""
+  set pins [dict create]
+  foreach line $lines {
+    set line [string trim $line]
+    if {!$section} {
+      regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units
+      set section [regexp {^PINS (\d+) ;} $line -> count]
+      continue
+    }
+    if {$line eq "END PINS"} {
+      set closed 1
+      break
+    }
+    append entry " " $line
+    if {[string index $line end] ne ";"} continue
+    incr entries
+    if {[regexp {\+ SPECIAL|\+ USE (POWER|GROUND)} $entry]} {
+      set entry ""
+      continue
+    }
+    if {$units eq ""
+        || ![regexp {^ - (\S+) } $entry -> name]
+        || [regexp -all {\+ LAYER } $entry] != 1
+        || ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+      fault "pins: cannot read the template's entry [string range [string trim $entry] 0 60]"
+      set entry ""
+      continue
+    }
+    set scale [expr {double([$::block getDbUnitsPerMicron]) / $units}]
+    dict set pins $name [list $layer {*}[lmap value [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] \
+      [expr {$y + $y1}]] { expr {round($value * $scale)} }]]
+    set entry ""
+  }
+  if {!$section || !$closed} {
+    fault "pins: the pin template $path has no complete PINS section"
+  } elseif {$entries != $count} {
+    fault "pins: the pin template $path holds $entries pins, not the $count of its PINS line"
+  }
+  return $pins
+}
+
+# The edge of a shape {layer x0 y0 x1 y1} in a box of the given side, and its place along that edge
+proc pin_place {shape side} {
+  lassign $shape layer x0 y0 x1 y1
+  if {$y1 == $side} {
+    return [list north [expr {$x0 + $x1}]]
+  }
+  if {$x1 == $side} {
+    return [list east [expr {$y0 + $y1}]]
+  }
+  if {$y0 == 0} {
+    return [list south [expr {$x0 + $x1}]]
+  }
+  list other 0
+}
+
+proc shape_text {shape} {
+  lassign $shape layer x0 y0 x1 y1
+  format "%s (%.3f %.3f) (%.3f %.3f)" $layer [um $x0] [um $y0] [um $x1] [um $y1]
+}
+
+set released {}
+if {[info exists pin_template] && [info exists pin_template_side]} {
+  set template_side [dbu $pin_template_side]
+  if {2 * [dbu $notch] != $template_side} {
+    fault [format "pins: notch of %.3f um, not half the released side of %.2f um" $notch $pin_template_side]
+  }
+  set released [read_pin_template $pin_template]
+}
+
+# The comparison stops at a template that cannot be read, which has failed already.
+if {[dict size $released] > 0} {
+  set placed [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} continue
+    set shape [lindex [[lindex $bpins 0] getBoxes] 0]
+    dict set placed [$bterm getName] [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+      [$shape xMax] [$shape yMax]]
+  }
+  dict for {name shape} $placed {
+    if {![dict exists $released $name]} {
+      fault "pins: $name has no pin in the released block"
+    }
+  }
+  set exact 0
+  set notch_count 0
+  set orders [dict create north {} east {} south {}]
+  set kept [dict create north 0 east 0 south 0]
+  dict for {name old} $released {
+    if {![dict exists $placed $name]} {
+      fault "pins: the released pin $name is not a placed pin of this block"
+      continue
+    }
+    set new [dict get $placed $name]
+    if {[dict exists $pin_edges $name] && [dict get $pin_edges $name] eq "notch"} {
+      incr notch_count
+      if {$new eq $old} {
+        incr exact
+      } else {
+        fault "pins: notch pin $name is [shape_text $new], released [shape_text $old]"
+      }
+      continue
+    }
+    lassign [pin_place $old $template_side] old_edge old_at
+    lassign [pin_place $new [dbu $side]] new_edge new_at
+    if {$old_edge eq "other"} {
+      fault "pins: the released pin $name stands on no edge of the released box"
+      continue
+    }
+    if {$new_edge ne $old_edge || [lindex $new 0] ne [lindex $old 0]} {
+      fault "pins: $name is on the $new_edge edge on [lindex $new 0], released on the $old_edge edge on [lindex $old 0]"
+      continue
+    }
+    dict lappend orders $old_edge [list $name $old_at $new_at]
+    if {$new_at == $old_at} {
+      dict incr kept $old_edge
+    }
+  }
+  if {$notch_count == 0} {
+    fault "pins: no notch pin to compare with the released block"
+  }
+  foreach edge {north east south} {
+    set pins [dict get $orders $edge]
+    if {[llength $pins] == 0} {
+      fault "pins: no $edge pin to compare with the released block"
+    }
+    set old_order [lmap pin [lsort -integer -index 1 [lsort -dictionary -index 0 $pins]] { lindex $pin 0 }]
+    set new_order [lmap pin [lsort -integer -index 2 [lsort -dictionary -index 0 $pins]] { lindex $pin 0 }]
+    set differ 0
+    set first ""
+    foreach old $old_order new $new_order {
+      if {$old ne $new} {
+        incr differ
+        if {$first eq ""} {
+          set first "$old in the released block and $new here"
+        }
+      }
+    }
+    if {$differ > 0} {
+      fault "pins: the $edge pins leave the released order, $differ of [llength $pins] places differ,\
+        the first holds $first"
+    }
+  }
+  set places [lmap edge {north east south} {
+    format "%s %d of %d" $edge [dict get $kept $edge] [llength [dict get $orders $edge]]
+  }]
+  puts "pins against $pin_template: notch $exact of $notch_count exact, in their places along the edge [join $places {, }]"
+}
 
 # Routing layers
 if {$signal_top ne "M7"} {

@@ -1,6 +1,10 @@
 # Constraints, macros and supplies of a placed DEF
 
 source $::env(FLOW_SETTINGS)
+# A derivative's own settings
+if {[info exists ::env(FLOW_EXTRA_SETTINGS)] && $::env(FLOW_EXTRA_SETTINGS) ne ""} {
+  source $::env(FLOW_EXTRA_SETTINGS)
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -26,6 +30,15 @@ read_sdc $::env(FLOW_SDC)
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
 
 # Macros
+# Notch corner, at notch_side if set, else half the side
+set die [[$block getDieAreaPolygon] getEnclosingRect]
+if {[info exists notch_side]} {
+  set notch_x [expr {[$die xMin] + [ord::microns_to_dbu $notch_side]}]
+  set notch_y [expr {[$die yMin] + [ord::microns_to_dbu $notch_side]}]
+} else {
+  set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "BLOCK"} continue
@@ -33,9 +46,6 @@ foreach inst [$block getInsts] {
     fault "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
   }
   set box [$inst getBBox]
-  set die [[$block getDieAreaPolygon] getEnclosingRect]
-  set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
-  set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
   if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     fault "macro [$inst getName] leaves the die"
   }
