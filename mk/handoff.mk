@@ -1,4 +1,4 @@
-# Hand-off views of the frozen and the late change's databases, and of the two speed grades'
+# Hand-off views of the frozen and the late change's databases, of the two speed grades' and of liq_dense's
 
 HANDOFF_OUT ?= build/handoff
 HANDOFF_FROZEN ?= $(FLOW_OUT)
@@ -39,7 +39,16 @@ handoff-liq_1ghz_lp:
 	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq_1ghz_lp/parasitics \
 	  HANDOFF_PERIOD=$(LP_PERIOD) HANDOFF_EXTRA_INPUTS=$(LP_DESIGN)
 
-handoff: handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-liq_1ghz_lp
+# The views of liq_dense, the smaller outline, read its own layout settings in every session.
+handoff-liq_dense:
+	$(if $(DENSE_PERIOD),,$(error the period of liq_dense DENSE_PERIOD is not set))
+	signoff run signoff/liq_dense.toml --only parasitics --out $(HANDOFF_OUT)/signoff_liq_dense -j $(JOBS)
+	$(HANDOFF_MAKE) HANDOFF_DB_DIR=$(DENSE_FLOW) HANDOFF_DIR=$(HANDOFF_OUT)/liq_dense \
+	  HANDOFF_SPEF_DIR=$(HANDOFF_OUT)/signoff_liq_dense/parasitics \
+	  HANDOFF_PERIOD=$(DENSE_PERIOD) HANDOFF_EXTRA_INPUTS="$(DENSE_DESIGN) $(DENSE_SETTINGS)" \
+	  HANDOFF_EXTRA_SETTINGS=$(DENSE_SETTINGS)
+
+handoff: handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-liq_1ghz_lp handoff-liq_dense
 
 # The frozen block's abstract alone, which needs no extraction
 handoff-abstract-liq:
@@ -59,9 +68,12 @@ HANDOFF_MODES := func shift
 # clk period in ps for the constraints; empty gives the released blocks' 850 MHz
 HANDOFF_PERIOD ?=
 HANDOFF_EXTRA_INPUTS ?=
+# layout settings read after the common ones, as the block's flow read them
+HANDOFF_EXTRA_SETTINGS ?=
 HANDOFF_INPUTS := $(HANDOFF_DB_DIR)/12_finish.odb scripts/handoff.tcl $(FLOW_DIR)/settings.tcl $(FLOW_SDC) \
   $(HANDOFF_EXTRA_INPUTS)
-HANDOFF_RUN = $(if $(HANDOFF_PERIOD),LIQ_CLK_PERIOD=$(HANDOFF_PERIOD) )FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_SDC=$(FLOW_SDC) HANDOFF_DB=$(HANDOFF_DB_DIR)/12_finish.odb \
+HANDOFF_RUN = $(if $(HANDOFF_PERIOD),LIQ_CLK_PERIOD=$(HANDOFF_PERIOD) )FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl \
+  FLOW_EXTRA_SETTINGS=$(HANDOFF_EXTRA_SETTINGS) FLOW_SDC=$(FLOW_SDC) HANDOFF_DB=$(HANDOFF_DB_DIR)/12_finish.odb \
   HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/handoff.tcl
 
 $(HANDOFF_DIR)/liq_%.lib $(HANDOFF_DIR)/liq_%.spef $(HANDOFF_DIR)/liq_%_clocks.txt: $(HANDOFF_INPUTS)
@@ -134,20 +146,35 @@ handoff-check-lp:
 	  --floorplan --pin-reasons $(HANDOFF_PIN_REASONS) \
 	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_LP_REPORT)
 
+# Drop-in check of liq_dense's views
+# The notch and its pins must equal the frozen block's, and the north and east edges move in by the difference of
+# the two boxes with their pins in place along them. Its arcs are held to its own budgets, which are liq's.
+HANDOFF_CHECK_DENSE ?= $(HANDOFF_OUT)/liq_dense
+HANDOFF_CHECK_DENSE_REPORT ?= $(HANDOFF_CHECK_DENSE)/handoff_check.txt
+
+handoff-check-dense:
+	python3 scripts/handoff_check.py $(HANDOFF_CHECK_FROZEN) $(HANDOFF_CHECK_DENSE) --name "dense block" \
+	  --limits signoff/liq_dense.limits.toml --frozen-limits signoff/liq.limits.toml --smaller-box \
+	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_DENSE_REPORT)
+
 # Routes to every signal pin of a block's abstract
 # A top of the abstract's own and a buffer in front of each pin, routed by the layout tool, which must leave no
 # marker. It reads the abstract as it stands and never makes it.
-PIN_ACCESS_BLOCKS := liq liq_eco liq_1ghz liq_1ghz_lp
+PIN_ACCESS_BLOCKS := liq liq_eco liq_1ghz liq_1ghz_lp liq_dense
 PIN_ACCESS_TARGETS := $(addprefix pin-access-,$(PIN_ACCESS_BLOCKS))
+# box and notch of liq_dense
+PIN_ACCESS_SETTINGS_liq_dense = $(DENSE_SETTINGS)
 
 $(PIN_ACCESS_TARGETS): pin-access-%:
 	@mkdir -p $(HANDOFF_OUT)/$*/pin_access
-	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl PIN_ACCESS_LEF=$(HANDOFF_OUT)/$*/liq.lef \
+	FLOW_SETTINGS=$(FLOW_DIR)/settings.tcl FLOW_EXTRA_SETTINGS=$(PIN_ACCESS_SETTINGS_$*) \
+	  PIN_ACCESS_LEF=$(HANDOFF_OUT)/$*/liq.lef \
 	  PIN_ACCESS_OUT=$(HANDOFF_OUT)/$*/pin_access $(PNR_RUN) scripts/pin_access.tcl \
 	  > $(HANDOFF_OUT)/$*/pin_access/pin_access.log 2>&1 \
 	  || { grep -E '^pin access|PIN ACCESS|rror' $(HANDOFF_OUT)/$*/pin_access/pin_access.log | tail -n 12; exit 1; }
 	grep -E '^pin access: [0-9]+ pins|PIN ACCESS' $(HANDOFF_OUT)/$*/pin_access/pin_access.log
 
 .PHONY: handoff handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-abstract-liq handoff-views handoff-check \
-  handoff-check-grade handoff-liq_1ghz_lp handoff-check-lp \
+  handoff-check-grade handoff-liq_1ghz_lp handoff-check-lp handoff-liq_dense handoff-check-dense \
   $(PIN_ACCESS_TARGETS)

@@ -2,6 +2,10 @@
 # abstract and netlist
 
 source $::env(FLOW_SETTINGS)
+# A derivative block's own settings, read after the common ones as in the flow
+if {[info exists ::env(FLOW_EXTRA_SETTINGS)] && $::env(FLOW_EXTRA_SETTINGS) ne ""} {
+  source $::env(FLOW_EXTRA_SETTINGS)
+}
 set step $::env(HANDOFF_STEP)
 set out $::env(HANDOFF_DIR)
 if {$step ni {model constraints abstract}} {

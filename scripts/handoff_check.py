@@ -579,6 +579,201 @@ def compare_floorplans(frozen_path, candidate_path, name, reasons):
     return summary, differences, listed
 
 
+def box_size(header, path):
+    size = header.get("SIZE", ())
+    if len(size) != 3 or size[1] != "BY":
+        raise ValueError(f"{path}: no SIZE line of the form width BY height")
+    return float(size[0]), float(size[2])
+
+
+def layer_pitches(path):
+    """Routing pitch of each layer of a technology LEF."""
+    pitches = {}
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif len(words) >= 2 and words[0] == "PITCH" and layer:
+            pitches[layer] = float(words[1])
+    if not pitches:
+        raise ValueError(f"{path}: no layer pitch found")
+    return pitches
+
+
+def compare_smaller_box(frozen_path, candidate_path, name, pitches):
+    """Abstract of a block in a smaller box with the frozen notch. The notch and the pins on its edges stay as they
+    are, the north and east edges move in by the difference of the two boxes with their pins, and the south and
+    west edges keep their line, where a pin beyond the shorter edge may move in by that difference."""
+    frozen = parse_lef(frozen_path)
+    candidate = parse_lef(candidate_path)
+    differences = []
+    listed = []
+    if frozen[0] != candidate[0]:
+        differences.append(f"macro name {frozen[0]} in the frozen abstract, {candidate[0]} in the {name}'s")
+    for key in sorted((set(frozen[1]) | set(candidate[1])) - {"SIZE"}):
+        if frozen[1].get(key) != candidate[1].get(key):
+            differences.append(f"{key}: {' '.join(frozen[1].get(key, ('none',)))} in the frozen abstract, "
+                               f"{' '.join(candidate[1].get(key, ('none',)))} in the {name}'s")
+
+    # Box and cut
+    frozen_side, frozen_height = box_size(frozen[1], frozen_path)
+    side, height = box_size(candidate[1], candidate_path)
+    if abs(frozen_side - frozen_height) > SAME:
+        differences.append(f"SIZE: the frozen box is {frozen_side:g} by {frozen_height:g} um, not square")
+    if abs(side - height) > SAME:
+        differences.append(f"SIZE: the {name}'s box is {side:g} by {height:g} um, not square")
+    cut = round(frozen_side - side, 4)
+    if cut < SAME:
+        differences.append(f"SIZE: the {name}'s box of {side:g} um is not smaller than the frozen {frozen_side:g} um")
+
+    def moved_in(box):
+        """A frozen rectangle with the north and east edges of the box moved in by the cut."""
+        x0, y0, x1, y1 = box
+        return (x0, y0, round(x1 - cut, 4) if abs(x1 - frozen_side) < SAME else x1,
+                round(y1 - cut, 4) if abs(y1 - frozen_height) < SAME else y1)
+
+    # Outline and blockage, which must be the frozen ones with the two edges moved in
+    blocked = {}
+    for label, path, lef in (("frozen", frozen_path, frozen), ("candidate", candidate_path, candidate)):
+        blocked[label] = {layer: [box for _, box in rectangles({layer: shapes}, f"{path}: blockage")]
+                          for layer, shapes in lef[3].items()}
+    expected = {layer: [moved_in(box) for box in boxes] for layer, boxes in blocked["frozen"].items()}
+    for layer in sorted(set(expected) | set(blocked["candidate"])):
+        was, now = expected.get(layer, []), blocked["candidate"].get(layer, [])
+        lost, gained = area_outside(was, now), area_outside(now, was)
+        if lost > 0 or gained > 0:
+            differences.append(f"outline: blockage on {layer} differs from the frozen one moved in by {cut:g} um, "
+                               f"by {lost:.3f} um2 only in the frozen abstract and {gained:.3f} um2 only in the "
+                               f"{name}'s")
+    edges = {label: outline_edges([box for boxes in layers.values() for box in boxes])
+             for label, layers in (("frozen", blocked["frozen"]), ("expected", expected),
+                                   ("candidate", blocked["candidate"]))}
+    if not edges["frozen"]:
+        raise ValueError(f"{frozen_path}: no blockage, so no outline")
+    notch = {label: [edge for edge in edges[label] if edge[0].startswith("notch edge")] for label in edges}
+    if not notch["frozen"]:
+        raise ValueError(f"{frozen_path}: the outline has no notch")
+    if notch["candidate"] != notch["frozen"]:
+        differences.append(f"notch: edges {[edge[:1] + edge[2:] for edge in notch['frozen']]} in the frozen abstract, "
+                           f"{[edge[:1] + edge[2:] for edge in notch['candidate']]} in the {name}'s")
+    if edges["candidate"] != edges["expected"]:
+        differences.append(f"outline: edges {[edge[:1] + edge[2:] for edge in edges['expected']]} expected from the "
+                           f"frozen abstract, {[edge[:1] + edge[2:] for edge in edges['candidate']]} in the {name}'s")
+
+    # Pins: same set and attributes, each on the edge of the same name
+    frozen_pins, candidate_pins = frozen[2], candidate[2]
+    for pin in sorted(set(frozen_pins) - set(candidate_pins)):
+        differences.append(f"pin {pin}: missing from the {name}'s abstract")
+    for pin in sorted(set(candidate_pins) - set(frozen_pins)):
+        differences.append(f"pin {pin}: not in the frozen abstract")
+    places = {"frozen": {}, "candidate": {}}
+    shapes = {"frozen": {}, "candidate": {}}
+    for label, path, pins in (("frozen", frozen_path, frozen_pins), ("candidate", candidate_path, candidate_pins)):
+        for pin, record in pins.items():
+            shapes[label][pin] = rectangles(record["shapes"], f"{path}: pin {pin}")
+            if record["attributes"].get("USE", ("SIGNAL",))[0] in ("POWER", "GROUND"):
+                continue
+            places[label][pin] = pin_place([box for _, box in shapes[label][pin]], edges[label])
+            if places[label][pin][0] is None:
+                where = "the frozen abstract" if label == "frozen" else f"the {name}'s abstract"
+                differences.append(f"pin {pin}: on no edge of the outline in {where}")
+
+    # Each edge's pins: the notch pins in place, the north and east pins moved in with their edge and in place
+    # along it, the south and west pins on their line, in place or moved in by the cut rounded up to whole tracks
+    # of their layer
+    tally = {edge[0]: {"pins": 0, "in place": 0, "moved by the cut": 0} for edge in edges["frozen"]}
+    for pin in sorted(set(frozen_pins) & set(candidate_pins)):
+        was, now = frozen_pins[pin], candidate_pins[pin]
+        for key in sorted(set(was["attributes"]) | set(now["attributes"])):
+            if was["attributes"].get(key) != now["attributes"].get(key):
+                differences.append(f"pin {pin}: {key} {' '.join(was['attributes'].get(key, ('none',)))} was "
+                                   f"{' '.join(now['attributes'].get(key, ('none',)))} in the {name}")
+        old, new = shapes["frozen"][pin], shapes["candidate"][pin]
+        if pin not in places["frozen"]:
+            # The supply pins lie on the straps of the core grid, which the smaller box shortens or drops.
+            if {layer for layer, _ in old} != {layer for layer, _ in new}:
+                differences.append(f"pin {pin}: on {sorted({layer for layer, _ in old})} in the frozen abstract, "
+                                   f"on {sorted({layer for layer, _ in new})} in the {name}'s")
+            for layer, box in new:
+                if box[0] < -SAME or box[1] < -SAME or box[2] > side + SAME or box[3] > height + SAME:
+                    differences.append(f"pin {pin}: shape {shape_text(layer, ('RECT', box))} outside the "
+                                       f"{name}'s box")
+            continue
+        (edge, _), (edge_now, _) = places["frozen"][pin], places["candidate"].get(pin, (None, None))
+        if edge is None or edge_now is None:
+            continue
+        tally[edge]["pins"] += 1
+        texts = (", ".join(shape_text(layer, ("RECT", box)) for layer, box in old),
+                 ", ".join(shape_text(layer, ("RECT", box)) for layer, box in new))
+        if edge_now != edge:
+            differences.append(f"pin {pin}: moved from the {edge} to the {edge_now} in the {name}")
+            continue
+        shift = translation(old, new)
+        if shift is None:
+            differences.append(f"pin {pin}: shapes {texts[0]} are {texts[1]} in the {name}, not the same layer "
+                               f"and size")
+            continue
+        dx, dy = shift
+        facing = next(item[1] for item in edges["frozen"] if item[0] == edge)
+        across, along = (dx, dy) if facing in ("east", "west") else (dy, dx)
+        text = f"pin {pin}: moved by ({dx:+.3f}, {dy:+.3f}) um, from {texts[0]} to {texts[1]}"
+        if edge.startswith("notch edge"):
+            if abs(dx) > SAME or abs(dy) > SAME:
+                differences.append(f"{text}, where every pin of the {edge} keeps its frozen place")
+                continue
+        elif facing in ("north", "east"):
+            if abs(across + cut) > SAME:
+                differences.append(f"{text}, where the {edge} moves in by {cut:g} um")
+                continue
+            if abs(along) > SAME:
+                differences.append(f"{text}, off its place along the {edge}")
+                continue
+        else:
+            if abs(across) > SAME:
+                differences.append(f"{text}, off the line of the {edge}")
+                continue
+            layer = old[0][0]
+            if layer not in pitches:
+                differences.append(f"{text}, on {layer}, which has no pitch in the technology LEF")
+                continue
+            step = math.ceil(cut / pitches[layer] - 1e-6) * pitches[layer]
+            if abs(along + step) < SAME:
+                tally[edge]["moved by the cut"] += 1
+                continue
+            if abs(along) > SAME:
+                differences.append(f"{text}, where a pin of the {edge} stays or moves in by {step:g} um, the cut "
+                                   f"in whole {layer} tracks")
+                continue
+        tally[edge]["in place"] += 1
+
+    # Order along each edge
+    for edge in [item[0] for item in edges["frozen"]]:
+        orders = {label: [pin for pin, _ in sorted(((pin, along) for pin, (place, along) in places[label].items()
+                                                    if place == edge), key=lambda item: (item[1], item[0]))]
+                  for label in places}
+        was, now = orders["frozen"], orders["candidate"]
+        if set(was) != set(now) or was == now:
+            continue
+        changed = [index for index, (first, second) in enumerate(zip(was, now)) if first != second]
+        differences.append(f"pin order on the {edge}: {len(changed)} of {len(was)} places differ, the first "
+                           f"holds {was[changed[0]]} in the frozen abstract and {now[changed[0]]} in the {name}'s")
+
+    for edge, counts in tally.items():
+        if edge.startswith("notch edge"):
+            how = f"{counts['in place']} of {counts['pins']} pins in their frozen place"
+        elif next(item[1] for item in edges["frozen"] if item[0] == edge) in ("north", "east"):
+            how = f"moved in by {cut:g} um, {counts['in place']} of {counts['pins']} pins in place along it"
+        else:
+            how = (f"on its line, {counts['in place']} of {counts['pins']} pins in place and "
+                   f"{counts['moved by the cut']} moved in by the cut in whole tracks")
+        listed.append(f"{edge}: {how}")
+    notch_side = max(edge[2] for edge in notch["frozen"])
+    summary = (f"box of {frozen_side:g} um in the frozen abstract and {side:g} um in the {name}'s, a cut of "
+               f"{cut:g} um, notch of {notch_side:g} um, {len(frozen_pins)} pins")
+    return summary, differences, listed
+
+
 # Budgets
 
 def read_limits(path):
@@ -730,8 +925,9 @@ class Budget:
         return None
 
 
-def check_models(corner, frozen, candidate, budgets, report, name):
-    """Every arc of the frozen model in the candidate's, with each model held to its own budgets."""
+def check_models(corner, frozen, candidate, budgets, report, name, both=False):
+    """Every arc of the frozen model in the candidate's, and with both every arc of the candidate's in the frozen
+    model, each model held to its own budgets."""
     failures = []
     worst = {}
     rows = 0
@@ -759,6 +955,9 @@ def check_models(corner, frozen, candidate, budgets, report, name):
                     results[label] = budgets[label].slack(port, pin, kind, clock, pin["arcs"][key], model["arrivals"])
             if "candidate" not in results:
                 failures.append(f"{corner}: arc {kind} of {port} on {clock} missing from the {name}'s model")
+            if both and "frozen" not in results:
+                failures.append(f"{corner}: arc {kind} of {port} on {clock} in the {name}'s model, not in the "
+                                f"frozen one")
             rows += 1
             cells = []
             for label in ("frozen", "candidate"):
@@ -851,6 +1050,10 @@ def main():
     parser.add_argument("--floorplan", action="store_true",
                         help="hold the abstract to the frozen outline, pin edges and pin order, not to equality")
     parser.add_argument("--pin-reasons", type=Path, help="integration notes with the table of moved pins")
+    parser.add_argument("--tech-lef", type=Path, help="the kit's technology LEF, for the layers' pitches")
+    parser.add_argument("--smaller-box", action="store_true",
+                        help="hold the abstract to the frozen notch and pins, with the north and east edges moved in "
+                             "by the difference of the two boxes, and every arc to both models")
     parser.add_argument("--driver-lib", action="append", default=[], metavar="CORNER=LIBERTY",
                         help="kit Liberty that holds the budget's driver cell at a corner")
     parser.add_argument("--clock-offset", type=float, required=True,
@@ -859,6 +1062,10 @@ def main():
     arguments = parser.parse_args()
     if arguments.pin_reasons and not arguments.floorplan:
         raise ValueError("--pin-reasons needs --floorplan, since equal abstracts allow no moved pin")
+    if arguments.smaller_box and arguments.floorplan:
+        raise ValueError("--smaller-box and --floorplan hold the abstract to different outlines")
+    if arguments.smaller_box and not arguments.tech_lef:
+        raise ValueError("--smaller-box needs --tech-lef for the pitch of the pins that move along an edge")
 
     driver_libs = dict(item.split("=", 1) for item in arguments.driver_lib)
     limits = {}
@@ -876,7 +1083,11 @@ def main():
     arguments.report.parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.report, "w") as report:
         report.write(f"Hand-off check of {arguments.candidate} ({arguments.name}) against {arguments.frozen}\n\n")
-        if arguments.floorplan:
+        if arguments.smaller_box:
+            summary, differences, listed = compare_smaller_box(arguments.frozen / "liq.lef",
+                                                               arguments.candidate / "liq.lef", arguments.name,
+                                                               layer_pitches(arguments.tech_lef))
+        elif arguments.floorplan:
             reasons = read_pin_reasons(arguments.pin_reasons) if arguments.pin_reasons else {}
             summary, differences, listed = compare_floorplans(arguments.frozen / "liq.lef", arguments.candidate / "liq.lef",
                                                               arguments.name, reasons)
@@ -927,7 +1138,7 @@ def main():
             for label in folders:
                 views[label][corner] = models[label]
             rows, worst, corner_failures = check_models(corner, models["frozen"], models["candidate"], budgets, report,
-                                                        arguments.name)
+                                                        arguments.name, both=arguments.smaller_box)
             shift = ", ".join(f"{clock} {models['candidate']['arrivals'][clock] - arrival:+.1f}"
                               for clock, arrival in sorted(models["frozen"]["arrivals"].items())
                               if clock in models["candidate"]["arrivals"])

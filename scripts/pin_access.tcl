@@ -4,6 +4,9 @@
 # it as the neighbour's cell, and the top's router must connect every pin with no marker left.
 
 source $::env(FLOW_SETTINGS)
+if {[info exists ::env(FLOW_EXTRA_SETTINGS)] && $::env(FLOW_EXTRA_SETTINGS) ne ""} {
+  source $::env(FLOW_EXTRA_SETTINGS)
+}
 set out $::env(PIN_ACCESS_OUT)
 file mkdir $out
 
@@ -20,7 +23,12 @@ set block_master [$db findMaster liq]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set unit [$block getDbUnitsPerMicron]
 set side [expr {round($die_side * $unit)}]
-set half [expr {$side / 2}]
+# A derivative may keep the notch at its released size in a smaller box (notch_side)
+set half [expr {[info exists notch_side] ? round($notch_side * $unit) : $side / 2}]
+if {[$block_master getWidth] != $side || [$block_master getHeight] != $side} {
+  error "pin access: the abstract's box is [expr {[$block_master getWidth] / double($unit)}] by\
+    [expr {[$block_master getHeight] / double($unit)}] um, the settings' side $die_side um"
+}
 set margin [expr {round(8.64 * $unit)}]
 $block setDieArea [odb::Rect "" 0 0 [expr {$side + 2 * $margin}] [expr {$side + 2 * $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
