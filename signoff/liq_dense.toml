@@ -58,3 +58,19 @@ reason = "no writable field lies above bit 5, and a write to a counter clears it
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY"
+
+# Own checks of the smaller L, each on a bad input
+
+[[fault]]
+name = "moved_notch_pin"
+build = "python3 tests/faults/damage.py move_notch_pin build/dense/flow/8_detail_place.def"
+command = "make dense-floorplan-check"
+says = "FAIL pins: notch pin alu_tag[0]"
+needs = ["build/dense/flow/8_detail_place.def", "build/flow/3_pins.def"]
+
+[[fault]]
+name = "narrow_notch_strip"
+build = "python3 tests/faults/damage.py narrow_strip build/dense/flow/8_detail_place.def"
+command = "make dense-floorplan-check"
+says = "too wide for a strip of wires and too narrow for rows"
+needs = ["build/dense/flow/8_detail_place.def", "build/flow/3_pins.def"]

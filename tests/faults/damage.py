@@ -37,6 +37,18 @@ def cut_chain(text):
     return re.subn(r"\.(\w+)\(scan_in\[3\]\)", r".\1(1'b0)", text, count=1)
 
 
+def move_notch_pin(text):
+    """Moves the notch pin alu_tag[0] of a placed DEF one M5 track (48 nm) west."""
+    pin = re.compile(r"(^    - alu_tag\[0\] \+ NET alu_tag\[0\].*?\+ FIXED \( )(-?\d+)( -?\d+ \) N ;)", re.M | re.S)
+    return pin.subn(lambda match: match.group(1) + str(int(match.group(2)) - 48) + match.group(3), text, count=1)
+
+
+def narrow_strip(text):
+    """Moves the four macros of payload pipe 0 of a placed DEF 6 um east, off the strip along the notch edge."""
+    macro = re.compile(r"^(\s*- u_payload\.g_bank\\\[\d\\\]\.g_pipe\\\[0\\\]\S* fakeregfile_\w+ \+ FIXED \( )(-?\d+)", re.M)
+    return macro.subn(lambda match: match.group(1) + str(int(match.group(2)) + 6000), text)
+
+
 def plain_walls(text):
     """Takes the least-width rule off the walls of the notch pin channels in an abstract."""
     return re.subn(r"^(\s*LAYER \S+) DESIGNRULEWIDTH \S+ ;$", r"\1 ;", text, flags=re.M)
@@ -64,6 +76,8 @@ DAMAGES = {
     "slvt_picker": slvt_picker,
     "cut_chain": cut_chain,
     "plain_walls": plain_walls,
+    "move_notch_pin": move_notch_pin,
+    "narrow_strip": narrow_strip,
     **BESIDE,
 }
 
