@@ -45,6 +45,21 @@ liq_1ghz_lp,setup_slack_ns,0.01513
 liq_1ghz_lp,synth_cells,49639
 liq_1ghz_lp,timed_endpoints,28610
 liq_1ghz_lp,wire_length_um,726119
+liq_dense,bench_gloads_per_s,3.4014
+liq_dense,bench_window_end_ns,754.992
+liq_dense,bench_window_start_ns,284.592
+liq_dense,cell_area_um2,7909.59
+liq_dense,core_area_um2,23519.3
+liq_dense,die_area_um2,24186.5
+liq_dense,excepted_endpoints,0
+liq_dense,exceptions,2
+liq_dense,hold_slack_ns,0.017417
+liq_dense,period_ns,1.176
+liq_dense,power_mw,140.29
+liq_dense,setup_slack_ns,0.021333
+liq_dense,synth_cells,49235
+liq_dense,timed_endpoints,28610
+liq_dense,wire_length_um,699605
 liq_eco,bench_gloads_per_s,3.4014
 liq_eco,bench_window_end_ns,754.992
 liq_eco,bench_window_start_ns,284.592
