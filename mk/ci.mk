@@ -1,11 +1,12 @@
 # Continuous integration
 
-# The steps run in five lanes side by side, and the machine's 15 cores are shared out between the lanes: 8 to the
+# The steps run in six lanes side by side, and the machine's 15 cores are shared out between the lanes: 8 to the
 # layout lane (the layout tool's thread count), 5 to the frozen block's source groups, and 1 each to the source
-# groups of the late change, the speed grade and the low-power grade, whose lane then runs the lockstep
-# simulation on 2. Two such runs at one job each end sooner than the two one after the other at two jobs. The
-# cores are oversubscribed by a few while the lanes overlap. .WAIT keeps the steps of a lane in order and needs GNU
-# make 4.4.
+# groups of the late change, the speed grade, the low-power grade and the dense block. The low-power lane then
+# runs the lockstep simulation on 2, and the dense lane synthesizes on 4 and lays out on 8 once the frozen
+# block's layout is done. Two such runs at one job each end sooner than the two one after the other at two jobs.
+# The cores are oversubscribed by a few while the lanes overlap. .WAIT keeps the steps of a lane in order and
+# needs GNU make 4.4.
 CI_LOGS := $(BUILD)/ci
 CI_SOURCE_GROUPS := lock,design,bench,coverage,mutants
 CI_DERIVED_GROUPS := lock,design,bench
@@ -14,7 +15,7 @@ CI_DERIVED_JOBS := 1
 CI_EARLY_JOBS := 6
 CI_PLACED := $(BUILD)/flow/8_detail_place
 CI_STEPS := reset-check synth flow placed-check flow-check equiv early sources eco-src eco-groups grade-groups \
-  lp-src lp-groups lockstep
+  lp-src lp-groups lockstep dense-src dense-groups dense-synth dense-flow dense-floorplan-check
 
 # One step, with its output in its own log. The log is printed whole when the step ends, under a lock so that two
 # lanes never mix their lines, and the step's result and time are kept for the table at the end.
@@ -81,6 +82,25 @@ ci-lockstep: ci-lp-src
 
 ci-lp-lane: ci-lp-groups .WAIT ci-lockstep
 
+# Dense block: its source groups, synthesis, and the layout to detailed placement with its floorplan check. Its
+# pins come from the frozen block's pin stage, which the layout lane makes.
+ci-dense-src: ci-lp-src
+	$(call ci_step,dense-src,$(MAKE) --no-print-directory dense-src)
+
+ci-dense-groups: ci-dense-src
+	$(call ci_step,dense-groups,signoff run $(DENSE_CONFIG) --only $(CI_DERIVED_GROUPS) --out $(BUILD)/signoff/ci_dense -j $(CI_DERIVED_JOBS))
+
+ci-dense-synth: ci-dense-src
+	$(call ci_step,dense-synth,$(MAKE) --no-print-directory dense-synth)
+
+ci-dense-flow: ci-dense-synth ci-flow
+	$(call ci_step,dense-flow,$(MAKE) --no-print-directory dense-stage STAGE=detail_place)
+
+ci-dense-floorplan-check: ci-dense-flow
+	$(call ci_step,dense-floorplan-check,$(MAKE) --no-print-directory dense-floorplan-check)
+
+ci-dense-lane: ci-dense-groups .WAIT ci-dense-synth .WAIT ci-dense-flow .WAIT ci-dense-floorplan-check
+
 # All lanes, then the table of steps
 # The lanes keep going after a failed step (-k), so that every independent step still reports. A step that did
 # not run, because a step that it needs failed, fails CI as well.
@@ -88,7 +108,8 @@ ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@date +%s > $(CI_LOGS)/start
-	@$(MAKE) --no-print-directory -k -j 5 ci-layout-lane ci-sources ci-eco-groups ci-grade-groups ci-lp-lane; status=$$?; \
+	@$(MAKE) --no-print-directory -k -j 6 ci-layout-lane ci-sources ci-eco-groups ci-grade-groups ci-lp-lane \
+	  ci-dense-lane; status=$$?; \
 	echo; printf '%-14s %-8s %8s %8s\n' step result start_s seconds; \
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_LOGS)/$$step.status ]; then read -r result offset seconds < $(CI_LOGS)/$$step.status; \
@@ -99,4 +120,4 @@ ci:
 	echo "ci: $$( [ $$status = 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s"; \
 	exit $$status
 
-.PHONY: ci ci-layout-lane ci-lp-lane $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci ci-layout-lane ci-lp-lane ci-dense-lane $(addprefix ci-,$(CI_STEPS))
