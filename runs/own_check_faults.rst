@@ -127,3 +127,80 @@ The drop-in check holds the delays of each block's three timing models in corner
 
     pass moved_pin: the command exited with 2 and printed 'pin alu_tag[0]: moved by'
     pass slow_fast_view: the command exited with 2 and printed 'at fast, typical and slow in the late change views'
+
+Floorplan check of liq_dense
+----------------------------
+
+``make dense-floorplan-check`` runs the floorplan check on the placed DEF of ``liq_dense`` with the block's
+settings and its bounds (``dense/floorplan_bounds.tcl``). Besides the released blocks' rules it bounds each
+region's utilization, holds the core beside every macro to a strip of wires (3.24 um at most) or to tapped rows
+(14.58 um at least, less two sites for the snap of both row ends to the site grid), and holds the pins to the
+released block's pin stage. On the routed layout's placement it passed::
+
+    region channel_1: 64.3% (884 of 1375 um2, bounds 40 to 65%)
+    rows beside macros: 1020 pieces, the shortest 14.526 um (bound 14.58 um)
+    core beside macros: 40 gaps, each at most 3.24 um or at least 14.58 um
+    pins against build/flow/3_pins.def: notch 76 of 76 exact, in their places along the edge north 283 of 283,
+    east 296 of 296, south 97 of 127
+
+Two of the faults below stand in ``signoff/liq_dense.toml`` and are planted by the sign-off's faults group
+(``tests/faults/damage.py move_notch_pin`` and ``narrow_strip`` on the placed DEF). The others were run by hand,
+each on a copy with ``make dense-floorplan-check DENSE_FLOW=<copy>``:
+
+=================== ==================================================== ==========================================
+Bad input           Damage                                               The check printed
+=================== ==================================================== ==========================================
+moved notch pin     ``alu_tag[0]`` one M5 track (48 nm) west             FAIL pins: notch pin alu_tag[0] is M5
+                                                                         (76.656 80.826) (76.680 80.922), released
+                                                                         M5 (76.704 80.826) (76.728 80.922)
+pipe 0 off the      the four macros of payload pipe 0 moved 6 um east    FAIL macros: 9.24 um of core west of the
+strip                                                                    keep-out at (91.05 61.75), too wide for a
+                                                                         strip of wires and too narrow for rows,
+                                                                         three more such lines, and 2,337 cells in
+                                                                         a halo
+north pins swapped  ``dsp_data[0]`` and ``dsp_data[1]`` exchanged        FAIL pins: the north pins leave the
+                                                                         released order, 2 of 283 places differ
+released payload    a placement with the released 16.74 um channels      channels 1 and 2 at 66.9% and 69.4%, the
+group               (floorplan trial 1's array, run record "Area         south strip at 69.2%, each outside 40 to
+                    recovery")                                           65%, and 13.66 um of core beside pipe 0,
+                                                                         7 faults
+narrow spread       ``payload_west_gap`` of 15.28 um, channels of 16.47  771 rows beside macros of 14.148 to
+                    and 16.59 um                                         14.418 um, under 14.58 um, and the notch
+                                                                         strip at 64.6%
+=================== ==================================================== ==========================================
+
+An unreadable region, a missing bounds file, a missing pin template and a template pin in orientation FS each
+failed the check as well. The released blocks' floorplan and placed-design reports are the same as before the
+change. The placed-design check changed only where it takes the notch from, and it was not given a bad input.
+
+Drop-in check of liq_dense
+--------------------------
+
+``make handoff-check-dense`` holds the views of ``liq_dense`` to the frozen block's with ``--smaller-box``: the
+notch edges and their pins equal, the north and east edges moved in by the difference of the two boxes with every
+pin in place along them, the south pins on their line, in place or moved in by the cut in whole tracks of their
+layer (read from the kit's technology LEF), and every arc in both models within the block's budgets. Each bad
+input below is a scratch folder with the damaged file beside links to the other views, from the views of the
+first routed database:
+
+=============== ===================================================== =============================================
+Fault           Damage                                                The check printed
+=============== ===================================================== =============================================
+``notch_pin``   ``alu_tag[0]`` moved west by one M5 track (0.048 um)  FAIL abstract: pin alu_tag[0]: moved by
+                                                                      (-0.048, +0.000) um
+``east_swap``   ``iss_data[0]`` and ``iss_data[1]`` swapped on the    off its place along the east edge, twice, and
+                east edge                                             pin order on the east edge: 2 of 296 places
+                                                                      differ
+``frozen_arc``  the hold arc of ``oc_data[0]`` on clk taken out of a  FAIL slow: arc hold_rising of oc_data[0] on
+                copy of the frozen slow model                         clk in the dense block's model, not in the
+                                                                      frozen one
+=============== ===================================================== =============================================
+
+The first routed database moved the 30 south pins beyond the shorter edge by exactly 5.94 um, which is 123.75 M5
+pitches, and ``make pin-access-liq_dense`` on its abstract found no access point for those 30 pins. The pins now
+move by whole tracks (5.952 um), and the drop-in check reads the pitch, so on those first views it failed::
+
+    FAIL abstract: pin s_axi_wdata[6]: moved by (-5.940, +0.000) um, from M5 RECT 158.304 0.0 158.328 0.084 to
+         M5 RECT 152.364 0.0 152.388 0.084, where a pin of the south edge stays or moves in by 5.952 um, the cut
+         in whole M5 tracks
+    handoff check: FAIL, 30 failures
