@@ -8,8 +8,8 @@ serious it was, the fix that the specification now carries (or why there is
 none), and the test or run that covers it. Rows R1 to R12 come from the review of
 the first plan, and rows S1 and S2 from a second review of the fixed plan. Rows
 E1 to E3 come from the review of the late change, rows G1 to G3 from the
-review of the speed grade, and rows P1 to P5 from the review of the power
-recovery.
+review of the speed grade, rows P1 to P5 from the review of the power
+recovery, and rows D1 to D3 from the review of the area recovery.
 
 Review of the plan
 ==================
@@ -434,3 +434,69 @@ budget had been recomputed.
      - the delay gates' enable rate (``make lp-gate-rates``); sign-off's
        ``logic_power_mw`` goal; power by group and by unit before and after in
        the run record "Power recovery"
+
+Area recovery
+=============
+
+The smaller L of ``liq_dense`` was reviewed against the requirements, the plan
+and the released layouts' placement by quadrant. The fixes are in the
+specification's section Area recovery and in the block's layout settings
+(``dense/settings.tcl``) and floorplan bounds (``dense/floorplan_bounds.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The picker array had no fallback that fits. A column of 28 ten-row
+       stripes is 75.6 um tall, 78.3 um with its offset from the corner, and
+       the smaller box's north leg has 72.63 um of core in both quadrants.
+       Every option then ended at nine-row stripes at 0.72, which give each
+       stripe 10% fewer M2, M4 and M6 tracks for the same wires, the case that
+       made the first array fail.
+     - serious
+     - The stripes keep ten rows at 0.65, in two columns of 24 in the
+       north-east quadrant and a short column of 8 beside the inner corner in
+       the north-west quadrant, level with the top of the others so that the
+       request nets cross into it over its full height. Nine rows were not
+       used, and the counted cut is in the specification.
+     - the busiest cut, 55 nets in a 2.7 um stripe (``scripts/stripe_cut.py``);
+       seven floorplans with their congestion maps, overflow and slack, and
+       the pick loop's +43.2 ps at SS, in the run record "Area recovery"
+   * - D2
+     - The south-east quadrant was planned by its average. The payload group
+       keeps its width, which leaves a strip of 10 to 14 um beside it along
+       the notch edge, narrower than the 14.58 um rows that get tap cells, and
+       the released east bank region then does not hold banks 2 and 3.
+     - serious
+     - The payload group is spread: pipe 0 stands 4.32 um off the notch edge,
+       a strip for the notch pins' wires, and both channels widen to 22 um.
+       Banks 2 and 3 take the lower channels and the ends of the south strip,
+       the register block the middle of that strip over its AXI pins, and the
+       floorplan check bounds each region. The outcome and ALU tag cones were
+       timed again.
+     - the floorplan check's region and macro-gap bounds, which fail a
+       floorplan with the released payload group (run record "Faults planted
+       in our own checks", and sign-off's ``narrow_notch_strip`` fault); sign-off's tap
+       and placement checks; ``oc_data`` +36.3 ps and ``alu_tag`` +20.2 ps at
+       SS in the run record "Area recovery"
+   * - D3
+     - A quarter notch of the smaller box shrinks the neighbour. At 153.36 um
+       the notch is 76.68 um square, 637 um2 less than the integer scheduler
+       that fills it today, and every pin on the notch edges moves, so the
+       block would fit no core whose integer scheduler keeps its outline.
+     - serious
+     - The notch keeps the integer scheduler's 80.73 um square with its pins
+       at their released places, and only the north and east edges move in.
+       The box is capped at 155.52 um, which takes 9.6% off the L. The block
+       starts from the released placement's area and is judged at global
+       routing.
+     - the floorplan check (notch side and notch pins equal to the released
+       pin stage, sign-off's ``moved_notch_pin`` fault); ``make
+       handoff-check-dense`` (notch edges and pins equal to the frozen
+       abstract); sign-off's ``die_area_um2`` goal

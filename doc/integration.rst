@@ -343,3 +343,73 @@ does for the speed grade, and writes every arc's value and slack to
 as that check (section Pin moves of the speed grade), which lists none, so a
 moved pin of this grade fails too. ``make pin-access-liq_1ghz_lp`` routes to
 every signal pin of its abstract.
+
+Area recovery
+=============
+
+``liq_dense`` is the late change's function with the entry gates at 850 MHz in
+a smaller L, for a die that carries many of these blocks. The cell is ``liq``,
+the ports, clocks, budgets, macro power assumption and scan chains are those of
+``liq``, and its ports behave as the low-power grade's do, cycle for cycle, at
+the released clock. The outline and its derivation are in the specification
+(section Area recovery).
+
+Outline
+-------
+
+The abstract is a 155.52 um square, against 161.46 um, less the same 80.73 um
+notch at the south-west. The integer scheduler sees no change: the notch edges
+and every pin on them, with their channels, are those of the released
+abstract. The north edge moves down and the east edge moves west by 5.94 um, so
+the dispatch neighbour to the north and the address-pipe neighbour to the east
+move their abutting edges in by that much. The block still routes signals on
+M1 to M7 and carries the core grid on M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - edge
+     - released
+     - ``liq_dense``
+   * - north, y
+     - 161.46 um
+     - 155.52 um
+   * - east, x
+     - 161.46 um
+     - 155.52 um
+   * - south, the east leg's foot
+     - x from 80.73 to 161.46 um
+     - x from 80.73 to 155.52 um
+   * - notch edges
+     - y = 80.73 um for x up to 80.73 um, x = 80.73 um for y up to 80.73 um
+     - the same
+
+Pin places
+----------
+
+Every pin keeps its edge, layer, size and order. The north pins keep their x
+places on the new north edge, and the east pins their y places on the new east
+edge, since all of them lie within the shorter edges. The dispatch neighbour
+meets ``dsp_data`` from x = 36.012 to 151.308 um, ``dsp_credit`` from 72.588 to
+116.46 um, ``st_resolved`` from 86.604 to 87.852 um and ``flush`` from 87.948 to
+88.716 um, on M5 at y = 155.478 um. The address pipes meet ``iss_data`` from y =
+81.036 to 105.42 um and ``oc_data`` from 102.732 to 109.356 um, on M4 at x =
+155.478 um, each pin at the place that it had on the released east edge. Thirty
+south pins that lay beyond the shorter south edge, ``s_axi_wdata[6]`` to
+``[9]`` and ``[14]`` to ``[31]`` and ``scan_in[0]`` to ``[7]``, move west by
+5.952 um, the cut in whole M5 tracks, to x = 150.636 to 153.420 um. The other
+97 south pins stay where they were.
+
+Views
+-----
+
+``make handoff-liq_dense`` writes the block's views from its routed database
+in ``build/dense/flow`` to ``build/handoff/liq_dense``, with the same files as
+the other folders (see Hand-off views), and ``make handoff`` writes them with
+the others. ``make handoff-check-dense`` holds them to the frozen block's
+abstract with the north and east edges moved in by the cut, as above, and to
+the released budgets, and writes every arc's value and slack to
+``build/handoff/liq_dense/handoff_check.txt``. ``make pin-access-liq_dense``
+routes to every signal pin of its abstract. Power and static IR drop are held
+to the released limits, and the sign-off's figures are in the run table.

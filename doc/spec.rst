@@ -1534,3 +1534,183 @@ testbench's twelve runs on the gated sources with the gate check bound to
 every gate. Both count the replays that meet an allocation into another slot of
 their bank, which is the case of design review row P1. The results are in the
 run record "Lockstep simulation of the entry gates".
+
+Area recovery
+=============
+
+``liq_dense`` is the same function in a smaller L, for a die that carries 96 of
+these blocks. It implements the late change's sources with the entry gates
+(``eco/way_replay.patch`` and then ``grade_lp/entry_gates.patch``), at 850 MHz
+(1.176 ns), with every limit of ``liq`` and one more, a box of at most
+155.52 um (24,190 um2). The function, the 20 macros and their groups, the
+clocks, the scan plan, the port budgets and the pins' edges are those of the
+released blocks. The notch is the integer scheduler's outline, which this
+block does not own, so it keeps its 80.73 um square and its pins, and only the
+north and east edges move in, by 5.94 um. The block has its own design
+description (``dense/design.json``), layout settings read after the common
+ones (``dense/settings.tcl``), floorplan bounds (``dense/floorplan_bounds.tcl``)
+and sign-off configuration (``signoff/liq_dense.toml``). Its sources are a copy
+of the low-power grade's gated sources, with no change of their own.
+
+Outline
+-------
+
+The released outline was sized at 47% because the picker is wire-bound, and
+the released placement filled 49.8% of the L. Synthesis of the gated sources at
+1.176 ns gives 49,235 cells and 6,561 um2 of logic, 2% less than the frozen
+block's 6,695 um2 (the run record "Area recovery" gives the area by unit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - released
+     - at the cap
+   * - box side
+     - 161.46 um
+     - 155.52 um
+   * - box area (sign-off's ``die_area_um2``)
+     - 26,069 um2
+     - 24,186 um2
+   * - L, the box less the notch
+     - 19,552 um2
+     - 17,669 um2
+   * - core L, inside the 1.08 um margin
+     - 18,860 um2
+     - 17,002 um2
+   * - macros with their halos
+     - 3,430 um2
+     - 3,426 um2
+   * - free core
+     - 15,430 um2
+     - 13,576 um2
+   * - placed cells, taps, tree and repair included
+     - 7,690 um2 (49.8%)
+     - 7,524 um2 (55.4%)
+
+At the released check's ceiling of 56% over the L, a box one row smaller
+(155.25 um) would just hold these cells, with the north-east quadrant already
+at 60%, so the block starts at the cap. The side is a whole number of sites and
+rows (2,880 sites of 0.054 um, 576 rows of 0.27 um).
+
+Floorplan
+---------
+
+The north and east legs both lose 5.94 um of width, and the north-east
+quadrant, where they meet, loses it twice. Its core is 72.63 um square, so the
+released array of two columns of 28 ten-row stripes (75.6 um) fits nowhere in
+the north leg, and the south-east quadrant's payload group leaves too little
+beside it for tapped rows. The floorplan is therefore planned by region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - quadrant
+     - contents
+   * - north-west
+     - predictor macros in the corner with the lane select between their
+       columns, dispatch banks 0 and 1 along the notch edge, the picker's short
+       column above them beside the inner corner, dispatch logic between the
+       predictor and the array
+   * - north-east
+     - two picker columns from the inner corner, the issue unit in the strip
+       along the inner corner and east of the array
+   * - south-east
+     - payload macros spread across the leg, banks 2 and 3 in the lower part of
+       both channels and at both ends of the strip south of the columns, the
+       register block in the middle of that strip over its AXI pins, read
+       select and issue registers in the upper part of the channels
+
+Payload group. Three channels of 16.74 um and four columns of 6.08 um are
+74.5 um, more than the leg's 72.63 um of core. Pipe 0 therefore stands 4.32 um
+off the notch edge, in a strip that is too narrow for rows and carries the
+wires of the notch pins, pipe 3 stays flush with the east edge, and both
+channels widen to 22 um. No row beside a macro is then shorter than the rows
+of a 16.74 um channel (14.58 um), except by the site grid's snap. The released
+positions, with a 13.66 um strip beside pipe 0, leave core that holds no rows,
+and the released rule for the east bank region does not fit its banks.
+
+Picker array. The stripes keep ten cell rows (2.7 um) at a density of 0.65,
+as released, so a span is 6.59 um and a column 30.83 um wide. Two columns of
+24 stripes (64.8 um) stand in the north-east quadrant, 8.1 um east and 2.7 um
+north of the inner corner, and the other 8 stripes form a short column in the
+north-west quadrant, flush west of the corner, level with the top of the
+other two (y = 127.71 to 149.31 um). Entries 0 to 7 fill the short column,
+8 to 31 and 32 to 55 the others, each with its first entry at the top. Every
+request net must reach every column, so all 448 cross into the short column,
+which takes them over its full height. The busiest sideways cut through a
+stripe, counted by ``scripts/stripe_cut.py`` on the placed DEF as nets with
+pins inside the stripe on both sides of the cut, is 55 nets in 2.7 um, against
+62 in the released array. Nine rows at 0.72 would put the same 55 nets into
+2.43 um, with 67, 50 and 37 tracks of M2, M4 and M6 against 75, 56 and 42, so
+the stripes keep ten rows.
+
+Regions. The regions hold their members during global placement and are
+removed before repair, as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 16 16
+
+   * - region
+     - place
+     - cells
+     - area
+   * - banks 0 and 1
+     - from the predictor's halo to the inner corner, north from the notch
+       edge (x 35.62 to 81.81 um, y 81.81 to 127.38 um), at 0.58
+     - 1,221 um2
+     - 2,105 um2
+   * - banks 2 and 3
+     - both payload channels from the group's foot to y = 58 um, and the strip
+       south of the columns west of x = 92 um and east of x = 132 um
+     - 1,223 um2
+     - 2,185 um2
+   * - register block
+     - the strip south of the columns from x = 92 to 132 um, over the AXI pins,
+       at 0.6
+     - 237 um2
+     - 410 um2
+   * - picker stripes
+     - one box per span and per row's own logic, as released
+     - 2,845 um2
+     -
+   * - predictor lane select
+     - between the predictor columns, as released
+     - 39 um2
+     -
+
+Floorplan bounds. The floorplan check (``make dense-floorplan-check``) holds
+this block to its own bounds. The L must lie between 52% and 62% and no
+quadrant above 66%. The banks are placed at 0.58 and repair adds about a tenth,
+so each region of banks and logic (the north bank region, both payload
+channels and the south strip) must lie between 40% and 65%. A floorplan planned
+by its average leaves the channels near 20% and crowds the banks elsewhere,
+which the lower bound catches. The picker columns are filled at 0.65 and must
+lie between 60% and 72%. The core beside a macro must be either a strip of
+wires of at most 3.24 um or at least 14.58 um of rows, and the notch strip must
+stay empty. The check also holds every notch pin to the released pin stage's
+place, layer and size, and the north, east and south pins to its order.
+
+Pins
+----
+
+The pins are copied from the released block's pin stage. Every notch pin
+keeps its place. The north pins keep their places along the edge at y =
+155.478 um and the east pins theirs at x = 155.478 um, since all of them lie
+within the shorter edges. Thirty south pins (``s_axi_wdata[6]`` to ``[9]`` and
+``[14]`` to ``[31]``, and ``scan_in[0]`` to ``[7]``) lie beyond the shorter
+south edge and move west by the cut in whole M5 tracks, 5.952 um, which keeps
+their order and their spacing. The integration notes list the new places.
+
+Timing
+------
+
+The outcome and ALU tag cones reach entries that now sit between the payload
+columns and in the short picker column, so they were timed again on the routed
+layout. At SS on sign-off's extraction, ``scripts/path_classes.tcl`` gives the
+worst path of each class (run record "Area recovery"). The power grid keeps the
+released pitches, and its worst rail, VSS at a payload macro, was watched from
+the first placement.
