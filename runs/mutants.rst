@@ -54,3 +54,10 @@ of ``backlog - 1`` in the credit backlog of bank 2, and the reset of the D0 vali
 ``rst_n`` stuck at 1 in the logic of ``u_dispatch.word_valid_q``). No mutant of the entry gates was drawn. The
 gated entries are covered beyond the locked bench by the lockstep simulation against the ungated sources, which
 is no mutation run (run record "Lockstep simulation of the entry gates").
+
+The area recovery
+-----------------
+
+The record run of ``liq_dense`` at ``3a70cf0`` drew its mutants from the same gated sources. The benches caught
+29 of 30 (one more was proved to change no output) and 19 of 20, and the two survivors are again bit 5 of ``backlog - 1`` in the credit backlog of bank 2 and the reset of the
+D0 valid register (``rst_n`` stuck at 1 in the logic of ``u_dispatch.word_valid_q``).
