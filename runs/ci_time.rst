@@ -244,6 +244,40 @@ lockstep       240      20
 all            0        260
 ============== ======== ========
 
+With the area recovery
+----------------------
+
+CI gained a sixth lane for ``liq_dense``: its copy of the gated sources, its lock, design and bench groups at one
+job, its synthesis, and its layout to detailed placement with its floorplan check, which waits for the frozen
+block's pin stage in the layout lane. From a fresh clone of ``45cfe4d`` with an empty HOME and build folder, and
+eight DRC runs of the area recovery's seeds (two jobs each) on the machine beside it, it ended
+``ci: PASS after 368 s``:
+
+===================== ======== ========
+step                  start_s  seconds
+===================== ======== ========
+reset-check           1        1
+synth                 2        34
+flow                  36       73
+placed-check          109      3
+flow-check            112      3
+equiv                 115      17
+early                 132      157
+sources               1        309
+eco-src               1        1
+eco-groups            2        291
+grade-groups          2        295
+lp-src                2        1
+lp-groups             3        290
+lockstep              293      22
+dense-src             3        1
+dense-groups          4        286
+dense-synth           290      28
+dense-flow            318      48
+dense-floorplan-check 366      2
+all                   0        368
+===================== ======== ========
+
 Not measured
 ------------
 

@@ -353,3 +353,68 @@ $FLOW_HOME/platforms/asap7/lef/fakeregfile_*.lef``::
     1                  1 7 3 1 5 2 1 1 2                    . . . P P P P P P
     0                  . 9 4 4 5 2 3 5 .                    . . . . . . . . .
        0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6    0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6
+
+The area recovery
+-----------------
+
+The area recovery's GDS ran the frozen block's 16 seeds: the default seed in its record run (``signoff run
+signoff/liq_dense.toml --record -j 5`` at ``3a70cf0``) and the other 15 as ``signoff run
+signoff/liq_dense.toml --only drc --seed N --out build/drc_dense_seedN -j 2``, up to eight at a time, on the
+development build of ``563d417`` whose database the release rebuilds bit for bit. Its die is 155.52 um, which
+the sign-off command splits into 16 x 16 windows of 9.72 um, and each seed drew 52 of the 256. No window held a
+judged marker. The map printed by ``scripts/drc_windows.py build/dense/flow/final.def 0=build/signoff/liq_dense
+1=build/drc_dense_seed1 ... 81=build/drc_dense_seed81 --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_*.lef``::
+
+    window grid: 16 x 16 of 9.7200 um, origin at the south-west corner of the die
+
+    run         windows     new  judged   stock check s
+    0                52      52       0   89596 891
+    1                52      31       0   84278 955
+    2              51+1      18       0   86843 940
+    3              50+2      13       0   84412 919
+    4              51+1       6       0   84790 926
+    16               52      12       0   84506 924
+    19               52       4       0   85814 942
+    20             51+1       6       0   82382 806
+    25               52       4       0   86283 866
+    33               52       6       0   82581 844
+    65             51+1       1       0   85562 859
+    66               52       1       0   87038 910
+    74             51+1       2       0   87501 921
+    75               52       2       0   84585 884
+    76               52       1       0   86581 885
+    81             51+1       1       0   84268 837
+
+    distinct windows: 160 of 256 (62.5%)
+    inner corner                                  1 of  1 run
+    notch pin edges                               3 of  4 run; missing 8,6
+    channel of u_payload, x 92.21 to 114.19      24 of 24 run
+    channel of u_payload, x 126.35 to 148.34     22 of 24 run; missing 15,1 15,7
+    channel of u_predictor, x 9.44 to 26.14       5 of 14 run; missing 1,9 1,10 1,11 1,13 1,14 1,15 2,9 2,10 2,14
+
+    runs that drew each window (left, + for ten or more), and regions (right): C inner corner,
+    N notch pins, P payload channel, R predictor channel; blank is outside the die
+
+    15  . . 1 1 5 6 + 7 6 6 3 2 1 4 5 1    . R R . . . . . . . . . . . . .
+    14  . . . . 8 5 2 9 7 9 + 9 + 7 2 4    . R R . . . . . . . . . . . . .
+    13  . . 1 1 7 6 5 4 7 8 7 + 7 5 7 8    . R R . . . . . . . . . . . . .
+    12  . 2 3 3 5 4 5 5 8 8 9 7 6 6 3 6    . R R . . . . . . . . . . . . .
+    11  . . 1 1 4 7 8 7 5 9 8 5 6 8 7 3    . R R . . . . . . . . . . . . .
+    10  . . . 1 5 3 3 4 6 9 8 + 9 8 8 4    . R R . . . . . . . . . . . . .
+     9  . . . . 7 6 3 3 7 8 9 + 9 6 9 7    . R R . . . . . . . . . . . . .
+     8  . . 1 3 2 1 7 4 9 6 7 6 6 3 4 5    . . . . . . N N C P P P . P P P
+     7                  1 4 + 5 1 9 5 .                    N P P P . P P P
+     6                  . 2 5 4 1 3 2 1                    N P P P . P P P
+     5                  . 3 5 5 1 4 9 1                    . P P P . P P P
+     4                  . 3 3 5 . 9 8 1                    . P P P . P P P
+     3                  1 3 + 6 . + 6 2                    . P P P . P P P
+     2                  . 3 7 3 . 8 3 3                    . P P P . P P P
+     1                  . 1 3 1 2 6 3 .                    . P P P . P P P
+     0                  1 6 . 4 4 2 2 .                    . . . . . . . .
+        0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5    0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5
+
+The windows are not those of the frozen block's grid, so they are not compared window by window. The 16 seeds
+drew 160 windows (62.5%), among them the inner corner, three of the four notch pin windows, every window of the
+first payload channel and 22 of the second's 24. Window (8, 6) on the east leg's notch edge, two windows at the
+ends of the second payload channel and nine of the predictor channel's 14 were not run on this GDS. No further
+seeds were drawn for them.

@@ -86,6 +86,19 @@ release 1.4, speed grade  f9c1051  GDS, full sign-off with --release     +13.4  
                                    (SIGNOFF PASS)
 release 1.4, low-power    f9c1051  GDS, full sign-off with --release     +15.1    0        +19.3  12,205   0; router 0            10,874
                                    (SIGNOFF PASS)
+dense trial 1             563d417* GDS, flow only (routed repair left    -2.1     -2.1     +19.3  7,914    router 15              10,736
+                                   markers)
+dense trial 2             563d417* global route                          -131.9   -6,658   +19.0  3,411    .                      10,893
+dense trial 3             563d417* GDS, flow only                        +7.4     0        +20.1  7,589    router 0               10,699
+dense trial 4             563d417* global route                          -53.4    -99      +20.0  11,999   .                      10,732
+dense trial 5             563d417* GDS, flow only (routed repair left    +9.9     0        +19.5  7,117    router 131             10,724
+                                   markers)
+dense trial 6             563d417  GDS, sign-off groups slack,           +21.3    0        +17.4  3,646    router 0               10,748
+                                   electrical, clocks, power (passed)
+dense trial 7             563d417* GDS, flow only (routed repair left    +6.0     0        +14.4  10,587   router 2,852           10,849
+                                   markers)
+dense, record             3a70cf0  GDS, full sign-off with --record      +21.3    0        +17.4  3,646    0; router 0            10,748
+                                   (SIGNOFF PASS)
 ========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
@@ -109,6 +122,11 @@ router's before its last reroute, and trial 6 gives the routed repair's own esti
 beyond their budgets. Trials 1, 3, 4, 5, 6 and 7 ran from the working tree on the commit named, whose settings
 took in those of trials 4, 5 and 7 (gates at their loads, the allowance from placement on, BUFx4 at the
 register clusters) with trial 8's allowance.
+The area recovery ``liq_dense``'s floorplans are described in ``area_recovery.rst``, with their congestion maps.
+Its rows without a sign-off give the layout tool's own slack at SS after the routed repair, or at global routing
+where the trial stopped there, and its overflow is the global router's before its last reroute. Trial 6 is the
+kept floorplan, whose database ``563d417`` and its record run rebuilt bit for bit; the other trials ran from the
+working tree before that commit, with their settings kept in ``area_recovery/``.
 Release 1.1, from a clean checkout of ``07949f8``, is described in ``release_1_1.rst``; a first release run of
 ``243ea89`` lost the late change's sign-off to the machine's out-of-memory killer and is described there too. The
 routing from a top of each abstract's own to every pin, which found the notch pins hidden in release 1.1's
