@@ -57,10 +57,12 @@ module liq_regs #(
   localparam logic [6:0] COUNT_GROUP = 7'h02;
 
   // reset hold
-  // Both resets act one axi_clk edge after they are sampled, and ready is computed from the same samples.
-  // A transfer that completes at the sampling edge therefore takes effect before the block is reset, and
-  // none is accepted while it is held. The core reset may change between two axi_clk edges, so the
-  // counters clear from its axi_clk sample too.
+  // Both resets act on ready, the control registers and the counters one axi_clk edge after they are
+  // sampled, and ready is computed from the same samples. A transfer that completes at the sampling edge
+  // therefore takes effect before the block is reset, and none is accepted while it is held. The AXI reset
+  // drops a pending response at the sampling edge itself, since the slave must hold BVALID and RVALID low
+  // in reset. The core reset may change between two axi_clk edges, so the counters clear from its axi_clk
+  // sample too.
   logic axi_reset;
   logic core_reset;
   logic hold;
@@ -94,7 +96,7 @@ module liq_regs #(
 
   // A response still owed when only the core is reset is kept, because the master is not reset.
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (axi_reset || !axi_rst_n) begin
       s_axi_bvalid <= 1'b0;
     end else if (write_accept) begin
       s_axi_bvalid <= 1'b1;
@@ -217,7 +219,7 @@ module liq_regs #(
   end
 
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (axi_reset || !axi_rst_n) begin
       s_axi_rvalid <= 1'b0;
     end else if (read_accept) begin
       s_axi_rvalid <= 1'b1;
