@@ -78,14 +78,15 @@ logic behind it is in reset.
 
 The register block samples both resets at ``axi_clk`` edges. In every
 ``axi_clk`` cycle after an edge at which either was low it is held in reset, and
-its AXI ready signals are low. A reset acts one edge after it is sampled, so a
-transfer that completes at that edge takes effect first. For the register block
-to see it, ``rst_n`` must stay low for at least one whole ``axi_clk`` cycle.
+its AXI ready signals are low. A reset acts on the control registers and the
+counters one edge after it is sampled, so a transfer that completes at that
+edge takes effect first. For the register block to see it, ``rst_n`` must stay
+low for at least one whole ``axi_clk`` cycle.
 ``rst_n`` alone clears the event counters and keeps a pending AXI response,
 since the AXI master is not reset with the core. ``axi_rst_n`` returns the
-control registers to their reset values and drops a pending response, so the
-master must not wait for a response that is outstanding when it asserts
-``axi_rst_n``.
+control registers to their reset values and drops a pending response at the
+edge that samples it, so the master must not wait for a response that is
+outstanding when it asserts ``axi_rst_n``.
 
 Credits at start-up
 ===================
@@ -107,10 +108,14 @@ only under them:
 * The core keeps at most 128 instructions in flight, gives each tag to one
   producer at a time, and dispatches loads in program order, each with a credit of
   its bank and with base ready and store wait by the window rule.
-* A tag freed by a flush in cycle f is not the base tag of a word sent before
-  cycle f+2, and no word's base ready counts a broadcast of a flushed producer.
+* A tag freed in cycle f, by a flush or otherwise, is not the base tag of a
+  word sent before cycle f+2, and no word's base ready counts a broadcast of a
+  flushed producer.
+* A store ID names one store at a time, and after a resolution in cycle r no
+  word sent before cycle r+2 waits for a younger store with that ID.
 * The address pipes return exactly one outcome for each issued load, on its lane,
-  three cycles after the issue word.
+  three cycles after the issue word, and report a way mispredict only for a load
+  issued with way valid 1.
 * The clock unit keeps the ``clk`` to ``axi_clk`` offset within 50 ps.
 
 Power

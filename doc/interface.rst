@@ -288,11 +288,11 @@ When valid is 0 the other issue fields carry no meaning and are not compared.
 For a way mispredict the hit way is the way that holds the line. The frozen
 block uses bits 2:1 only to train on a hit with way known 1. The late change
 (Bighorn-LIQ specification, section Late change) also uses them on a way
-mispredict with way known 1: the entry takes that way and keeps way valid, so
-the replay's issue word carries the reported way with way valid 1, and the
-predictor lane is written with that way at confidence 2. With way known 0 the
-bits are ignored by both, and the changed block clears way valid and trains the
-predicted way at confidence 0 as the frozen one does.
+mispredict with way known 1: the entry takes that way and keeps way valid at
+1, so the replay's issue word carries the reported way with way valid 1, and
+the predictor lane is written with that way at confidence 2. With way known 0
+the bits are ignored by both, and the changed block clears way valid and trains
+the predicted way at confidence 0 as the frozen one does.
 
 ``st_resolved`` lane k is {valid [6], store ID [5:0]}. ``flush`` is {valid [8],
 ROB ID [7:0]}.
@@ -466,8 +466,8 @@ Training writes all four copies at the end of P+7, from the registered outcomes 
 P+6. A pipe is a candidate when its record was live in P+6 and its outcome valid
 with the record's entry ID. The lowest candidate pipe is written and the others
 are dropped. The write goes to row h[9:3] of the load's PC hash with only lane
-h[2:0] enabled. Predicted way and confidence below are those the load was
-dispatched with.
+h[2:0] enabled. Predicted way below is the way on the load's issue word, and
+confidence the one it was dispatched with.
 
 .. list-table::
    :header-rows: 1
@@ -584,16 +584,16 @@ table.
      - ``iss_data`` lanes with valid 1
      - P+3, the cycle of the issue word
    * - 2
-     - hits of live records
+     - hits of records live in P+6
      - P+7
    * - 3
-     - misses of live records, including missing and mismatched outcomes
+     - misses of records live in P+6, including missing and mismatched outcomes
      - P+7
    * - 4
-     - bank conflicts of live records
+     - bank conflicts of records live in P+6
      - P+7
    * - 5
-     - way mispredicts of live records
+     - way mispredicts of records live in P+6
      - P+7
    * - 6
      - ``spec_cancel`` bits set
@@ -606,14 +606,15 @@ A write is taken in the ``axi_clk`` cycle in which ``s_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wvalid`` and ``s_axi_wready`` are all high. The two
 ready signals come from one register. They rise together, for one cycle per
 write, in the cycle after an ``axi_clk`` edge at which both valid signals were
-high, no write response was pending and both resets were high. ``s_axi_bvalid``
+high, ``s_axi_bvalid`` was low and both resets were high. ``s_axi_bvalid``
 rises in the cycle after the write is taken and stays high until
 ``s_axi_bready``. A read is taken in the cycle in which ``s_axi_arvalid`` and
 ``s_axi_arready`` are high. ``s_axi_arready`` rises for one cycle in the cycle
-after an edge at which ``s_axi_arvalid`` was high, no read response was pending
+after an edge at which ``s_axi_arvalid`` was high, ``s_axi_rvalid`` was low
 and both resets were high. ``s_axi_rvalid`` rises in the cycle after the read is
-taken, and ``s_axi_rdata`` holds its value until ``s_axi_rready``. A read taken
-after a write's response returns the written value.
+taken, and ``s_axi_rdata`` holds its value until ``s_axi_rready``. An AXI reset
+drops either response at the edge that samples it (see Resets). A read taken at
+a later edge than a write returns the written value.
 
 A new control value is used by the core from a ``clk`` cycle no later than two
 ``axi_clk`` cycles after the write is taken. A counter read returns a value that
@@ -670,7 +671,8 @@ Where requests meet
      - Both are taken. For the same register the read returns the old or the
        new value (order free).
    * - counter clear and counted events in one ``axi_clk`` cycle
-     - events of that ``axi_clk`` cycle may or may not be kept (order free)
+     - events added up to the edge at which the write is taken are cleared,
+       and later ones are kept
    * - control register write with loads in flight
      - the new value applies from a cycle within the two-cycle window above
        (order free inside it)
@@ -685,10 +687,15 @@ logic behind it is in reset: while ``rst_n`` is low, and during the sweep after
 it, ``dsp_data``, ``oc_data``, ``alu_tag``, ``st_resolved`` and ``flush`` are
 ignored and no credit is sent. Both resets are sampled at ``axi_clk`` edges, and
 in every ``axi_clk`` cycle that follows an edge at which either was low the
-register block is held in reset and its ready signals are low. A reset acts one
-edge after it is sampled, so a transfer that completes at the sampling edge
-takes effect first. In the cycle in which a reset is first asserted, before it
-is sampled, ready can still be high.
+register block is held in reset and its ready signals are low. A reset acts on
+the control registers and the counters one edge after it is sampled, so a
+transfer that completes at the sampling edge takes effect first. ``axi_rst_n``
+drops a pending response at the edge that samples it, so ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low in every ``axi_clk`` cycle that follows an edge at
+which ``axi_rst_n`` was low. A transfer that completes at that edge still takes
+effect on the control registers and counters, and only its response is
+dropped. In the cycle in which a reset is first asserted, before it is sampled,
+ready can still be high.
 
 .. list-table::
    :header-rows: 1
@@ -697,11 +704,12 @@ is sampled, ready can still be high.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Every load, record, history entry, backlog and counter is dropped. While
-       it is low, ``iss_data`` valid, ``spec_tag``, ``spec_cancel`` and
-       ``dsp_credit`` are 0 and the AXI ready signals are low. A pending AXI
-       response is kept, since the master is not reset, and the counters clear
-       from the ``axi_clk`` sample of ``rst_n``. The control registers keep
+     - Every load, record, history entry, backlog and counter is dropped. In
+       every ``clk`` cycle after an edge at which it was low, ``iss_data``
+       valid, ``spec_tag``, ``spec_cancel`` and ``dsp_credit`` are 0, and the
+       AXI ready signals are low as stated above. A pending AXI response is
+       kept, since the master is not reset, and the counters clear from the
+       ``axi_clk`` sample of ``rst_n``. The control registers keep
        their values. After it ends the predictor is swept to zero, and then
        every bank sends
        ``ENTRIES_PER_BANK`` credits, one per cycle. Counting the first ``clk``
@@ -711,9 +719,10 @@ is sampled, ready can still be high.
        high, during the sweep included, and counters then read 0.
    * - ``axi_rst_n`` alone
      - The control registers return to their reset values and the AXI slave
-       drops a pending response. The core goes on issuing and counting, and uses
-       the reset values from a ``clk`` cycle no later than two ``axi_clk``
-       cycles after the reset is first sampled.
+       drops a pending response at the edge that samples the reset. The core
+       goes on issuing and counting, and uses the reset values from a ``clk``
+       cycle no later than two ``axi_clk`` cycles after the reset is first
+       sampled.
        A transfer presented in the first ``axi_clk`` cycle after the reset ends
        is taken normally.
 
@@ -743,16 +752,21 @@ The block is correct only if its neighbours keep these conditions.
      - At most 128 instructions are in flight, so that ROB ID compares with the
        wrap bit hold.
    * - core
-     - A tag names one producer at a time. A tag freed by a flush in cycle f
-       is not the base tag of a word sent before cycle f+2, and the base ready
-       of a word counts no broadcast of a flushed producer. A ``spec_tag`` sent
-       in cycle f cannot be stopped by that flush, and the block applies the
-       speculative tags of the cycle before a word to it, so an earlier reuse
-       would wake the word on the killed load's tag with no cancel to follow.
+     - A tag names one producer at a time. A tag freed in cycle f, by a flush
+       or otherwise, is not the base tag of a word sent before cycle f+2, and
+       the base ready of a word counts no broadcast of a flushed producer. A
+       ``spec_tag`` sent in cycle f cannot be stopped by a flush in f, and the
+       block applies the speculative tags of the cycle before a word to it, so
+       an earlier reuse would wake the word on the killed load's tag with no
+       cancel to follow.
+   * - core
+     - A store ID names one store at a time, and after a resolution in cycle r
+       no word sent before cycle r+2 waits for a younger store with that ID.
    * - address pipes
      - For every issue word with valid 1 on lane p in cycle c, exactly one outcome
        arrives on ``oc_data`` lane p in c+3 with the same entry ID, and no outcome
-       is valid in any other cycle.
+       is valid in any other cycle. A way mispredict is reported only for a load
+       issued with way valid 1.
    * - dispatch
      - A valid word on slot s is sent only with a credit of bank s. The core holds
        no credits after ``rst_n`` and gains one per ``dsp_credit`` pulse.

@@ -572,17 +572,21 @@ core uses the control registers directly, and a read takes a counter straight
 across, since the two clocks are related. The ready signals and the responses
 come from registers, so no port path runs through the block. ``s_axi_awready``
 and ``s_axi_wready`` are one register. It is high for one ``axi_clk`` cycle, the
-cycle after an edge at which both valid signals were high and no write response
-was pending. ``s_axi_arready`` likewise follows an edge at which
-``s_axi_arvalid`` was high and no read response was pending.
+cycle after an edge at which both valid signals were high and ``s_axi_bvalid``
+was low. ``s_axi_arready`` likewise follows an edge at which
+``s_axi_arvalid`` was high and ``s_axi_rvalid`` was low.
 
 Both resets are sampled at ``axi_clk`` edges. In every ``axi_clk`` cycle after an
 edge at which either was low, the register block is held in reset with its ready
-signals low. A reset acts one edge after it is sampled, so a transfer that
-completes at the sampling edge takes effect first. ``axi_rst_n`` returns the
-control registers to their reset values and drops a pending response. ``rst_n``
-alone keeps a pending response, because the AXI master is not reset, and clears
-the counters from its ``axi_clk`` sample, because ``rst_n`` can change between two
+signals low. A reset acts on the control registers and the counters one edge
+after it is sampled, so a transfer that completes at the sampling edge takes
+effect first. ``axi_rst_n`` returns the control registers to their reset
+values, and it drops a pending response at the sampling edge itself, so
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low in every ``axi_clk`` cycle after
+an edge at which it was low. A transfer that completes at that edge still
+takes effect, and only its response is dropped. ``rst_n`` alone keeps a
+pending response, because the AXI master is not reset, and clears the counters
+from its ``axi_clk`` sample, because ``rst_n`` can change between two
 ``axi_clk`` edges.
 
 Each counter adds the events of every ``clk`` cycle, taken where the block

@@ -57,12 +57,11 @@ module liq_regs #(
   localparam logic [6:0] COUNT_GROUP = 7'h02;
 
   // reset hold
-  // Both resets act on ready, the control registers and the counters one axi_clk edge after they are
-  // sampled, and ready is computed from the same samples. A transfer that completes at the sampling edge
-  // therefore takes effect before the block is reset, and none is accepted while it is held. The AXI reset
-  // drops a pending response at the sampling edge itself, since the slave must hold BVALID and RVALID low
-  // in reset. The core reset may change between two axi_clk edges, so the counters clear from its axi_clk
-  // sample too.
+  // Both resets act on the control registers and the counters one axi_clk edge after they are sampled,
+  // while ready and the AXI reset's drop of a pending response follow the reset pins at the sampling edge
+  // itself. A transfer that completes at the sampling edge therefore takes effect before the block is reset,
+  // none is accepted while it is held, and BVALID and RVALID stay low in reset as the slave must keep them.
+  // The core reset may change between two axi_clk edges, so the counters clear from its axi_clk sample too.
   logic axi_reset;
   logic core_reset;
   logic hold;
