@@ -240,7 +240,8 @@ Fields are listed from the most significant bit.
      - prediction
    * - 35
      - way valid
-     - the pipe may read only the predicted way (0 after a way mispredict)
+     - the pipe may read only the predicted way (0 after a way mispredict,
+       except in the late change with the way known)
    * - 34:33
      - size
      - dispatch word
@@ -439,7 +440,8 @@ record and a matching valid outcome:
      -
    * - way mispredict
      - issued cleared at the end of P+6, predicted way kept, and the next issue
-       of the load carries way valid 0
+       of the load carries way valid 0 (in the late change with the way known,
+       the reported way with way valid 1)
      - from P+7
    * - bank conflict
      - predicted bank set to the actual bank and issued cleared, at the end of
@@ -491,8 +493,8 @@ confidence the one it was dispatched with.
      - 0
    * - way mispredict
      - actual bank
-     - predicted way
-     - 0
+     - predicted way (the hit way in the late change if way known)
+     - 0 (2 in the late change if way known)
 
 No training happens while ``CTRL.PRED_EN`` is 0 or during the sweep after reset.
 
