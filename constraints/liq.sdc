@@ -1,7 +1,7 @@
 # Bighorn-LIQ block constraints, times in ps and loads in fF
 
-# LIQ_MODE selects the mode: func (the default), shift or layout. The layout flow uses layout, which is func with
-# scan_en left free, so that repair also sees the shift paths and pads their hold.
+# LIQ_MODE selects the mode: func (the default) or shift. The layout flow uses func, whose free scan enable also
+# lets repair see the shift paths and pad their hold.
 if {[info exists ::LIQ_MODE]} {
     set mode $::LIQ_MODE
 } elseif {[info exists ::env(LIQ_MODE)]} {
@@ -9,7 +9,7 @@ if {[info exists ::LIQ_MODE]} {
 } else {
     set mode func
 }
-if {$mode ni {func shift layout}} {
+if {$mode ni {func shift}} {
     error "liq.sdc: unknown mode $mode"
 }
 
@@ -52,26 +52,20 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register-file macros have a typical view only, so their arcs carry twice the usual derate.
+# The register-file macros have a typical view only, so their arcs carry twice the usual derate. A delay derate
+# leaves library checks alone, so the setup and hold times at the macro pins get their own 10%. An early check
+# derate scales the hold time, and it is raised, not lowered, so that hold too keeps the allowance.
 foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # Scan enable
-if {$mode eq "func"} {
-    # Functional operation holds scan enable low, which also leaves each bank clock gate to its functional enable.
-    set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
+if {$mode eq "shift"} {
     # Scan shift holds scan enable high, which opens the bank clock gates and routes every flop from its scan input.
     set_case_analysis 1 [get_ports scan_en]
-} else {
-    # Scan enable settles for several cycles before a shift or a capture, so the layout gives its tree about the
-    # shift period (eight clk cycles, four axi_clk cycles) and keeps each hold check at the launch edge.
-    set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
-    set_multicycle_path -hold -end 7 -from [get_ports scan_en] -to [get_clocks clk]
-    set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks axi_clk]
-    set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks axi_clk]
 }
 
 # Drivers and loads
@@ -132,6 +126,8 @@ port_budget input $axi [expr {0.5 * $axi_period}] [get_ports axi_rst_n]
 # others, so each port follows its chain's clock.
 set axi_chain 7
 set clk_chains [lsearch -all -inline -not -exact {0 1 2 3 4 5 6 7} $axi_chain]
+# Scan enable is left free in func, so its tree to every scan flop and clock gate is timed there in one clk cycle
+# from its budget, as the neighbour's register that drives it gives.
 port_budget input $core [expr {0.5 * $clk_period}] [get_ports scan_en]
 foreach chain $clk_chains {
     port_budget input $core [expr {0.5 * $clk_period}] [get_ports "scan_in\[$chain\]"]

@@ -159,7 +159,9 @@ own, so that no view takes another corner's delays.
      - the port timing of the routed block at SS, TT and FF, written without
        input drivers, because the parent times its own drivers into each arc.
        The macros have one typical view, which is used with a 10% derate at
-       every corner, so arcs through them are estimates.
+       every corner, so arcs through them are estimates. The models are
+       written in mode ``func``, in which ``scan_en`` is free, so they hold its
+       setup and hold arcs to ``clk`` and ``axi_clk``.
    * - mean clock arrival (``liq_slow_clocks.txt`` and so on)
      - each clock's mean arrival at the block's registers at that corner, with
        the clock pin at rest. The port budgets count from it.
@@ -200,7 +202,9 @@ and slack in both models to ``build/handoff/liq_eco/handoff_check.txt``.
 
 The scan chains (8, with chain 7 on ``axi_clk`` only) end at ``scan_in`` and
 ``scan_out`` on the south edge, and ``scan_en`` also enables the block's clock
-gates in test.
+gates in test. ``scan_en`` takes half of the ``clk`` period, as the resets do,
+and the core drives it from a register and times its own distribution to the
+block's pin against the arc in the timing model.
 
 Speed grade
 ===========

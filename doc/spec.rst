@@ -297,7 +297,8 @@ Both macros have their signal pins on M4 along the west side and block M1 to M4.
 The kit ships no usable model of either, so the wrappers come with our own
 models and one typical Liberty view (218 ps clock to read data, 50 ps setup).
 Every figure in this document that depends on those arcs is an estimate, and the
-timing through them carries a 10% derate for the typical-only view. A read and a
+timing through them carries a 10% derate for the typical-only view, on their
+setup and hold times as on their delays. A read and a
 write of the same address at one edge return the old word.
 
 The payload word holds bits 45:1 of the dispatch word in place, from the PC hash
@@ -542,7 +543,8 @@ Clocks, resets and modes
    * - ``axi_rst_n``
      - register-block reset, active low, synchronous to ``axi_clk``
    * - mode ``func``
-     - functional, ``scan_en`` = 0
+     - functional, with ``scan_en`` free under its input budget, so that its
+       tree to every scan flop and clock gate is timed in one ``clk`` cycle
    * - mode ``shift``
      - scan shift, ``scan_en`` = 1, both clock pins driven at 10 ns (100 MHz)
 
@@ -841,7 +843,8 @@ the period (1,176 ps, or 2,352 ps for ``axi_clk``), removes the port delay, the
 flop's setup, and divides the rest by 1.05 for the 5% derate. Flop figures are
 for the LVT scan flop at SS (70 ps clock to output, 30 ps setup). Macro arcs
 carry a 10% derate for their typical-only view (240 ps read, 55 ps setup), and
-rows that use them are estimates. Port budgets count from the mean clock arrival
+rows that use them are estimates. Hold at the macro pins carries the same 10%
+(55 ps against the view's 50 ps, with the 8 ps uncertainty on top). Port budgets count from the mean clock arrival
 at the registers. After the clock tree is built, the derate on the part of the
 clock path that is not shared comes out of the same room.
 
@@ -897,15 +900,23 @@ clock path that is not shared comes out of the same room.
    * - ``rst_n`` at 50% of its clock
      - (1176 - 588 - 35 - 30) / 1.05
      - 498 ps
+   * - ``scan_en`` at 50% of ``clk``, to every scan flop and clock gate
+     - (1176 - 588 - 35 - 30) / 1.05
+     - 498 ps
 
 The budgets for ``dsp_credit``, the resets and the scan ports are our own,
 since the requirements give none. Credit return belongs to the north dispatch
 interface and takes its 590 ps. Resets and scan signals come from registers
-elsewhere in the core and take half of their clock's period. In mode ``shift``
-the scan ports take half of the 10 ns period, and ``scan_en`` is held by case
-analysis. The outcome row is the tightest. The outcome must reach every entry
-from the east edge, and the outcome and cancel logic is placed by timing between
-the east pins, the picker array and the two bank regions.
+elsewhere in the core and take half of their clock's period. ``scan_en`` is
+free in mode ``func`` and reaches every scan flop and clock gate within one
+``clk`` cycle from its 588 ps budget, so the core can drive it from a register
+of its own without a multicycle path. In mode ``shift`` the scan ports take half
+of the 10 ns period, and ``scan_en`` is held at 1 by case analysis. The
+``scan_en`` paths to the ``axi_clk`` registers of chain 7 are the tightest of
+its tree, because they cross to the other clock with 85 ps of setup and 58 ps
+of hold uncertainty. The outcome row is the tightest of all. The outcome must
+reach every entry from the east edge, and the outcome and cancel logic is placed
+by timing between the east pins, the picker array and the two bank regions.
 
 Test and scan
 =============

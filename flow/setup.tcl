@@ -36,8 +36,8 @@ if {[info exists ::env(FLOW_DB_IN)]} {
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
-# The layout mode is the functional one with scan enable left free, so repair also sees the shift paths.
-set ::LIQ_MODE layout
+# The functional mode leaves scan enable free, so repair also sees the shift paths.
+set ::LIQ_MODE func
 # A block may hold its inputs to their budgets plus input_allowance ps in every stage. The routed repair sets its
 # own allowance before this file is read, and keeps it.
 if {[info exists ::input_allowance] && ![info exists ::LIQ_INPUT_ALLOWANCE]} {

@@ -117,9 +117,13 @@ HANDOFF_DRIVER_LIBS := --driver-lib slow=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_
   --driver-lib typical=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
   --driver-lib fast=$(HANDOFF_KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
+# The limits give scan enable no budget, so its arcs are held to the half clk period that the constraints give
+# it, as the specification states for scan signals.
+HANDOFF_CONSTRAINT_BUDGETS := --constraint-budget scan_en
+
 handoff-check:
 	python3 scripts/handoff_check.py $(HANDOFF_CHECK_FROZEN) $(HANDOFF_CHECK_ECO) --limits signoff/liq.limits.toml \
-	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_REPORT)
+	  $(HANDOFF_DRIVER_LIBS) $(HANDOFF_CONSTRAINT_BUDGETS) --clock-offset 50 --report $(HANDOFF_CHECK_REPORT)
 
 # Drop-in check of the speed grade's views
 # The grade is held to the frozen block's outline, pin edges and pin order, where a pin may move along its edge
@@ -133,7 +137,7 @@ handoff-check-grade:
 	python3 scripts/handoff_check.py $(HANDOFF_CHECK_FROZEN) $(HANDOFF_CHECK_GRADE) --name "speed grade" \
 	  --limits signoff/liq_1ghz.limits.toml --frozen-limits signoff/liq.limits.toml \
 	  --floorplan --pin-reasons $(HANDOFF_PIN_REASONS) \
-	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_GRADE_REPORT)
+	  $(HANDOFF_DRIVER_LIBS) $(HANDOFF_CONSTRAINT_BUDGETS) --clock-offset 50 --report $(HANDOFF_CHECK_GRADE_REPORT)
 
 # Drop-in check of the low-power grade's views, held to the frozen block's floorplan and to its own budgets as
 # the speed grade is
@@ -144,7 +148,7 @@ handoff-check-lp:
 	python3 scripts/handoff_check.py $(HANDOFF_CHECK_FROZEN) $(HANDOFF_CHECK_LP) --name "low-power speed grade" \
 	  --limits signoff/liq_1ghz_lp.limits.toml --frozen-limits signoff/liq.limits.toml \
 	  --floorplan --pin-reasons $(HANDOFF_PIN_REASONS) \
-	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_LP_REPORT)
+	  $(HANDOFF_DRIVER_LIBS) $(HANDOFF_CONSTRAINT_BUDGETS) --clock-offset 50 --report $(HANDOFF_CHECK_LP_REPORT)
 
 # Drop-in check of liq_dense's views
 # The notch and its pins must equal the frozen block's, and the north and east edges move in by the difference of
@@ -156,7 +160,7 @@ handoff-check-dense:
 	python3 scripts/handoff_check.py $(HANDOFF_CHECK_FROZEN) $(HANDOFF_CHECK_DENSE) --name "dense block" \
 	  --limits signoff/liq_dense.limits.toml --frozen-limits signoff/liq.limits.toml --smaller-box \
 	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  $(HANDOFF_DRIVER_LIBS) --clock-offset 50 --report $(HANDOFF_CHECK_DENSE_REPORT)
+	  $(HANDOFF_DRIVER_LIBS) $(HANDOFF_CONSTRAINT_BUDGETS) --clock-offset 50 --report $(HANDOFF_CHECK_DENSE_REPORT)
 
 # Routes to every signal pin of a block's abstract
 # A top of the abstract's own and a buffer in front of each pin, routed by the layout tool, which must leave no

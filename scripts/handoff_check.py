@@ -818,6 +818,28 @@ def port_clocks(sdc_path):
     return {port: clocks.pop() if len(clocks) == 1 else None for port, clocks in found.items()}
 
 
+def written_budgets(sdc_path, names):
+    """Input and output delays, as [min, max] in ns, that the written constraints give the named ports."""
+    pattern = re.compile(r"^set_(input|output)_delay\s+(-?[0-9.]+)\s+(.*)\[get_ports \{([^}]+)\}\]\s*$")
+    found = {}
+    for line in Path(sdc_path).read_text().splitlines():
+        match = pattern.match(line)
+        if not match or match.group(4) not in names:
+            continue
+        direction, value, flags, port = match.groups()
+        sides = [side for side in ("min", "max") if f"-{side}" in flags.split()] or ["min", "max"]
+        entry = found.setdefault((port, direction), [None, None])
+        for side in sides:
+            entry[0 if side == "min" else 1] = float(value) / 1000.0
+    missing = [name for name in names if not any(port == name for port, _ in found)]
+    if missing:
+        raise ValueError(f"{sdc_path}: no input or output delay for {', '.join(missing)}")
+    for (port, direction), entry in found.items():
+        if None in entry:
+            raise ValueError(f"{sdc_path}: {direction} delay of {port} lacks its -min or -max")
+    return found
+
+
 def mean_arrivals(path):
     arrivals = {}
     for line in Path(path).read_text().splitlines():
@@ -841,10 +863,12 @@ def relations(launch_period, launch_edge, capture_period, capture_edge):
 
 
 class Budget:
-    def __init__(self, clocks, ports, port_clock, driver, driver_limit, load, offset):
+    def __init__(self, clocks, ports, port_clock, driver, driver_limit, load, offset, written=None):
         self.clocks = clocks
         self.ports = ports
         self.port_clock = port_clock
+        # budgets that the limits leave out and the written constraints give, in ns
+        self.written = written or {}
         self.driver = driver
         self.driver_limit = driver_limit
         self.load = load
@@ -857,6 +881,9 @@ class Budget:
         share = port_budget(self.ports, port, f"{direction}_pct")
         if share is not None:
             return share[0] / 100 * period, share[1] / 100 * period
+        written = self.written.get((port, direction))
+        if written is not None:
+            return written[0] * 1000.0, written[1] * 1000.0
         return None
 
     def slack(self, port, pin, kind, clock, tables, arrivals):
@@ -1056,6 +1083,8 @@ def main():
                              "by the difference of the two boxes, and every arc to both models")
     parser.add_argument("--driver-lib", action="append", default=[], metavar="CORNER=LIBERTY",
                         help="kit Liberty that holds the budget's driver cell at a corner")
+    parser.add_argument("--constraint-budget", action="append", default=[], metavar="PORT",
+                        help="a port that the limits give no budget, held to the delays of the written liq_func.sdc")
     parser.add_argument("--clock-offset", type=float, required=True,
                         help="offset allowed between the clock pins, ps, added to paths between two clocks")
     parser.add_argument("--report", type=Path, required=True)
@@ -1133,8 +1162,15 @@ def main():
                 driver, driver_limit = read_driver(driver_libs[corner], driver_name)
                 models[label] = {"pins": read_model(folder / f"liq_{corner}.lib"),
                                  "arrivals": mean_arrivals(folder / f"liq_{corner}_clocks.txt")}
+                written = {}
+                if arguments.constraint_budget:
+                    for port in arguments.constraint_budget:
+                        if port_budget(ports, port, "input_ns") or port_budget(ports, port, "input_pct") \
+                                or port_budget(ports, port, "output_ns") or port_budget(ports, port, "output_pct"):
+                            raise ValueError(f"--constraint-budget {port}: the limits already give it a budget")
+                    written = written_budgets(folder / "liq_func.sdc", arguments.constraint_budget)
                 budgets[label] = Budget(clocks, ports, port_clocks(folder / "liq_func.sdc"), driver, driver_limit,
-                                        load, arguments.clock_offset)
+                                        load, arguments.clock_offset, written)
             for label in folders:
                 views[label][corner] = models[label]
             rows, worst, corner_failures = check_models(corner, models["frozen"], models["candidate"], budgets, report,

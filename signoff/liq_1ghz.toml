@@ -28,6 +28,13 @@ name = "shift"
 sdc = ["constraints/liq.sdc"]
 vars = { LIQ_MODE = "shift", LIQ_CLK_PERIOD = "1000" }
 
+# Scan enable is free in func and timed there. The specification gives it half of its clock's period, as it
+# does the resets and the scan ports, and the limits name no budget for it.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -13,9 +13,9 @@ gds = "build/eco/flow/final.gds"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-          "hold42499", "hold42500", "hold42509", "hold42510", "hold42515", "hold42516", "hold42517",
-          "hold42518", "hold42535", "hold42536", "hold44302", "hold44334", "hold44337", "hold44340",
-          "hold44345", "hold44348", "hold44355", "hold44357", "hold44364"
+          "hold37707", "hold37708", "hold37709", "hold37710", "hold37723", "hold37724", "hold37725",
+          "hold37726", "hold37737", "hold37738", "hold37741", "hold37742", "hold37743", "hold37744",
+          "hold37751", "hold37752"
 ]
 reason = "hold buffers on the inputs of the training registers, whose next state the change takes over; the layout tool takes them out with the logic that they served, as build/eco/flow/reports/eco_changes.txt lists"
 
@@ -42,6 +42,13 @@ vars = { LIQ_MODE = "func" }
 name = "shift"
 sdc = ["constraints/liq.sdc"]
 vars = { LIQ_MODE = "shift" }
+
+# Scan enable is free in func and timed there. The specification gives it half of its clock's period, as it
+# does the resets and the scan ports, and the limits name no budget for it.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
