@@ -95,4 +95,21 @@ dense-lockstep:
 DENSE_CHECKS := dense-placed-check dense-flow-check dense-scan-shift dense-clock-report dense-reset-check dense-throughput \
   dense-bench dense-lockstep handoff-check-dense pin-access-liq_dense
 
-.PHONY: dense-scan-shift dense-clock-report dense-reset-check dense-throughput dense-bench dense-lockstep
+# The dense block alone: its flow to GDS, its views, our own checks and the command. A failing own check is
+# reported and the rest still run.
+dense-signoff:
+	$(MAKE) synth
+	$(MAKE) flow
+	$(MAKE) dense-synth
+	$(MAKE) dense-flow
+	$(MAKE) -j 2 handoff-liq handoff-liq_dense JOBS=4
+	@status=0; \
+	for check in $(DENSE_CHECKS); do \
+	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run $(DENSE_CONFIG) -j 8 $(SIGNOFF_ARGS) > $(BUILD)/signoff/liq_dense.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff/liq_dense.log; \
+	exit $$status
+
+.PHONY: dense-scan-shift dense-clock-report dense-reset-check dense-throughput dense-bench dense-lockstep dense-signoff

@@ -48,7 +48,7 @@ handoff-liq_dense:
 	  HANDOFF_PERIOD=$(DENSE_PERIOD) HANDOFF_EXTRA_INPUTS="$(DENSE_DESIGN) $(DENSE_SETTINGS)" \
 	  HANDOFF_EXTRA_SETTINGS=$(DENSE_SETTINGS)
 
-handoff: handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-liq_1ghz_lp handoff-liq_dense
+handoff: handoff-liq handoff-liq_eco handoff-liq_1ghz handoff-liq_1ghz_lp
 
 # The frozen block's abstract alone, which needs no extraction
 handoff-abstract-liq:
