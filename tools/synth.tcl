@@ -85,6 +85,11 @@ set_reset_inputs {rst_n axi_rst_n}
 
 # Constraints of the functional mode
 set LIQ_MODE func
+# A block may build its port logic for inputs held beyond their budgets, as its layout holds them
+# (SYNTH_INPUT_ALLOWANCE, ps).
+if {[info exists env(SYNTH_INPUT_ALLOWANCE)] && $env(SYNTH_INPUT_ALLOWANCE) ne ""} {
+    set ::LIQ_INPUT_ALLOWANCE $env(SYNTH_INPUT_ALLOWANCE)
+}
 read_sdc -read_dir /opt/signoff constraints/liq.sdc
 
 # Port budgets count from the registers' mean clock arrival, so the clocks arrive at once here. An estimated tree
