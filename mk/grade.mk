@@ -18,9 +18,14 @@ GRADE_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] fo
 GRADE_PERIOD := $(shell python3 -c 'print(round($(GRADE_PERIOD_NS) * 1000))')
 
 # Synthesis of the patched sources at the grade's clock, with the released blocks' script and settings
+# The outcome inputs set the grade's worst arcs in the drop-in check, which counts the budget's driver in full.
+# The routed repair holds the inputs 40 ps beyond their budgets for that (route_input_allowance), and
+# synthesis builds the port logic for the same 40 ps, since the layout can only size and buffer the cones it gets.
+GRADE_SYNTH_ALLOWANCE := 40
 $(GRADE_SYNTH)/liq.v: $(GRADE_SRC)/.patched constraints/liq.sdc tools/synth.tcl tools/tools.mk $(GRADE_DESIGN)
 	mkdir -p $(GRADE_SYNTH)
-	cd $(GRADE_SRC) && LIQ_CLK_PERIOD=$(GRADE_PERIOD) $(SYNTH_RUN) $(ROOT)/$(GRADE_SYNTH) $(GRADE_SYNTH_PARAMS) \
+	cd $(GRADE_SRC) && LIQ_CLK_PERIOD=$(GRADE_PERIOD) SYNTH_INPUT_ALLOWANCE=$(GRADE_SYNTH_ALLOWANCE) \
+	  $(SYNTH_RUN) $(ROOT)/$(GRADE_SYNTH) $(GRADE_SYNTH_PARAMS) \
 	  > $(ROOT)/$(GRADE_SYNTH)/synth.log 2>&1 || { tail -n 30 $(ROOT)/$(GRADE_SYNTH)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(GRADE_SYNTH)/synth.log
 	cat $(GRADE_SYNTH)/cells.txt

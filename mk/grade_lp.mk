@@ -50,10 +50,14 @@ lp-synth: $(LP_SYNTH)/liq.v
 # Layout: the common stages in the block's own folder, with the speed grade's settings and then its own. The pins
 # are copied from the released block's pin stage, as for the speed grade.
 LP_PNR_THREADS := 8
+# The outcome inputs set the grade's worst paths and arcs, into pick rows whose registers the tree clocked up to
+# 35 ps before the mean arrival from which the budgets count. A looser skew bound lets the tree builder clock
+# them later. This make include is an input of every stage, since the bound is set here.
+LP_CTS_SKEW := 60
 LP_FLOW_MAKE = LIQ_CLK_PERIOD=$(LP_PERIOD) $(MAKE) --no-print-directory FLOW_OUT=$(LP_FLOW) \
-  PNR_THREADS=$(LP_PNR_THREADS) \
+  PNR_THREADS=$(LP_PNR_THREADS) PNR_CTS_SKEW=$(LP_CTS_SKEW) \
   FLOW_NETLIST=$(LP_SYNTH)/liq.v FLOW_EXTRA_SETTINGS=$(LP_SETTINGS) \
-  FLOW_EXTRA_INPUTS="$(GRADE_SETTINGS) $(LP_DESIGN) $(GRADE_PIN_TEMPLATE).def" FLOW_ROUTE_REPAIR=1
+  FLOW_EXTRA_INPUTS="$(GRADE_SETTINGS) $(LP_DESIGN) $(GRADE_PIN_TEMPLATE).def mk/grade_lp.mk" FLOW_ROUTE_REPAIR=1
 
 lp-flow: $(LP_SYNTH)/liq.v $(GRADE_PIN_TEMPLATE).odb
 	$(LP_FLOW_MAKE) flow
