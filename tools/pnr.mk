@@ -4,10 +4,9 @@ PNR := laypnr
 PNR_THREADS := 8
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
-# The tree builder spends skew on timing unless bounded; the bound (ps) keeps the macro clock pins and the
-# port registers near the mean arrival. A block may set its own bound, PNR_CTS_SKEW, in its make include.
-PNR_CTS_SKEW ?= 40
-PNR_CTS_OPTIONS = -max_skew $(PNR_CTS_SKEW)
+# The tree builder spends skew on timing unless bounded; the bound keeps the macro clock pins and the
+# port registers near the mean arrival.
+PNR_CTS_OPTIONS := -max_skew 40
 
 # Hooks: the tool's own commands that a flow stage hands over to, one file per stage script
 PNR_HOOKS := tools/hooks
