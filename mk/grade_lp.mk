@@ -38,9 +38,12 @@ $(LP_SRC)/.patched: $(LP_BASE_SRC)/.patched $(call lp_sums,$(LP_PATCH))
 lp-src: $(LP_SRC)/.patched
 
 # Synthesis of the gated sources at the grade's clock, with the released blocks' script and settings
+# The grade holds its inputs 50 ps beyond their budgets from placement on (input_allowance), and synthesis
+# builds the port logic for the same 50 ps, as for the speed grade.
+LP_SYNTH_ALLOWANCE := 50
 $(LP_SYNTH)/liq.v: $(LP_SRC)/.patched constraints/liq.sdc tools/synth.tcl tools/tools.mk $(LP_DESIGN)
 	mkdir -p $(LP_SYNTH)
-	cd $(LP_SRC) && LIQ_CLK_PERIOD=$(LP_PERIOD) $(SYNTH_RUN) $(ROOT)/$(LP_SYNTH) \
+	cd $(LP_SRC) && LIQ_CLK_PERIOD=$(LP_PERIOD) SYNTH_INPUT_ALLOWANCE=$(LP_SYNTH_ALLOWANCE) $(SYNTH_RUN) $(ROOT)/$(LP_SYNTH) \
 	  > $(ROOT)/$(LP_SYNTH)/synth.log 2>&1 || { tail -n 30 $(ROOT)/$(LP_SYNTH)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(LP_SYNTH)/synth.log
 	cat $(LP_SYNTH)/cells.txt
@@ -50,14 +53,10 @@ lp-synth: $(LP_SYNTH)/liq.v
 # Layout: the common stages in the block's own folder, with the speed grade's settings and then its own. The pins
 # are copied from the released block's pin stage, as for the speed grade.
 LP_PNR_THREADS := 8
-# The outcome inputs set the grade's worst paths and arcs, into pick rows whose registers the tree clocked up to
-# 35 ps before the mean arrival from which the budgets count. A looser skew bound lets the tree builder clock
-# them later. This make include is an input of every stage, since the bound is set here.
-LP_CTS_SKEW := 60
 LP_FLOW_MAKE = LIQ_CLK_PERIOD=$(LP_PERIOD) $(MAKE) --no-print-directory FLOW_OUT=$(LP_FLOW) \
-  PNR_THREADS=$(LP_PNR_THREADS) PNR_CTS_SKEW=$(LP_CTS_SKEW) \
+  PNR_THREADS=$(LP_PNR_THREADS) \
   FLOW_NETLIST=$(LP_SYNTH)/liq.v FLOW_EXTRA_SETTINGS=$(LP_SETTINGS) \
-  FLOW_EXTRA_INPUTS="$(GRADE_SETTINGS) $(LP_DESIGN) $(GRADE_PIN_TEMPLATE).def mk/grade_lp.mk" FLOW_ROUTE_REPAIR=1
+  FLOW_EXTRA_INPUTS="$(GRADE_SETTINGS) $(LP_DESIGN) $(GRADE_PIN_TEMPLATE).def" FLOW_ROUTE_REPAIR=1
 
 lp-flow: $(LP_SYNTH)/liq.v $(GRADE_PIN_TEMPLATE).odb
 	$(LP_FLOW_MAKE) flow
