@@ -99,7 +99,23 @@ dense trial 7             563d417* GDS, flow only (routed repair left    +6.0   
                                    markers)
 dense, record             3a70cf0  GDS, full sign-off with --record      +21.3    0        +17.4  3,646    0; router 0            10,748
                                    (SIGNOFF PASS)
-========================= ======== ===================================== ======== ======== ====== ======== ====================== ========
+========================= ======== ============repair, liq record         d0cf8db* GDS, full sign-off with --record      +17.7    0        +16.4  .        0; router 0            10,681
+                                   (SIGNOFF PASS)
+repair, liq_eco            52e9d5f* GDS, slack and full sign-off (FAIL:   .        .        .      .        router 27              .
+incremental route                  routing, LVS 13 shorts, slew)
+repair, liq_eco whole      6bc9dae* GDS, full sign-off with --record      +2.1     0        +16.6  .        0; router 0            10,777
+route, record                      (FAIL: faults)
+repair, liq_1ghz first     52e9d5f* GDS, slack group (passed); drop-in    .        .        .      .        router 0               .
+                                   check failed by 5.5 ps
+repair, liq_1ghz record    d0cf8db* GDS, full sign-off with --record      +25.2    0        +19.2  .        0; router 0            10,978
+                                   (SIGNOFF PASS)
+repair, liq_1ghz_lp first  52e9d5f* GDS, slack group (FAIL)              -0.9     -1.2     +18.8  .        router 0               .
+repair, liq_1ghz_lp skew   d0cf8db* GDS, full sign-off with --record      +8.2     0        +19.1  .        0; router 0            .
+60 ps                              (SIGNOFF PASS); drop-in check failed
+repair, liq_1ghz_lp        1bfb145* GDS, full sign-off with --record      +18.4    0        +17.0  .        0; router 0            10,901
+record                             (SIGNOFF PASS)
+repair, liq_dense          52e9d5f* GDS, slack group (FAIL)              -59.9    .        .      .        router 1,202           .
+========================= ======== ======== ====== ======== ====================== ========
 
 The full pass from a clean checkout, at which RTL freeze is declared, is described in ``full_pass.rst``. The
 first pass is described in ``first_pass.rst``, the picker array in ``picker_array.rst``, the routing closure in
@@ -134,3 +150,7 @@ abstracts, is described in ``pin_access.rst``. Release 1.2, from a clean checkou
 abstracts with channels to the notch pins and is described in ``release_1_2.rst``. Release 1.3, from a clean checkout of
 ``fed396c``, adds the corner order of the timing models to the drop-in checks and is described in
 ``release_1_3.rst``.
+The repair pass (``repair_pass.rst``) laid out every block again on the repaired sources and constraints. Its
+rows give sign-off's figures, and each commit is the one whose working tree ran (the databases that the final
+commit builds are those of the record rows); the low-power grade's and the speed grade's other trials are in
+that record with their routed repair's figures.
