@@ -278,6 +278,14 @@ dense-floorplan-check 366      2
 all                   0        368
 ===================== ======== ========
 
+After the repair pass
+--------------------
+
+From a fresh clone of ``388be97`` with an empty HOME and nothing else running, ``.ci/run`` passed in 365 s
+(``ci: PASS after 365 s``, 6 min 10 s with the clone's set-up). The slowest lane was the dense block's, whose
+detailed placement ended at 362 s; the frozen block's early sign-off took 143 s and each derived block's source
+groups about 250 s.
+
 Not measured
 ------------
 
