@@ -2,8 +2,17 @@
 #
 # Routed nets of the change came out longer than the global routes that placement repaired them on, and some
 # broke the slew limit, also on frozen nets whose drivers now see a slower input. Every frozen cell stays as it
-# is and where it is; repair may add buffers on any net that breaks a limit, and change the cells that the
-# change added.
+# is and where it is; repair may add buffers on any net that breaks a limit or a timing check, route late nets
+# again, and change the cells that the change added.
+#
+# The views are held to every input's budget with the budget's driver in front of the port (the drop-in check).
+# The route of the whole block lengthened frozen outcome nets that met their budgets by little (oc_data[56] to
+# pick row 47's issued bit: 83 um of wire became 155 um, around the crowded inner corner), and the views broke
+# the budget by 14.6 ps where the constraints, without the driver, kept 3.5 ps. The repair therefore holds every
+# input to its budget plus eco_input_allowance ps, which covers that driver; later stages, sign-off and the
+# views keep the plain budgets.
+set eco_input_allowance 25
+set ::LIQ_INPUT_ALLOWANCE $eco_input_allowance
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -48,7 +57,18 @@ puts "held: [llength $held_cells] cells"
 
 define_process_corner -ext_model_index 0 X
 set eco_extract_rules $platform_dir/rcx_patterns.rules
+puts "eco repair: inputs held to their budgets plus $eco_input_allowance ps"
 stage_hook eco_repair
+
+# A round that the repair kept may leave a router marker that the mending does not clear (one on the repaired
+# change's layout): the router then runs once more over the routed block, which keeps every wire it can.
+if {[info exists ::eco_markers_left] && $::eco_markers_left > 0} {
+  set bottom [lindex [split $signal_layers -] 0]
+  set top [lindex [split $signal_layers -] 1]
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter $route_iterations \
+    -output_drc $report_dir/eco_repair_drc.rpt
+  stage_hook eco_repair_route
+}
 
 unset_dont_touch [get_cells $held_cells]
 dict for {name status} $held_status {

@@ -74,7 +74,7 @@ $(ECO_FLOW)/eco_route.odb: $(call eco_sums,$(FLOW_COMMON) flow/eco_route.tcl $(P
 	  > $(ECO_FLOW)/logs/eco_route.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/eco_route.log; exit 1; }
 
 $(ECO_FLOW)/eco_repair.odb: $(call eco_sums,$(FLOW_COMMON) flow/eco_repair.tcl $(PNR_HOOKS)/eco_repair.tcl \
-    $(ECO_FLOW)/eco_route.odb)
+    $(PNR_HOOKS)/eco_repair_route.tcl $(ECO_FLOW)/eco_route.odb)
 	FLOW_DB_IN=$(ECO_FLOW)/eco_route.odb $(ECO_RUN) flow/eco_repair.tcl \
 	  > $(ECO_FLOW)/logs/eco_repair.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/eco_repair.log; exit 1; }
 	head -n 1 $(ECO_FLOW)/reports/eco_changes_routed.txt
