@@ -104,21 +104,47 @@ The change's incremental route on the new frozen database left 54 markers, short
 nets and frozen nets between about (80, 75) and (95, 82) um, beside the notch pins at the inner corner, and 27
 after the routed repair. Sign-off then failed routing, LVS (13 shorts) and slew (9 pins). Two more router calls
 left 30, and ripping up the 39 nets at the markers left 33. Routing the whole block again on the kept placement
-closed the route (7 markers, 0 after the repair, 869 changed instances), but it lengthened frozen outcome
-paths, and the drop-in check failed with ``oc_data[56]`` setup 14.6 ps over its budget at SS (frozen block
-+9.9 ps at ``oc_data[9]``). Routing again only the 14,528 nets whose wires reach into the markers' box, widened
-by 8 um, left 52 markers, so the stage keeps the whole-block route, and the drop-in miss stands in
-``signoff/pending``. The change's routed repair holds every frozen cell, so it cannot mend the frozen
-outcome paths, and no repair of them within the 1,000-instance budget was tried. The record run of that layout
-(``6bc9dae``) passed every sign-off group but ``faults`` (setup +2.1 ps at SS, hold +16.6 ps at FF, LVS and
-routing clean), whose two drop-in faults could not be seen to fail while the check fails without them.
+closed the route (7 markers, 0 after the repair, 869 changed instances), but the drop-in check failed with
+``oc_data[56]`` setup 14.6 ps over its budget at SS, and five more input arcs over theirs (frozen block +9.9 ps
+at ``oc_data[9]``). Routing again only the 14,528 nets whose wires reach into the markers' box, widened by 8 um,
+left 52 markers, so the stage keeps the whole-block route. The record run of that layout (``6bc9dae``) passed
+every sign-off group but ``faults`` (setup +2.1 ps at SS, hold +16.6 ps at FF, LVS and routing clean), whose two
+drop-in faults could not be seen to fail while the check fails without them.
+
+The miss came from wires, not cells. The worst arc runs from ``oc_data[56]`` through the issue stage and bank 3's
+entries to pick row 47's issued bit, and every cell on it is the frozen one; the net from bank 3's ``_7657_`` to
+the row's ``_148_`` had 83 um of wire in the frozen route and 155 um in the whole-block route (16.0 against
+30.4 fF, 70.7 against 85.2 ps at SS). Of the 60,673 nets in both databases, 154 grew by over 30% and 20 um, and
+the total grew by 1.5%. The constraints, which put no driver before the port, kept 3.5 ps on that path where the
+views missed by 14.6 ps, so the budget's driver is worth about 18 ps on it.
+
+The change's routed repair (``d8cb2bd``) therefore holds every input to its budget plus 25 ps, through the
+constraints' ``LIQ_INPUT_ALLOWANCE``, and routes every round that gains, which lets it shorten late nets that go
+round; the frozen cells stay held, so it may only add buffers and route again. It went from -25.8 ps to +0.7 ps
+against the allowance in seven rounds and left one router marker, which one more router pass over the routed
+block cleared. Counts and figures of the development build:
+
+================================================ ========================= =========================
+``liq_eco``                                      whole-block route          with the repair's allowance
+                                                 (``6bc9dae``)              (``d8cb2bd``)
+================================================ ========================= =========================
+changed instances (added, removed)               869 (853, 16)             922 (906, 16)
+router markers after the repair                  0                         0 (1 before the extra pass)
+drop-in check, least input arc slack at SS       -14.6 ps (FAIL)           +9.5 ps at ``dsp_data[63]``
+``oc_data[56]`` setup arc slack at SS            -14.6 ps                  +16.4 ps
+sign-off setup at SS, hold at FF                 +2.1 ps, +16.6 ps         +11.8 ps, +16.6 ps
+sign-off verdict (record run)                    FAIL (faults)             SIGNOFF PASS
+================================================ ========================= =========================
+
+The frozen block's views keep 13.4 ps at ``dsp_data[63]``. The extra router pass and the allowance were first
+tried on a copy of the stage, which gave the same counts and slacks as the development build.
 
 Records
 -------
 
 The record runs' lines are in ``repair_record_signoff.txt``: ``liq`` and ``liq_1ghz`` at ``d0cf8db``,
-``liq_1ghz_lp`` at ``1bfb145`` and ``liq_eco`` at ``6bc9dae``, whose databases the last of these builds unchanged.
-``liq``, ``liq_1ghz`` and ``liq_1ghz_lp`` ended in SIGNOFF PASS, and all our own checks of those three passed.
+``liq_1ghz_lp`` at ``1bfb145`` and ``liq_eco`` at ``d8cb2bd``, whose databases the last of these builds unchanged.
+All four ended in SIGNOFF PASS, and all our own checks of the four passed.
 No clean-checkout release of the pass was run. The DRC deck ran on the sign-off's own seed only, and the 16 seeds
 of the earlier databases were not run again.
 

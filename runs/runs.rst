@@ -105,6 +105,8 @@ repair, liq_eco            52e9d5f* GDS, slack and full sign-off (FAIL:   .     
 incremental route                  routing, LVS 13 shorts, slew)
 repair, liq_eco whole      6bc9dae* GDS, full sign-off with --record      +2.1     0        +16.6  .        0; router 0            10,777
 route, record                      (FAIL: faults)
+repair, liq_eco repair     d8cb2bd  GDS, full sign-off with --record      +11.8    0        +16.6  .        0; router 0            10,883
+allowance, record                  (SIGNOFF PASS)
 repair, liq_1ghz first     52e9d5f* GDS, slack group (passed); drop-in    .        .        .      .        router 0               .
                                    check failed by 5.5 ps
 repair, liq_1ghz record    d0cf8db* GDS, full sign-off with --record      +25.2    0        +19.2  .        0; router 0            10,978

@@ -63,16 +63,16 @@ liq_dense,wire_length_um,699605
 liq_eco,bench_gloads_per_s,3.4014
 liq_eco,bench_window_end_ns,754.992
 liq_eco,bench_window_start_ns,284.592
-liq_eco,cell_area_um2,8018.93
+liq_eco,cell_area_um2,8026.13
 liq_eco,core_area_um2,25376.5
 liq_eco,die_area_um2,26069.3
-liq_eco,eco_changed_instances,869
+liq_eco,eco_changed_instances,922
 liq_eco,excepted_endpoints,0
 liq_eco,exceptions,1
 liq_eco,hold_slack_ns,0.016623
 liq_eco,period_ns,1.176
-liq_eco,power_mw,141.619
-liq_eco,setup_slack_ns,0.002088
+liq_eco,power_mw,141.656
+liq_eco,setup_slack_ns,0.01182
 liq_eco,synth_cells,50812
 liq_eco,timed_endpoints,34474
-liq_eco,wire_length_um,715382
+liq_eco,wire_length_um,715632

@@ -24,10 +24,12 @@ layout with its wires, `runs/eco_changes.png` the cells that the late change add
 `runs/grade_layout_*.png` and `runs/grade_lp_layout_*.png` the two grades' routed layouts, all from the same
 build.
 
-Every figure in the table is from the sign-off command's record runs of the development build at `6bc9dae`
+Every figure in the table is from the sign-off command's record runs of the development build at `d8cb2bd`
 (`runs/repair_pass.rst`, `runs/repair_record_signoff.txt`) or from our own checks on that build; the
-records of `liq` and `liq_1ghz` ran at `d0cf8db` and that of `liq_1ghz_lp` at `1bfb145`, on the databases that
-`6bc9dae` builds unchanged. The drop-in figure is the least slack of any arc of a block's timing models against its port budgets, as checked against the frozen block's views. Figures through the
+records of `liq` and `liq_1ghz` ran at `d0cf8db`, that of `liq_1ghz_lp` at `1bfb145` and that of `liq_eco` at
+`d8cb2bd`; the commits between them change no stage of the first three. The drop-in figure is the least slack of
+any arc of a block's timing models against its port budgets, as checked against the frozen block's views.
+Figures through the
 register-file macros rest on their typical-only timing views, and power and IR drop count each macro at its
 Liberty power plus the specification's macro power, so those figures are estimates, and power and drop are bounds
 from above. Logic power leaves the macros out.
@@ -35,31 +37,30 @@ from above. Logic power leaves the macros out.
 | target (specification) | `liq` | `liq_eco` | `liq_1ghz` | `liq_1ghz_lp` |
 |---|---|---|---|---|
 | clock | 1.176 ns | 1.176 ns | 1.000 ns | 1.000 ns |
-| setup at SS, func and shift | +17.7 ps, +4.46 ns | +2.1 ps, +4.44 ns | +25.2 ps, +4.59 ns | +18.4 ps, +4.56 ns |
+| setup at SS, func and shift | +17.7 ps, +4.46 ns | +11.8 ps, +4.46 ns | +25.2 ps, +4.59 ns | +18.4 ps, +4.56 ns |
 | hold at FF | +16.4 ps | +16.6 ps | +19.2 ps | +17.0 ps |
 | issue rate 3.4 G loads/s (grades 3.998) | 3.4014 | 3.4014 | 4.0 | 4.0 |
 | same rate over 12 to 24 entries a bank | 3.3778 to 3.4014 | 3.3778 to 3.4014 | 3.9722 to 4.0 | 3.9722 to 4.0 |
 | about 50,000 cells, at most 100,000 | 50,410 | 50,812 | 52,097 | 50,770 |
-| at most 1,000 changed instances | | 869 | | |
+| at most 1,000 changed instances | | 922 | | |
 | outline: 26,060 to 26,080 um2 | 26,069 um2 | 26,069 um2 | 26,069 um2 | 26,069 um2 |
 | SLVT at most 32% | 4.33% placed | 5.48% at its placement | 15.35% routed | 14.72% routed |
 | IR drop at most 2% per rail (worst rail) | 1.63% | 1.63% | 1.31% | 1.12% |
-| logic power at most 14.8 mW (`liq_1ghz_lp`) | 13.35 mW | 13.55 mW | 16.56 mW | 14.45 mW |
+| logic power at most 14.8 mW (`liq_1ghz_lp`) | 13.35 mW | 13.59 mW | 16.56 mW | 14.45 mW |
 | DRC judged markers, LVS shorts and opens | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
 | router violations none | 0 | 0 | 0 | 0 |
 | line and branch coverage 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants 85% of 30 and 70% of 20 | 93.3%, 95.0% | 93.3%, 95.0% | 93.3%, 95.0% | 96.7%, 95.0% |
-| drops into the core top: least arc slack | | -14.6 ps (`oc_data[56]`), a miss | 8.5 ps (`oc_data[60]`) | 8.3 ps (`oc_data[43]`) |
+| drops into the core top: least arc slack | | 9.5 ps (`dsp_data[63]`) | 8.5 ps (`oc_data[60]`) | 8.3 ps (`oc_data[43]`) |
 | top's router reaches all 782 pins | 0 markers | 0 markers | 0 markers | 0 markers |
 
 ## Status
 
 **The last release is 1.4, commit `f9c1051` (tag `v1.4`); the repair pass below has not been released.** On the
-development build at `6bc9dae`, the frozen block `liq`, the speed grade `liq_1ghz` and the low-power grade
-`liq_1ghz_lp` ended in **SIGNOFF PASS** in record runs, with the limits compared and every own check passed.
-The late change `liq_eco` ended in SIGNOFF FAIL only on its faults group, whose two drop-in faults cannot be seen to fail while the check already fails without them (every other group passed, setup +2.1 ps at SS), and its drop-in check misses: the outcome input `oc_data[56]` is
-14.6 ps over its setup budget at SS once the block is routed again around the change (`signoff/pending`). No
-clean-checkout `make signoff SIGNOFF_ARGS=--release` of the pass has been run, so there is no release 1.5.
+development build at `d8cb2bd`, all four released blocks, the frozen block `liq`, the late change `liq_eco`, the
+speed grade `liq_1ghz` and the low-power grade `liq_1ghz_lp`, ended in **SIGNOFF PASS** in record runs, with the
+limits compared and every own check passed. No clean-checkout `make signoff SIGNOFF_ARGS=--release` of the pass
+has been run, so there is no release 1.5.
 
 The pass repairs three faults and lays out every released block again (`runs/repair_pass.rst`). The register
 block now drops a pending AXI write or read response at the `axi_clk` edge that samples `axi_rst_n` low, so
@@ -72,8 +73,9 @@ the previous sources and constraints and pass now.
 
 The frozen RTL was changed once after its freeze at `9ba4d9b`, by the register block's repair (`139dbe2`), and
 the frozen database was laid out again from it; the late change is applied as before to that database
-(`eco/way_replay.patch` and the patch module), and its route stage now routes the whole block again on the kept
-placement where the change's route does not close. The testbench, reference model, test cases and the patch are
+(`eco/way_replay.patch` and the patch module). Its route stage now routes the whole block again on the kept
+placement where the change's route does not close, and its routed repair holds the inputs 25 ps beyond their
+budgets, as the drop-in check's driver asks, and adds buffers and shortens late nets on them. The testbench, reference model, test cases and the patch are
 locked. The speed grade is synthesized from the late change's patched copy at 1.000 ns with its inputs read
 40 ps beyond their budgets, as its routed repair holds them, and laid out with the common flow and its own
 settings (`grade/settings.tcl`). The low-power grade adds its gate patch (`grade_lp/entry_gates.patch`) to a
@@ -109,9 +111,10 @@ the CI times after it are in `runs/releases.rst`.
   each seed. The databases of this pass ran the sign-off's own seed only, with no judged marker. The 16 seeds of
   earlier releases (205 windows on the frozen block, `runs/drc_windows.rst`) ran on the earlier databases, and were
   not run again on these.
-- **The grades' input budgets.** The speed grade's views pass the drop-in check with 8.5 ps to spare on input
-  setup at SS, and the low-power grade's with 8.3 ps, under the check's rule that the budget's driver counts in
-  full. Both grades hold their inputs beyond their budgets in synthesis and layout to get there.
+- **The input budgets of the late change and the grades.** The late change's views pass the drop-in check with
+  9.5 ps to spare on input setup at SS, the speed grade's with 8.5 ps and the low-power grade's with 8.3 ps, under
+  the check's rule that the budget's driver counts in full. The late change's routed repair holds its inputs
+  25 ps beyond their budgets to get there, and both grades hold theirs beyond in synthesis and layout.
 - **The low-power grade's workload.** Its logic power is measured on the locked workload, in which only slots 0
   to 7 of each bank are allocated and the window has no miss or replay, so the delay and rewrite gates open only
   on allocation there. The gates' function is shown by the lockstep simulation on RTL, not by an equivalence
