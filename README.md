@@ -20,9 +20,9 @@ in the notch at the south-west, which is outside the block. The four predictor m
 corner and the picker rows fill the north-east quadrant. Entry banks 0 and 1 lie along the north leg's notch edge
 and banks 2 and 3 along the east leg's. The sixteen payload macros stand in four columns, one per load pipe, in
 the south-east quadrant, labelled by dispatch bank (B) and pipe (P). `runs/layout_routed.png` shows the same
-layout with its wires, `runs/eco_changes.png` the cells that the late change added, and
-`runs/grade_layout_*.png` and `runs/grade_lp_layout_*.png` the two grades' routed layouts, all from the same
-build.
+layout with its wires, and `runs/grade_layout_*.png` and `runs/grade_lp_layout_*.png` the two grades' routed
+layouts, all from the same build. `runs/eco_changes.png` shows the cells that the late change added, from the
+development build of `d8cb2bd` (`make eco-picture`).
 
 Every figure in the table is from the sign-off command's record runs of the development build at `d8cb2bd`
 (`runs/repair_pass.rst`, `runs/repair_record_signoff.txt`) or from our own checks on that build; the
