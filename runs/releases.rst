@@ -4,10 +4,13 @@ Releases
 A release is a commit from which ``make signoff SIGNOFF_ARGS=--release`` passed in a fresh clone with an empty
 build folder. That run rebuilds every block from its sources to GDS, writes the hand-off views, runs our own
 checks and then the sign-off command with its release bars, which compare the main figures with
-``signoff.csv``. The ``liq`` rows of that table come from the full pass of ``9ba4d9b``, the ``liq_eco`` rows from
-the late change's development build and the ``liq_1ghz`` rows from the grade's record run at ``4a712c3``
-(``grade_closure.rst``). A tag names each release's commit, and each release has a record of its own with the
-sign-off command's lines beside it.
+``signoff.csv``. Since release 1.5 the rows of the four released blocks come from the repair pass's record runs
+of the development build (``repair_pass.rst``): ``liq`` and ``liq_1ghz`` at ``d0cf8db``, ``liq_1ghz_lp`` at
+``1bfb145`` and ``liq_eco`` at ``d8cb2bd``. Up to release 1.4 the ``liq`` rows came from the full pass of
+``9ba4d9b``, the ``liq_eco`` rows from the late change's development build, the ``liq_1ghz`` rows from the
+grade's record run at ``4a712c3`` (``grade_closure.rst``) and the ``liq_1ghz_lp`` rows from its record run at
+``0d48a53``. A tag names each release's commit, and each release has a record of its own with the sign-off
+command's lines beside it.
 
 ======= ========= ========================= ========= ==========================================================
 release commit    blocks signed off         run       what it changed
@@ -19,6 +22,8 @@ release commit    blocks signed off         run       what it changed
 1.3     fed396c   all three                 44 min    the drop-in checks hold the timing models to corner order
 1.4     f9c1051   all four                  62 min    the low-power grade ``liq_1ghz_lp``; the input allowance in the
                                                       constraints
+1.5     739af3a   all four                  102 min   the repair pass: AXI reset drops pending responses, macro
+                                                      check derate, ``scan_en`` timed; every block laid out again
 ======= ========= ========================= ========= ==========================================================
 
 Release 1.0
@@ -75,25 +80,44 @@ of 62 minutes, the sign-off runs three at a time. The routed repair's input allo
 constraints as ``LIQ_INPUT_ALLOWANCE`` instead of a renamed ``set_input_delay``, and the first three databases
 are still those of release 1.3 bit for bit, as are their sign-off figures lines.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``739af3a`` (tag ``v1.5``, ``release_1_5.rst``, ``release_1_5_signoff.txt``). It carries
+the repair pass (``repair_pass.rst``): BVALID and RVALID fall at the ``axi_clk`` edge that samples ``axi_rst_n``
+low, the register-file macros' setup and hold times carry the specification's 10% (55 ps), and ``scan_en`` is
+free in mode ``func``, signed off at SS and FF, with arcs in the timing models. The RTL change reshaped
+synthesis, so every block was laid out again, and the late change's routed repair holds its inputs 25 ps beyond
+their budgets so that its views pass the drop-in check. All four blocks passed in one clean-checkout run of
+102 minutes, with seven DRC runs of other seeds beside its layout steps. The four databases are those of the
+development build whose record runs wrote ``signoff.csv``, bit for bit, and the sign-off figures lines equal
+those records. A top that took release 1.4's views needs release 1.5's: every database, model and abstract is
+new.
+
 Databases
 ---------
 
-The frozen and late change databases of release 1.4 are bit for bit those of release 1.0, the speed grade's that
-of its record run and of release 1.1, and the low-power grade's that of its record run. SHA-256 of the release
-1.4 build and the GDS digests without header dates (``scripts/gds_digest.py``), first 16 digits:
+The databases of release 1.5 are new: the repair pass laid out every block again, and each is bit for bit the
+development build's database whose record run wrote its rows of ``signoff.csv``. SHA-256 of the release 1.5
+build and the GDS digests without header dates (``scripts/gds_digest.py``), first 16 digits:
 
 ========================= ================= ================ ================ ===============
 block                     ``12_finish.odb`` ``final.v``      GDS digest       same since
 ========================= ================= ================ ================ ===============
-frozen ``liq``            ea1a1219a927a4ad  9d837a632532afe9 43923d1d6b090678 release 1.0
-late change ``liq_eco``   9ebc7473ef01f49a  47ef27b4eb1e546c b370741c1527a5f1 release 1.0
-speed grade ``liq_1ghz``  f21229e94f60ae75  2a87d4dfc20868bf 22161227d269439b record run,
-                                                                              release 1.1
-low-power ``liq_1ghz_lp`` 1e463abb02484472  1ec4ac134b91680a a9cfc82cf49fc7b4 record run,
-                                                                              release 1.4
+frozen ``liq``            d4ccd74c73b3006c  ea5b9116449b185d 7ebe49ebc6ed67ae record run,
+                                                                              release 1.5
+late change ``liq_eco``   787f98a8922df1d2  c047aaf83c3b2f4a 2a869e54dd859026 record run,
+                                                                              release 1.5
+speed grade ``liq_1ghz``  98f9cb723a395e0c  c7c06d9cb611652f 15f2b5ce51a14116 record run,
+                                                                              release 1.5
+low-power ``liq_1ghz_lp`` 78cfbd024dec074f  870f616d360a031c 44aac8f059c756aa record run,
+                                                                              release 1.5
 ========================= ================= ================ ================ ===============
 
-The blocks' abstracts have been equal (``f73ca29fca632...``) since release 1.2, the low-power grade's included.
+The four blocks' abstracts are equal to each other (``acd656aa24928e29...``) in release 1.5; from release 1.2 to
+1.4 they were ``f73ca29fca632...``. Release 1.4's databases were those of release 1.0 for the frozen block and
+the late change (``ea1a1219a927a4ad``, ``9ebc7473ef01f49a``), of release 1.1 for the speed grade
+(``f21229e94f60ae75``) and of its record run for the low-power grade (``1e463abb02484472``).
 
 CI's time
 ---------

@@ -56,11 +56,13 @@ from above. Logic power leaves the macros out.
 
 ## Status
 
-**The last release is 1.4, commit `f9c1051` (tag `v1.4`); the repair pass below has not been released.** On the
-development build at `d8cb2bd`, all four released blocks, the frozen block `liq`, the late change `liq_eco`, the
-speed grade `liq_1ghz` and the low-power grade `liq_1ghz_lp`, ended in **SIGNOFF PASS** in record runs, with the
-limits compared and every own check passed. No clean-checkout `make signoff SIGNOFF_ARGS=--release` of the pass
-has been run, so there is no release 1.5.
+**The last release is 1.5, commit `739af3a` (tag `v1.5`).** From a clean checkout of that commit beside the
+specification's limits, with an empty build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt all four
+released blocks, the frozen block `liq`, the late change `liq_eco`, the speed grade `liq_1ghz` and the low-power
+grade `liq_1ghz_lp`, passed every own check, and ended in **SIGNOFF PASS** for all four, with the limits
+compared, the figures equal to the record runs and an empty pending list (`runs/release_1_5.rst`,
+`runs/release_1_5_signoff.txt`). Its databases are bit for bit those of the development build on which the
+table's figures were taken.
 
 The pass repairs three faults and lays out every released block again (`runs/repair_pass.rst`). The register
 block now drops a pending AXI write or read response at the `axi_clk` edge that samples `axi_rst_n` low, so
@@ -90,6 +92,7 @@ the CI times after it are in `runs/releases.rst`.
 
 | release | commit | what it brought |
 |---|---|---|
+| 1.5 | `739af3a` (tag `v1.5`) | the repair pass: AXI reset drops pending responses, macro check derate, `scan_en` timed; every block laid out again |
 | 1.4 | `f9c1051` (tag `v1.4`) | the low-power grade `liq_1ghz_lp`; the routed repair's input allowance as a constraint variable |
 | 1.3 | `fed396c` (tag `v1.3`) | the drop-in checks hold each block's timing models in corner order |
 | 1.2 | `5bc4a6a` (tag `v1.2`) | abstracts with a channel to each notch pin, which release 1.1's hid from the top's router |
