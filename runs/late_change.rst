@@ -10,6 +10,11 @@ scheme was chosen. The figures here are those of the release run from a clean ch
 ``release_1_0.rst``), whose late-change database is bit for bit the one of the development build that wrote the
 record (the placement database of both has the same SHA-256).
 
+Release 1.5 applies the change again to the frozen database of the repair pass, whose route stage routes the
+whole block again and whose routed repair holds the inputs 25 ps beyond their budgets; its counts (922 changed
+instances: 906 added, 16 removed) and figures are in ``repair_pass.rst``, and ``eco_changes.png`` now shows that
+database. The tables below are release 1.0's.
+
 Changed instances
 -----------------
 
