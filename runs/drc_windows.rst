@@ -6,7 +6,9 @@ die of 161.46 um is cut into 17 x 17 windows of 9.498 um, counted from the south
 ``drc`` check draws 58 of the 289. The full pass of commit ``9ba4d9b`` ran one such draw. We ran the check again
 on the same GDS and DEF with 15 other seeds, which brought the windows run to 205 of 289 (71%). They include the
 inner corner of the L, both notch pin edges and both channels of the payload group in full, and 12 of the 16
-windows of the predictor channel. No judged marker was found in any window.
+windows of the predictor channel. No judged marker was found in any window. The databases of the repair pass,
+which release 1.5 signed off, were judged again on the same seeds and on further ones; that is the last section,
+The repair pass.
 
 How it was run
 --------------
@@ -418,3 +420,271 @@ drew 160 windows (62.5%), among them the inner corner, three of the four notch p
 first payload channel and 22 of the second's 24. Window (8, 6) on the east leg's notch edge, two windows at the
 ends of the second payload channel and nine of the predictor channel's 14 were not run on this GDS. No further
 seeds were drawn for them.
+
+The repair pass
+---------------
+
+The repair pass laid out every released block again, so the sections above speak of earlier databases. The four
+GDS of the repair pass were judged on the same 16 seeds. They came from the development build of ``0e153b6``,
+whose four ``12_finish.odb`` and GDS digests are those of release 1.5 (``release_1_5.rst``), and ran as::
+
+    signoff run signoff/BLOCK.toml --only drc --seed N --out FOLDER -j 2
+
+up to seven at a time, seed 0 included, since the release's own folders were not kept. All 64 runs ended in
+``PASS  drc 3 of 3 items passed``, and no window held a judged marker. Each run took 874 to 1,064 s, and the stock
+markers of the 14 rules that stock blocks break too ranged from 78,838 to 93,539 a run.
+
+The frozen block
+~~~~~~~~~~~~~~~~
+
+``python3 scripts/drc_windows.py build/flow/final.def 0=FOLDER_0 ... 81=FOLDER_81 --lef
+$FLOW_HOME/platforms/asap7/lef/fakeregfile_*.lef`` printed::
+
+    window grid: 17 x 17 of 9.4976 um, origin at the south-west corner of the die
+
+    run         windows     new  judged   stock check s
+    0                58      58       0   82455 953
+    1                58      40       0   80731 974
+    2              57+1      27       0   84074 998
+    3              56+2      16       0   87115 1036
+    4              57+1       9       0   81919 999
+    16               58      10       0   86480 1021
+    19               58       7       0   84802 1020
+    20             57+1       5       0   83423 983
+    25               58       6       0   87205 1033
+    33               58       6       0   85447 1006
+    65             57+1       2       0   85181 950
+    66               58       1       0   86992 1020
+    74             57+1       1       0   85582 948
+    75               58       4       0   83962 962
+    76               58       3       0   78838 891
+    81             57+1       4       0   83814 953
+
+    distinct windows: 199 of 289 (68.9%)
+
+    inner corner                                  1 of  1 run
+    notch pin edges                               5 of  5 run
+    channel of u_payload, x 108.57 to 125.36     24 of 24 run
+    channel of u_payload, x 137.52 to 154.28     22 of 24 run; missing 16,4 16,7
+    channel of u_predictor, x 9.44 to 26.14      10 of 16 run; missing 1,9 1,10 1,14 1,15 2,14 2,16
+
+    runs that drew each window (left, + for ten or more), and regions (right): C inner corner,
+    N notch pins, P payload channel, R predictor channel; blank is outside the die
+
+    16  . 1 . . . . 1 2 4 2 9 6 4 6 7 4 .    . R R . . . . . . . . . . . . . .
+    15  . . 1 1 1 3 8 7 6 6 7 5 7 7 6 5 .    . R R . . . . . . . . . . . . . .
+    14  . . . . 1 5 2 7 7 9 + 9 + + 3 5 1    . R R . . . . . . . . . . . . . .
+    13  . 2 5 1 3 4 5 2 7 7 6 + 8 7 7 9 .    . R R . . . . . . . . . . . . . .
+    12  . 1 5 2 7 7 5 4 7 9 9 7 6 8 5 7 .    . R R . . . . . . . . . . . . . .
+    11  . 1 5 1 5 + + 7 5 9 8 6 6 + 8 7 2    . R R . . . . . . . . . . . . . .
+    10  . . 2 1 5 3 3 5 6 9 8 + 9 8 8 4 1    . R R . . . . . . . . . . . . . .
+     9  . . 2 3 7 7 2 4 7 9 8 + 9 7 9 7 2    . R R . . . . . . . . . . . . . .
+     8  . . 1 3 2 1 6 3 7 3 5 6 5 3 4 5 3    . . . . . . N N C . . P P P P P P
+     7                  1 7 3 1 3 1 4 2 .                    N . . P P P P P P
+     6                  1 2 5 3 1 1 1 1 1                    N . . P P P P P P
+     5                  1 7 5 3 3 1 3 1 3                    . . . P P P P P P
+     4                  3 6 3 3 5 4 4 1 .                    . . . P P P P P P
+     3                  5 7 6 5 3 2 1 1 2                    . . . P P P P P P
+     2                  3 6 3 1 3 1 1 1 1                    . . . P P P P P P
+     1                  3 7 3 1 5 2 2 2 3                    . . . P P P P P P
+     0                  1 9 3 4 5 4 4 7 2                    . . . . . . . . .
+        0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6    0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6
+
+The 16 seeds drew 199 windows (68.9%). Read against the map of the earlier database above, 198 of them are among
+its 205; the new draw adds (8, 0) at the south edge and leaves out seven: (16, 4) and (16, 7) in the second
+payload channel, (2, 14) and (2, 16) in the predictor channel, and (4, 16), (5, 16) and (16, 15) at the north and
+east edges, outside the named regions.
+
+The late change and the grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same command on each block's DEF, with ``--against`` the frozen block's 16 folders, printed:
+
+``liq_eco``::
+
+    run         windows     new  judged   stock check s
+    0                58      58       0   86591 936
+    1                58      40       0   85492 939
+    2              57+1      28       0   90751 987
+    3              56+2      15       0   91616 1001
+    4              57+1       9       0   86652 983
+    16               58       9       0   92023 1019
+    19               58       7       0   90018 1029
+    20             57+1       6       0   87800 979
+    25               58       6       0   92257 1058
+    33               58       6       0   90530 1023
+    65             57+1       2       0   91962 989
+    66               58       1       0   91451 1064
+    74             57+1       2       0   91972 1028
+    75               58       3       0   89884 1022
+    76               58       4       0   83253 952
+    81             57+1       4       0   88343 1013
+
+    distinct windows: 200 of 289 (69.2%)
+    compared runs: 199 distinct windows, 199 of them also run here
+    only in the compared runs (0): none
+    only here (1): 2,16
+    inner corner                                  1 of  1 run
+    notch pin edges                               5 of  5 run
+    channel of u_payload, x 108.57 to 125.36     24 of 24 run
+    channel of u_payload, x 137.52 to 154.28     22 of 24 run; missing 16,4 16,7
+    channel of u_predictor, x 9.44 to 26.14      11 of 16 run; missing 1,9 1,10 1,14 1,15 2,14
+
+``liq_1ghz``::
+
+    run         windows     new  judged   stock check s
+    0                58      58       0   89388 963
+    1                58      38       0   83050 973
+    2              57+1      28       0   89723 999
+    3              56+2      19       0   87031 1016
+    4              57+1       9       0   83746 977
+    16               58      12       0   89158 999
+    19               58       5       0   90693 1030
+    20             57+1       7       0   84795 940
+    25               58       9       0   86851 974
+    33               58       7       0   84971 979
+    65             57+1       3       0   88711 934
+    66               58       1       0   87570 987
+    74             57+1       1       0   90945 940
+    75               58       2       0   86537 974
+    76               58       4       0   86124 924
+    81             57+1       2       0   84288 985
+
+    distinct windows: 205 of 289 (70.9%)
+    compared runs: 199 distinct windows, 194 of them also run here
+    only in the compared runs (5): 2,9 2,10 5,8 8,0 11,5
+    only here (11): 1,14 2,14 2,16 3,14 3,16 4,16 5,16 16,12 16,13 16,15 16,16
+    inner corner                                  1 of  1 run
+    notch pin edges                               5 of  5 run
+    channel of u_payload, x 108.57 to 125.36     23 of 24 run; missing 11,5
+    channel of u_payload, x 137.52 to 154.28     22 of 24 run; missing 16,4 16,7
+    channel of u_predictor, x 9.44 to 26.14      11 of 16 run; missing 1,9 1,10 1,15 2,9 2,10
+
+``liq_1ghz_lp``::
+
+    run         windows     new  judged   stock check s
+    0                58      58       0   92382 997
+    1                58      38       0   88086 985
+    2              57+1      26       0   93446 1017
+    3              56+2      18       0   89116 1043
+    4              57+1      11       0   85218 980
+    16               58      12       0   91373 985
+    19               58       7       0   90755 1038
+    20             57+1       6       0   86775 1003
+    25               58       9       0   87831 1002
+    33               58       6       0   88409 1016
+    65             57+1       4       0   90767 970
+    66               58       1       0   89954 1027
+    74             57+1       2       0   93539 981
+    75               58       3       0   87599 956
+    76               58       1       0   89126 874
+    81             57+1       2       0   87161 906
+
+    distinct windows: 204 of 289 (70.6%)
+    compared runs: 199 distinct windows, 193 of them also run here
+    only in the compared runs (6): 2,9 2,10 5,8 8,0 11,5 15,5
+    only here (11): 1,14 2,14 2,16 3,16 4,16 5,16 16,4 16,12 16,13 16,15 16,16
+    inner corner                                  1 of  1 run
+    notch pin edges                               5 of  5 run
+    channel of u_payload, x 108.57 to 125.36     23 of 24 run; missing 11,5
+    channel of u_payload, x 137.52 to 154.28     22 of 24 run; missing 15,5 16,7
+    channel of u_predictor, x 9.44 to 26.14      11 of 16 run; missing 1,9 1,10 1,15 2,9 2,10
+
+The late change drew every window that the frozen block drew, and (2, 16). The grades' cells lie otherwise, so
+their draws differ by five and six windows from the frozen block's and reach 205 and 204 windows.
+
+Seeds for the windows left out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To find seeds that reach the windows left out, further seeds were started and stopped as soon as their window
+files were written, before the deck ran, and the window of each file was read with the map script's own
+function: seeds 5 to 159 (144 draws) on the frozen block's GDS, and seeds 5 to 84 (69 draws) on each grade's.
+These stopped runs checked nothing and are not counted above. They showed:
+
+On the frozen block's GDS, (16, 4) came up in 12 of the 144 draws (seeds 37, 43, 60, 83, 88, 108, 117, 123,
+126, 130, 133 and 156), (16, 7) in six (52, 110, 113, 127, 129 and 150), (1, 9) only in seed 120, (1, 10) in 26
+and 110, (1, 14) only in 140, (2, 14) in 13, 78, 130 and 155, (2, 16) in 44, 141 and 159, (4, 16) in 39 and 155,
+(5, 16) only in 151 and (16, 15) only in 89. Window (1, 15) of the predictor channel came up in none, so it is
+still in none of 160 draws. Seeds 110, 130, 39, 44, 89, 120, 140 and 151 hold the other ten.
+
+On the speed grade's GDS, (11, 5) came up in 14 draws, (16, 4) in seeds 37, 43, 60 and 83, (16, 7) only in 52,
+(1, 15) in 15 and 45 and (2, 9) only in 43; (1, 9), (1, 10) and (2, 10) came up in none. Seeds 15, 43 and 52
+hold the five. On the low-power grade's, (11, 5) came up in 15 draws, (15, 5) in 9, 18 and 44, (16, 7) only in
+52, (1, 15) in 15 and 45, (2, 9) only in 43 and (2, 10) only in 30; (1, 9) and (1, 10) came up in none. Seeds
+15, 9, 30, 43 and 52 hold the six.
+
+Those seeds then ran to the end as above, at one job each, all sixteen at once (1,727 to 1,954 s each). No
+window held a judged marker. With the 16 seeds in front of them (labels are seeds), the map script printed for
+the frozen block::
+
+    110            57+1       2       0   87918 1884
+    130            57+1       3       0   85559 1847
+    39             57+1       1       0   81470 1834
+    44             57+1       1       0   84286 1874
+    89             56+2       1       0   80384 1772
+    120              58       1       0   87476 1954
+    140              58       2       0   79556 1788
+    151              58       2       0   80567 1727
+
+    distinct windows: 212 of 289 (73.4%)
+    inner corner                                  1 of  1 run
+    notch pin edges                               5 of  5 run
+    channel of u_payload, x 108.57 to 125.36     24 of 24 run
+    channel of u_payload, x 137.52 to 154.28     24 of 24 run
+    channel of u_predictor, x 9.44 to 26.14      15 of 16 run; missing 1,15
+
+    runs that drew each window (left, + for ten or more), and regions (right): C inner corner,
+    N notch pins, P payload channel, R predictor channel; blank is outside the die
+
+    16  1 1 1 1 1 1 1 4 4 3 + 8 9 9 + 8 .    . R R . . . . . . . . . . . . . .
+    15  . . 1 1 1 5 + + 7 8 + + + 9 + 8 1    . R R . . . . . . . . . . . . . .
+    14  . 1 1 . 1 7 4 + + + + + + + 5 8 1    . R R . . . . . . . . . . . . . .
+    13  . 6 6 1 4 6 9 7 9 + + + + + + + .    . R R . . . . . . . . . . . . . .
+    12  . 2 7 2 9 9 5 7 + + + + + + 9 + .    . R R . . . . . . . . . . . . . .
+    11  . 1 7 2 7 + + + 8 + + + + + 9 8 3    . R R . . . . . . . . . . . . . .
+    10  . 1 3 1 6 4 6 + 9 + + + + + + 7 2    . R R . . . . . . . . . . . . . .
+     9  . 1 4 3 9 + 3 6 + + + + + + + 9 3    . R R . . . . . . . . . . . . . .
+     8  . 1 1 4 2 3 7 5 + 5 7 6 8 5 6 5 3    . . . . . . N N C . . P P P P P P
+     7                  3 + 8 3 4 2 5 3 1                    N . . P P P P P P
+     6                  3 6 8 4 3 1 3 1 2                    N . . P P P P P P
+     5                  5 8 6 6 4 2 4 2 4                    . . . P P P P P P
+     4                  6 + 5 6 7 4 6 4 1                    . . . P P P P P P
+     3                  6 + 8 8 4 2 1 1 3                    . . . P P P P P P
+     2                  3 + 5 1 4 1 2 1 2                    . . . P P P P P P
+     1                  5 8 5 2 5 3 2 2 3                    . . . P P P P P P
+     0                  1 + 7 6 6 5 7 + 5                    . . . . . . . . .
+        0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6    0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6
+
+for the speed grade (the last rows only)::
+
+    15               58       2       0   88559 1947
+    43               58       3       0   84596 1899
+    52               58       1       0   93525 1915
+
+    distinct windows: 211 of 289 (73.0%)
+    inner corner                                  1 of  1 run
+    notch pin edges                               5 of  5 run
+    channel of u_payload, x 108.57 to 125.36     24 of 24 run
+    channel of u_payload, x 137.52 to 154.28     24 of 24 run
+    channel of u_predictor, x 9.44 to 26.14      13 of 16 run; missing 1,9 1,10 2,10
+
+and for the low-power grade::
+
+    15               58       2       0   89775 1933
+    9              57+1       1       0   91482 1848
+    30               58       1       0   89933 1902
+    43               58       2       0   87183 1886
+    52               58       1       0   96025 1935
+
+    distinct windows: 211 of 289 (73.0%)
+    inner corner                                  1 of  1 run
+    notch pin edges                               5 of  5 run
+    channel of u_payload, x 108.57 to 125.36     24 of 24 run
+    channel of u_payload, x 137.52 to 154.28     24 of 24 run
+    channel of u_predictor, x 9.44 to 26.14      14 of 16 run; missing 1,9 1,10
+
+So on the repair pass's GDS the frozen block has run 212 of the 225 windows that meet the L, every window of the
+named regions but (1, 15) of the predictor channel, which no draw reached. The speed grade has run 211, all but
+(1, 9), (1, 10) and (2, 10) of the predictor channel, and the low-power grade 211, all but (1, 9) and (1, 10).
+The further seeds were not run on the late change's GDS, whose 16 seeds already drew every window that the
+frozen block's 16 drew; it stays at 200 windows.

@@ -20,7 +20,8 @@ UTC on 23 December 2026. The tag ``v1.5`` names this commit. The sign-off comman
 
 Seven DRC runs of other seeds on the development build's frozen GDS (seeds 1 to 4, 16, 19 and 20, two at a time
 at 4 jobs each) ran beside the release's layout and hand-off steps, from 05:20 to 06:20, and none ran beside its
-sign-off runs. A sampler of ``free -m`` every 20 s saw at most 44.4 GB in use of the machine's 47 GB, at 06:16,
+sign-off runs. Their folders were not kept, so they count only as load here; the seeds were run again later
+(``drc_windows.rst``, The repair pass). A sampler of ``free -m`` every 20 s saw at most 44.4 GB in use of the machine's 47 GB, at 06:16,
 while the hand-off views were written with two of those DRC runs beside them. The three sign-off runs side by
 side, from about 06:28, held at most 39.1 GB (06:31) and ended at 06:40 and 06:41; the fourth then ran alone until
 07:02.
@@ -71,6 +72,7 @@ The sign-off figures lines of the four blocks equal those of their record runs (
 Not run
 -------
 
-The release ran the DRC deck on each block's default seed only. Other seeds of the frozen block ran on its
-development build, whose GDS digest the release reproduced (``drc_windows.rst``). CI was not part of the release
-run (``ci_time.rst``).
+The release ran the DRC deck on each block's default seed only. The 16 seeds of the earlier releases, and
+further seeds for windows they leave out, ran afterwards on the four GDS of the development build of ``0e153b6``,
+whose databases and GDS digests are the release's (``drc_windows.rst``, The repair pass). CI was not part of the
+release run (``ci_time.rst``).

@@ -235,4 +235,5 @@ def main():
     print("    " + " ".join(str(c % 10) for c in range(count)) + "    " + " ".join(str(c % 10) for c in range(count)))
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -111,9 +111,12 @@ the CI times after it are in `runs/releases.rst`.
   period, and each sign-off configuration adds that 50% for `scan_en`, without which sign-off's `sdc` group
   fails in `func`.
 - **DRC windows.** The DRC deck runs on the windows that the sign-off command draws, 58 of the die's 289 for
-  each seed. The databases of this pass ran the sign-off's own seed only, with no judged marker. The 16 seeds of
-  earlier releases (205 windows on the frozen block, `runs/drc_windows.rst`) ran on the earlier databases, and were
-  not run again on these.
+  each seed. On the databases of the repair pass (release 1.5's, by digest) the 16 seeds of the earlier releases
+  ran on all four blocks, and further seeds found for the windows those leave out ran on the frozen block and
+  the two grades, all with no judged marker (`runs/drc_windows.rst`, The repair pass). The frozen block has run
+  212 of the 225 windows that meet the L, every window of the named regions but (1, 15) of the predictor
+  channel, which none of 160 draws reached; the late change 200 (its 16 seeds only); the speed grade 211, all
+  but (1, 9), (1, 10) and (2, 10) of the predictor channel; the low-power grade 211, all but (1, 9) and (1, 10).
 - **The input budgets of the late change and the grades.** The late change's views pass the drop-in check with
   9.5 ps to spare on input setup at SS, the speed grade's with 8.5 ps and the low-power grade's with 8.3 ps, under
   the check's rule that the budget's driver counts in full. The late change's routed repair holds its inputs
