@@ -286,6 +286,14 @@ From a fresh clone of ``388be97`` with an empty HOME and nothing else running, `
 detailed placement ended at 362 s; the frozen block's early sign-off took 143 s and each derived block's source
 groups about 250 s.
 
+After release 1.5
+-----------------
+
+From a fresh clone of ``59e38f6`` with an empty HOME and nothing else running, ``.ci/run`` passed in 304 s
+(``ci: PASS after 304 s``, 5 min 10 s with the clone's set-up). The dense block's lane again ended last (its
+floorplan check at 304 s); the frozen block's early sign-off took 120 s and each derived block's source groups
+216 to 224 s.
+
 Not measured
 ------------
 

@@ -137,6 +137,8 @@ commit      time    machine
 ``fed396c`` 255 s   release 1.3's commit
 ``616a07e`` 427 s   with the low-power grade's lane, beside five DRC runs at two jobs each
 ``a1a4f11`` 260 s   quiet, after release 1.4
+``388be97`` 365 s   quiet, after the repair pass's record runs
+``59e38f6`` 304 s   quiet, after release 1.5
 =========== ======= ================================================================================
 
 CI's build folder took 2.3 GB in the run of ``4f51b6a`` and 2.5 GB in that of ``616a07e``.

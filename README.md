@@ -148,7 +148,7 @@ synthesis, the layout flow through placement and scan stitching, the placed-desi
 equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the four-state reset
 simulation; and the area recovery's synthesis, layout to detailed placement and floorplan check with its own
 bounds. It prints a table of step times and fails on any failed or skipped step. From a fresh clone with an
-empty HOME it passed in 365 s on commit `388be97`, with nothing else running (`runs/ci_time.rst`).
+empty HOME it passed in 304 s on commit `59e38f6`, with nothing else running (`runs/ci_time.rst`).
 
 `make signoff` rebuilds the released blocks from the sources: the frozen block to GDS, the late change on its
 routed database (`make eco-flow`), the speed grade and the low-power grade from their synthesis to GDS (`make
